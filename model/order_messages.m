@@ -1,7 +1,7 @@
--- one set of two ways, three lines of two tracked quads, two miss entries
+-- one set of two ways, three lines of one tracked quad, two miss entries
 const
   LINES: 3;
-  QUADS: 2;
+  QUADS: 1;
   WAYS: 2;
   ENTRIES: 2;
   PRIMS: 2;
