@@ -139,3 +139,153 @@ ERR_ADDR     0x10    RO      bits 31:7 of the line address of the first error re
 ERR_ADDR_HI  0x14    RO      bits 39:32 of that address in bits 7:0
 PARAM        0x18    RO      bits 7:0 MISS_ENTRIES, bits 15:8 sets (64), bits 19:16 ways (4)
 ===========  ======  ======  ===========================================================================
+
+Obligations of the shader engine
+--------------------------------
+
+The order of the returns and the freedom from deadlock rest on the following rules, which the shader
+engine must keep at the ``sh_`` ports. The block checks none of them.
+
+1. Reads are sent in primitive order. Every read of a primitive is accepted before any read of a later
+   primitive.
+2. Every read with nonzero coverage is answered by exactly one write of the same primitive
+   (``sh_wr_prim``) to the same quad (``sh_wr_addr`` equal to ``sh_rd_addr``). Its byte enables are 0 for
+   discarded pixels and for every byte outside the quad. A read with zero coverage (a helper quad) gets no
+   write.
+3. A write may wait only for the returns of reads sent before the read that it answers, and for the return
+   of that read itself. It must not wait for a later read, and ``sh_wr_valid`` must not depend on
+   ``sh_rd_ready``.
+4. The block compares primitive sequence numbers only for equality. A number must therefore not be given to
+   a new primitive while a quad of the old primitive is in the block, that is from the acceptance of its
+   first read until every read of it has returned and every write answering them has been accepted.
+5. A return is taken in every cycle in which ``sh_ret_valid`` is 1, since the port has no ready.
+
+A write that breaks rule 2 finds no line pinned by its primitive in most cases, and is then dropped and
+recorded as WRITE_DROPPED. The outcome of breaking rules 1, 3 or 4 is not defined, and can be a deadlock.
+
+Reset
+-----
+
+``rst_n`` is the ARESETn of the AXI4 link and the reset of the shader ports, so the L2 slice and the shader
+engine drop their outstanding transfers when it is asserted. ``hresetn`` resets only the AHB-Lite port and
+the registers. At power-up both are held low together for at least 20 ns (8 ``hclk`` cycles) with both
+clocks running, and may then be released in either order. ``hresetn`` alone must also be held low for at
+least 8 ``hclk`` cycles, since a shorter pulse can create a command or an error event that was never
+raised. ``rst_n`` alone must be low at one rising edge of ``clk`` at least.
+
+Both resets pass a two-flop synchronizer inside the block, so a domain enters reset two rising edges of its
+clock after its pin falls and leaves it two rising edges after the pin rises. Note that the AXI ``valid``
+outputs can therefore stay asserted for up to three ``clk`` cycles after ``rst_n`` falls. With
+``scan_mode`` at 1 the pins act on the flops directly.
+
+==================================  =====================================================================
+output                              while the core is in reset or in its reset sweep
+==================================  =====================================================================
+``sh_rd_ready``, ``sh_wr_ready``    0 from the second rising edge of ``clk`` after ``rst_n`` falls
+``sh_ret_valid``                    0
+``axi_arvalid``, ``axi_awvalid``,   0
+``axi_wvalid``
+``axi_rready``, ``axi_bready``      0
+STATUS.CORE_RESET                   1, from about 3 ``clk`` and 3 ``hclk`` cycles after ``rst_n`` falls
+                                    until 2 to 3 ``hclk`` cycles after the sweep ends
+==================================  =====================================================================
+
+After ``rst_n`` rises the core clears every line in a sweep over the 64 sets, and the data of dirty lines
+is lost. ``sh_wr_ready`` rises one cycle after the sweep ends, and ``sh_rd_ready`` with it if CTRL.ENABLE
+is 1. A transfer can be made in the first cycle in which a ready output is 1.
+
+After ``hresetn`` CTRL.ENABLE is 0, and ``sh_rd_ready`` falls within about three ``clk`` cycles. Reads already
+accepted are returned, and ``sh_wr_ready`` stays 1, so the writes that answer them are accepted.
+``ahb_hreadyout`` is 1 throughout. A transfer can be made in the first cycle after ``hresetn`` rises. A
+write in the first two cycles takes effect, and a read there returns the reset values.
+
+==============================  ============================  ===============================================
+register                        after ``hresetn`` alone       after ``rst_n`` alone
+==============================  ============================  ===============================================
+CTRL.ENABLE                     0                             kept
+a command taken by CMD          discarded unless the core     ended if running or sent, held if taken while
+                                has started it                STATUS.CORE_RESET reads 1
+STATUS.BUSY                     1 while the core runs a       0 unless a command is held
+                                command it had started
+ERR_STATUS, ERR_ADDR,           0, and events raised until    kept, and events raised before the reset are
+ERR_ADDR_HI                     about 11 ns after             recorded, each once
+                                ``hresetn`` rises are
+                                dropped
+==============================  ============================  ===============================================
+
+Where requests meet
+-------------------
+
+This section gives the outcome wherever two requests can meet on one address or on one resource. Where
+the order is free, it says so.
+
+Returns
+  Returns of reads of one line leave in the order in which the reads were accepted. Returns of reads of
+  different lines may leave in any order, and are told apart by ``sh_ret_slot``. The block does not drive
+  two returns in one cycle.
+
+A read and a write to one line
+  A read of primitive Q to a line that is pinned by primitive P waits until the last write of P to that
+  line has been written, and then returns the line with every such write in it. A read of P to a line
+  pinned by P is taken at once. A write and a read accepted in the same cycle are handled in that order.
+
+A read behind a mixed-enable write
+  A write whose row has a 64-bit slice with some but not all of its byte enables set is merged with the
+  stored row. A read of the same row, or of another row in the same bank, that follows the write returns
+  the merged row.
+
+Two quads of one row at 32 bpp
+  Both quads belong to one line, so the order rule treats them as one line. A return carries the whole
+  32-byte row, but only the 16 bytes of the requested quad are defined. The other half may hold the data
+  from before or after a pending write of the other quad.
+
+Helper quads
+  A read with zero coverage waits for a missing line, but not for the writes of an earlier primitive. The
+  bytes of its return that such a write has yet to change are not defined.
+
+Two misses to one set
+  Each miss takes its own miss-table entry and its own victim way, and the fills may complete in either
+  order. A way can be replaced when it is not pinned, not being filled and has no quads waiting for it.
+  When a read misses and no way of its set can be replaced, or no miss-table entry is free, the read is
+  not taken. It and the reads behind it wait, and ``sh_rd_ready`` falls once the read queue is full, until
+  a way or an entry frees. Writes are still accepted. Two misses to one line share one entry and one
+  fill.
+
+A miss to a line whose write-back awaits B
+  While a write-back of the line has not been answered by B, from its eviction on, the fill's AR is not
+  sent. The fill therefore returns the data that was written back.
+
+A fill beat against a pipeline read
+  The pipeline read has the bank first, and the beat waits in the fill buffer. While that buffer is full
+  ``axi_rready`` is 0. The data of either is not affected.
+
+A flush or invalidate against traffic
+  Both shader ports stay open while a command runs. A command that is written while the block is idle
+  (every read returned, the last write accepted at least 20 ``clk`` cycles earlier, and no AXI burst
+  outstanding) leaves every earlier write in the L2 when STATUS.BUSY returns to 0. In traffic, a write
+  that lands before the sweep reaches its set is written back unless its line is still being filled then.
+  Whether a write accepted shortly before or during the command is in the L2 at the end is therefore
+  free. After INVALIDATE, every line that was valid when the sweep reached its set is invalid, except a
+  line brought in again by a later miss.
+
+A command against a reset
+  A CMD written while STATUS.CORE_RESET reads 1 is held with STATUS.BUSY at 1, and is run once after the
+  reset sweep. A command that is running when ``rst_n`` falls, or that is sent before STATUS.CORE_RESET
+  reads 1 (up to about 12 ns after ``rst_n`` falls), is ended by the reset and not run again. Its
+  write-backs may be lost, as is every dirty line. A command that the core has started runs to its end
+  through a fabric reset and is not repeated, and one that it has not yet started is discarded.
+
+AXI errors
+  After an error response (SLVERR or DECERR) on any beat of a fill, every later return of that line
+  carries ``sh_ret_error`` at 1 until the line has been invalidated, which happens once the writes
+  answering those reads have been accepted and no read waits for it. The quad that missed first is
+  returned from the critical beat, with ``sh_ret_error`` at 1 only if that beat had the error. The data of
+  a return with ``sh_ret_error`` at 1 is not defined. The writes answering every read of the line,
+  including the first, are discarded without a WRITE_DROPPED event. ERR_STATUS.READ_ERROR is set once for
+  the fill. An error response on B sets ERR_STATUS.WRITE_ERROR, and the data of that write-back is lost.
+  ERR_ADDR holds the line address of the first error recorded while ERR_STATUS was 0.
+
+A read while the cache is disabled
+  While CTRL.ENABLE is 0 a read waits at the port, since ``sh_rd_ready`` is 0. Reads accepted before the
+  change of CTRL.ENABLE reached the core are returned as usual, and writes are accepted. Disabling the
+  cache neither writes back nor invalidates any line.

@@ -1,0 +1,138 @@
+Design review of crummock-cc
+============================
+
+The architecture was reviewed before design work began, against the requirements alone. Concrete cases
+were worked through it step by step, first for ordinary operation, then for limits, errors and mode
+changes, and last for the area, pin and timing budgets. Each finding below was shown with a failing case,
+and the specification carries its fix. Runs named ``+test=NAME`` are runs of the top-level testbench, and
+``order_messages`` and ``order_pipeline`` are the protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 37 8 28 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Primitive 5 writes quad 0x1000 with one slice of mixed byte enables, and primitive 6 reads the same
+       quad one cycle later. The read takes the bypassed decrement in T and reads the bank two cycles
+       before the merged row is written, so it returns the color from before the blend.
+     - high
+     - While a merge is in B or M its bank takes no other access, and D holds every operation that needs
+       that bank. The merge write has the highest bank priority.
+     - ``+test=order``, a mixed write followed by back-to-back reads of the same quad and of another row
+       in the same bank
+   * - 2
+     - All replacement pointers are 0 after reset, so a stream of consecutive lines uses one way in every
+       set and puts every fill and eviction on one bank. Four eviction reads, four fill beats and one or
+       two writes a line hold the stream near 0.11 lines a cycle. With fill beats ranked above eviction
+       reads, a beat can also overwrite its own dirty victim before it is copied.
+     - high
+     - Way w of set s is kept in bank (w + s) mod 4, and a beat waits until its victim row is copied. The
+       fix first ranked eviction reads above fill beats. The RTL ranks fill beats higher, because a beat
+       that loses its bank costs an R cycle that is not made up, and the data no longer rests on that
+       order.
+     - ``+test=workload`` on consecutive lines, with the L2 compared with the model after every
+       write-back
+   * - 3
+     - Line 0x1000 is pinned by primitive 5 and has waiters R6 and R7. The write of primitive 5 releases
+       R6, which matches its own entry and is appended behind R7, and no write is left to release the
+       line. If released quads skipped the order check instead, R6 could read a filled line before the
+       write of primitive 5 lands.
+     - high
+     - A released quad skips the match but keeps the order check. If it is still blocked it stays at the
+       head of its list and the release stops. The entry is freed only when its list is empty.
+     - ``order_pipeline``, ``+test=order`` for both cases
+   * - 4
+     - The last beat of a fill arrives while a hit to another way of the same set is between S and D. A
+       separate fill write to the tag word is overwritten by D, and the way stays filling for ever.
+       Setting ``valid`` at the head waiter's D instead lets a later read hit a row whose beat is still
+       buffered.
+     - high
+     - Once every beat is in its bank and the critical beat has been forwarded, a fill-done operation
+       passes through S, and its D sets ``valid`` and clears ``fill_busy``.
+     - ``order_pipeline``, ``+test=order`` with hits to the other ways of the set at the last beat
+   * - 5
+     - An entry is held from allocation in cycle 0 through AR (1), the beats (161 to 164) and the release
+       (165 or later). 32 entries then give at most 32 / 165 = 0.194 lines a cycle, short of 0.2, and
+       every count below 42 misses min(N / 160, 0.25).
+     - medium
+     - The hold time is stated, and ``MISS_ENTRIES`` is set where the AXI read port binds. The target is
+       unchanged. The RTL holds an entry about 171 cycles, which moves the lower end of the range from 42
+       to 43.
+     - ``+test=workload`` (``miss_lines_per_cycle``, ``miss_entries``). The synthesis at each count for the
+       choice of the value is not recorded yet
+   * - 6
+     - The critical beat gives good data to Q1, which pins the line. The second beat returns SLVERR and
+       the line is left invalid. The write of Q1 then finds no pinned line. Dropping it leaves the count
+       stuck, and after a refill of the line by another primitive it would decrement the wrong count.
+     - high
+     - The fill-done operation puts the line in a failed state that keeps pin counting, and the line is
+       invalidated once its count is zero and no quad waits for it. A write that hits no way pinned by
+       its primitive is dropped, reported, and changes no count.
+     - ``+test=errors``, an error on the second beat with waiters of two primitives
+   * - 7
+     - ``rst_n`` falls while AR ID 3 and half a write burst are outstanding. After the sweep a new miss
+       reuses ID 3 and takes the old line's beats, and the next write burst completes the old one.
+     - high
+     - ``rst_n`` is also the ARESETn of the AXI link and the reset of the shader ports.
+     - ``+test=core_reset``, a reset in traffic with the L2 and shader models dropping their state, and
+       an access in the first cycle after the core is ready
+   * - 8
+     - After an error event the fabric's receive phase is 1. ``hresetn`` alone returns it to 0, and the
+       fabric records a second error that never happened. A core reset alone replays the last command,
+       or loses one written during the reset.
+     - medium
+     - The side that leaves reset loads the other side's synchronized phase, and its synchronizer flops
+       are outside its own reset. The fabric holds a new command while the core is in reset.
+     - ``+test=fabric_reset`` after an error, ``+test=core_reset`` after a command and with a command
+       written during the reset
+   * - 9
+     - Every victim is dirty, and B returns 160 cycles after the last W beat. A write-back slot held until
+       B lives about 169 cycles, so 16 slots allow 16 / 169 = 0.095 lines a cycle.
+     - high
+     - The data slot is freed at the last W handshake. The addresses awaiting B are kept in a list of 48,
+       which is checked before a fill is requested.
+     - ``+test=workload`` with B at 160 cycles, ``+test=order`` with a miss to a line whose write-back
+       awaits B
+   * - 10
+     - A wave of primitive 1 holds 15 returned quads and one unsent miss. Later waves block on its pins
+       and fill the miss table, so the missing read cannot enter and the wave never writes. A FLUSH that
+       closes the read port deadlocks in the same way.
+     - medium
+     - The shader engine sends reads in primitive order, and a write waits only for reads sent before the
+       read that it answers. FLUSH and INVALIDATE keep both ports open, and INVALIDATE drops pinned lines
+       when their count reaches zero.
+     - ``order_messages`` with waves, ``+test=flush`` in traffic, ``+test=random``
+   * - 11
+     - M2 and M6 are both horizontal, so a grid of M1 and M2 rails with M6 and M7 straps connects only the
+       rails that lie under an M6 strap.
+     - medium
+     - M5 straps cover the cell rows as well as the macros, and the track share of M5, M6 and M7 is
+       reported.
+     - the supply connectivity check of the flow and the grid check of sign-off. No result is recorded
+       yet
+   * - 12
+     - One primitive reads line A and then lines B and C of the same set, and each write waits for every
+       read sent before its own. A misses and waits in its entry for a way, B and C take both ways and pin
+       them, and their writes wait for A, which never returns. Found by the message model with one set of
+       two ways. In the block a wave that touches five lines of one set does the same.
+     - high
+     - A miss claims its victim way when it allocates its entry. A read that finds no way that can be
+       replaced, or no free entry, is not taken and waits in a replay buffer at the read queue until one
+       frees.
+     - ``order_messages``, ``+test=order`` with five lines of one set
+   * - 13
+     - The release of R1 in D empties the list of line A and frees its entry, while R3 of line A is in T.
+       R3 matches the entry table of the previous cycle, finds the entry and is appended to it in the next
+       cycle, so it waits in a list that no entry owns. Found by the pipeline model with a match in T that
+       looked only at allocations in D.
+     - high
+     - The compare of the quad in T with the quad in D covers an entry that D frees as well as one that it
+       allocates.
+     - ``order_pipeline``. No directed run at the ports exists yet
+
+Findings made later, by review or by the protocol models, are added to the table with the next number.

@@ -1,0 +1,754 @@
+Specification of crummock-cc
+============================
+
+crummock-cc is the ordered framebuffer-fetch color cache that serves one shader engine of the GPU's render
+backend. Shader programs that read the destination color send quad reads to it, and the blended result comes
+back as a quad write. The block holds 32 KB in 128-byte lines, four ways of 64 sets, and returns the
+destination color of each 2x2 quad in primitive order. Lines are fetched from and written back to the L2
+slice over a 256-bit AXI4 manager port. Enable, flush, invalidate and error status are reached through
+AHB-Lite registers on the fabric clock.
+
+The block is one flat hard block in ASAP7 with signal routing on M2 to M7, closed at 900 MHz at the slow
+corner (SS, 0.63 V, 100 C). The ports and registers are given in the *Interface of crummock-cc*.
+
+Units
+-----
+
+The top module ``crummock_cc`` has the parameter ``MISS_ENTRIES`` (default 48, range 42 to 48), which sets
+the number of miss-table entries and the AXI read IDs in use, and is read back in PARAM. The reason for its
+range is given under `Throughput`_.
+
+==================  ============================  ========  =====================================================
+instance            module                        clock     function
+==================  ============================  ========  =====================================================
+``u_core_rst``      ``crummock_cc_reset_sync``    ``clk``   core reset synchronizer, output ``core_rst``
+``u_fabric_rst``    ``crummock_cc_reset_sync``    ``hclk``  fabric reset synchronizer, output ``fabric_rst``
+``u_rd_queue``      ``crummock_cc_rd_queue``      ``clk``   read request queue
+``u_wr_queue``      ``crummock_cc_wr_queue``      ``clk``   write queue, one ``crummock_cc_wr_slice`` a slice
+``u_core``          ``crummock_cc_core``          ``clk``   tag pipeline, miss table, way banks, fill and eviction
+``u_ctrl``          ``crummock_cc_ctrl``          ``clk``   core side of the command, status and error crossings
+``u_regs``          ``crummock_cc_regs``          ``hclk``  AHB-Lite subordinate and registers
+==================  ============================  ========  =====================================================
+
+The core is made of these units:
+
+=================================  ===================================================================
+module                             function
+=================================  ===================================================================
+``crummock_cc_tag_pipe``           stages S, T and D, the tag store and the replay buffer
+``crummock_cc_miss_table``         miss-table entries, wait lists and the release of waiters
+``crummock_cc_banks``              the 16 way-bank macros and their access priority
+``crummock_cc_return``             stages B, M and R, the merge of mixed byte enables and the
+                                   critical-beat forward
+``crummock_cc_fill``               AR and R channels, fill buffer, fill-done operations
+``crummock_cc_write_back``         write-back requests, awaiting-B list, copy engine, write-back
+                                   buffer, AW, W and B channels
+``crummock_cc_sweep``              the set counter of FLUSH, INVALIDATE and the reset sweep
+``crummock_cc_pick``               lowest-set-bit finder
+=================================  ===================================================================
+
+The macros are reached through wrappers in ``rtl/``.
+
+======================  ===============================  ==================================================
+storage                 implementation                   contents
+======================  ===============================  ==================================================
+tag store               3 x ``fakeregfile_64x64``        one 192-bit tag word a set
+wait-list store         1 x ``fakeregfile_128x64``       the 128 quad records of the wait lists
+miss table              ``MISS_ENTRIES`` entries, flops  one entry a missing or order-blocked line
+way banks               16 x ``fakeram_256x64``          32 KB of line data
+write-back buffer       4 x ``fakeregfile_64x64``        16 line slots, macro k holds slice k
+awaiting-B list         48 entries, flops                line addresses of write-backs not yet answered
+fill buffer             2 beats, flops                   read beats on their way to the banks
+======================  ===============================  ==================================================
+
+Addresses and data layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Addresses are 40-bit byte addresses. A line is 128 bytes and is held as four 32-byte rows. A quad is 32
+bytes at 64 bpp and fills a row. At 32 bpp a quad is 16 bytes, and a row holds two quads. A return always
+carries the whole row, so the block has no use for ``sh_rd_bpp64`` or for address bits 4:0.
+
+=========  =======  ======================================================
+bits       width    field
+=========  =======  ======================================================
+39:13      27       tag
+12:7       6        set
+6:5        2        row within the line
+4:0        5        byte within the row
+=========  =======  ======================================================
+
+The way banks are 16 macros, one for each bank b and slice k (b and k from 0 to 3). Slice k is bits 64k+63
+to 64k of a row. Way w of set s is kept in bank (w + s) mod 4, at macro address {set, row}, so one access to
+a row uses the four macros of one bank. One way of consecutive sets falls into a different bank each time. A
+stream of misses to consecutive lines, which all start from the same replacement pointer, therefore spreads
+its fills and evictions over the four banks.
+
+Port queues
+-----------
+
+Each shader request port has a queue of four entries in flops, which also serves as its skid buffer.
+``sh_rd_ready`` and ``sh_wr_ready`` are driven from registers, which are loaded with the queue being open
+and not full in the next cycle. No path runs from a ``sh_`` input to the core without a register, so a
+request reaches the head of an empty queue in the cycle after its handshake. The core pops the head in the
+cycle in which S selects it. With the core popping every cycle, each port sustains one transfer a cycle.
+
+The read queue is open while the core is ready and CTRL.ENABLE is 1 (``cfg_enable``), and the write queue
+while the core is ready. A ready output follows ``open`` one cycle later, and a transfer in that cycle is
+accepted and delivered as usual.
+
+The write queue holds the 256-bit row and the 32 byte enables of each entry, with the address and the
+primitive. It is cut into four slices of 64 data bits and 8 enables, each placed above its own column of
+macros.
+
+Tag pipeline
+------------
+
+Quads and internal operations pass the pipeline stages A S T D B M R. The table gives the cycle of each
+stage for a read that is accepted at ``sh_rd_`` in cycle 0 and hits without contention.
+
+=====  =====  ==========================================================================================
+stage  cycle  work
+=====  =====  ==========================================================================================
+A      0      handshake at the port, and the head register of the read queue is loaded
+S      1      one operation is selected, and its set is sent to the read port of the tag store
+T      2      the tag word is read and the updates of the two operations ahead are bypassed. The four
+              tags are compared, the order state is checked, a victim is chosen, the line address is
+              matched against every miss-table entry and against the operation in D, a free entry and
+              free list slots are picked, and the new tag word is computed
+D      3      the tag word is written, the bank is accessed (a read for a hit or a merge, or a direct
+              write), the miss table is updated and a record is appended to a wait list
+B      4      the bank data is out. Each slice selects the hit way from its four banks, merges the bytes
+              of a read-modify-write, and loads the M register
+M      5      the M register holds the row, and a merged row is written back to its bank from here
+R      6      ``sh_ret_valid``, ``sh_ret_data``, ``sh_ret_slot`` and ``sh_ret_error`` are driven from
+              registers beside the north pins
+=====  =====  ==========================================================================================
+
+S chooses from six sources in this order of priority:
+
+1. the head of the write queue,
+2. a fill-done operation,
+3. a sweep operation,
+4. a quad released from a wait list,
+5. a read from the replay buffer,
+6. the head of the read queue.
+
+A read from the replay buffer or the read queue is selected only while the miss table has more free entries
+than there are reads in T and D, and at least 2 x (reads in T and D + 1) free list slots. An entry that the
+operation in D frees, and one that a fill-done operation in T will free because its list is empty, count as
+free. Otherwise the reads wait, and writes, releases and fill-done operations still go.
+
+D is the only stage that writes the tag word, and writes it for a taken read, an allocation, a write, a
+fill-done operation and a sweep operation. An append, a refused read and a blocked release leave it as it
+is. An operation in T reads a word that the two operations ahead of it may still change (the one in D, and
+the one whose write met its read in the tag store), so T takes their updates in place of the stored word.
+The miss-table match and the allocation form a loop of one cycle. A quad in T also compares its line with
+the quad in D, so back-to-back quads to one line find the entry that D allocates in the same cycle and are
+queued behind it.
+
+Tag word
+~~~~~~~~
+
+Each set has one tag word of 192 bits, of which 190 are used. It holds the state of all four ways and the
+replacement pointer, so that one read in S gives T all it needs. Tag macro m holds bits 64m+63 to 64m. The
+bits of way w begin at 47w.
+
+=========================  ===============  ======================================================
+bits (way w)               field            meaning
+=========================  ===============  ======================================================
+47w+26 to 47w              ``tag``          address bits 39:13
+47w+27                     ``valid``        the line holds data that may be read
+47w+28                     ``dirty``        the line differs from the L2
+47w+29                     ``fill_busy``    a fill of this way is in progress
+47w+30                     ``drop``         INVALIDATE found the line in use
+47w+34 to 47w+31           ``count``        reads taken by the owner that still await their write
+47w+46 to 47w+35           ``owner``        primitive sequence of the reads that pin the line
+189 to 188                 ``pointer``      first way to try as a victim in this set
+191 to 190                 (unused)         written as 0
+=========================  ===============  ======================================================
+
+Line states
+~~~~~~~~~~~
+
+A line is pinned while its ``count`` is not zero. An invalid way always has ``count`` 0. The flags of a way
+give these states:
+
+===========  =========  =============  ========  =========================================================
+state        ``valid``  ``fill_busy``  ``drop``  behaviour
+===========  =========  =============  ========  =========================================================
+invalid      0          0              0         misses, and is the first choice as a victim
+valid        1          0              0         hits. A victim is written back first if ``dirty`` is set
+filling      0          1              0 or 1    a fill is in progress. Only its head waiter reads it, from
+                                                 the critical beat, and only the head waiter's write lands
+failed       1          1              0 or 1    the fill ended with an AXI error. Reads return the error
+                                                 flag, and writes only decrement ``count``
+dropped      1          0              1         INVALIDATE found the line in use. It is written back if
+                                                 dirty and invalidated once it is free
+===========  =========  =============  ========  =========================================================
+
+Order rule
+----------
+
+The order rule keeps the quads of one line in arrival order and makes a later primitive wait for the writes
+of an earlier one. It is kept per line with ``count`` and ``owner``.
+
+A read from the read queue whose line has a miss-table entry is appended to that entry's wait list, whatever
+the state of the line, so quads of one line are always released in arrival order. Otherwise a read of a
+valid or failed line is taken when it is a helper quad, or when ``count`` is 0, or when ``owner`` is its own
+primitive and ``count`` is below 15. A taken read with nonzero coverage increments ``count`` and sets
+``owner`` to its primitive. A read of a valid or failed line that cannot be taken allocates an entry in the
+WAIT state and becomes the first record of its list. A read of a missing line allocates an entry in the FILL
+state and a victim way (see `Miss table`_).
+
+A read with zero coverage is a helper quad. It waits for a missing line and keeps its place in a wait list,
+but it neither waits for nor pins an earlier primitive's writes, and no write answers it. Its return holds
+the line as it stands when the bank is read.
+
+A write hits a way whose tag matches, whose ``count`` is not zero and whose ``owner`` is the write's
+primitive, whether the way is valid or still filling. It decrements ``count``, sets ``dirty`` if any byte
+enable is set, and writes its row under its byte enables. A write with all byte enables at 0 changes only
+the count. A write to a failed line only decrements ``count``. A write that hits no way is dropped, is
+reported as WRITE_DROPPED and changes no count. Writes are not put into wait lists.
+
+When ``count`` of a line with an entry in the WAIT state reaches zero, the entry starts its release. A
+fill-done operation starts the release of its entry when the list holds records, and frees the entry when it
+does not. One entry is released at a time, the lowest first. Its records are read ahead of the list head and
+sent through S back to back. A released quad skips the miss-table match but is checked again in T. The first
+released read with nonzero coverage takes the line for its primitive, and the following records of that
+primitive are taken behind it. A released quad that cannot be taken stops the release. It stays at the head
+of its list, the entry returns to WAIT, and the released quad behind it in T is discarded. The list head
+moves only when D takes a released quad, and the entry is freed in the D that takes its last record.
+
+Miss table
+----------
+
+The miss table has ``MISS_ENTRIES`` entries in flops. An entry is allocated for a line that misses and for a
+line whose quads must wait behind a pin. Its number is the AXI read ID of the line's fill.
+
+=============  ===================================================================
+field          contents
+=============  ===================================================================
+valid          the entry is in use
+state          FILL, WAIT or RELEASE
+line           address bits 39:7
+way            the way that holds or receives the line
+list           the wait list holds records
+head, tail     first record and the reserved slot at the end of the list
+=============  ===================================================================
+
+The fill engine keeps, for each entry, the critical row, the head waiter's return slot, the progress of the
+request and its beats, the error flag, and whether the forward and the fill-done operation have been issued.
+
+The wait lists are linked lists of 64-bit records in the wait-list store. Only reads are listed, since the
+data of a write is not stored there. A list always ends in a reserved slot that is not yet written, whose
+number is the last record's next pointer, so an append is a single write to the macro. The first append to a
+list takes two free slots. The 128 slots therefore hold at least 128 minus the number of entries with a
+list.
+
+=========  =========  ==================================================
+bits       field      contents
+=========  =========  ==================================================
+1:0        row        row of the quad in its line
+2          helper     the quad has zero coverage
+14:3       prim       primitive sequence
+21:15      slot       return slot
+28:22      next       number of the next record
+63:29                 0
+=========  =========  ==================================================
+
+The match in T compares the line address with all valid entries in one cycle. Its compare with the operation
+in D covers an entry that D frees as well as one that D allocates, so a quad cannot join a list that no
+entry owns. A read that misses claims its victim way in the same D in which it allocates its entry, and the
+way becomes filling at once. A way can be a victim when it is not pinned, not filling and has no entry.
+Invalid ways are chosen first, and otherwise the first candidate from ``pointer`` on. ``pointer`` then moves
+to the way after the victim.
+
+A read from the read queue that misses and finds no candidate way in its set is not taken. D moves it, with
+the read behind it in T, into a replay buffer of two reads, and S selects no read in that cycle. The read
+queue is not popped while the replay buffer holds a read. The first read is offered again once a D operation
+that writes the tag word of its set leaves a way with ``count`` 0 that is not filling, and the second
+follows it. Released quads and writes pass the replay buffer. The reason is given under `Protocol model
+findings`_.
+
+The quad that allocates an entry in FILL is its head waiter. It pins the new line at once, unless it is a
+helper quad, and it is returned from the critical beat (see `Fill`_) without a second pass through the
+pipeline.
+
+Fill
+----
+
+In the D that allocates a fill, the line is compared with every write-back not yet answered by B, in the
+awaiting-B list, the slots of the write-back buffer, the copy queue and the write-back request register. If
+it is found in none of them and the AR register is free, the AR register is loaded in that D, and
+``axi_arvalid`` is 1 in the next cycle. Otherwise the entry waits. The waiting entries are taken lowest
+first and compared again in the cycle before ``axi_arvalid``, and a line still found waits for the next B
+response and tries again. AXI keeps no order between reads and writes, so the L2 then returns the data that
+was written back. The request is a wrapping burst of four beats that begins at the critical row, the row of
+the head waiter.
+
+Beats are held in a fill buffer of two beats. ``axi_rready`` is driven from a register and is 1 while at
+most one beat will be held after the cycle. The row of a beat is the critical row plus the number of beats
+already received for its ID, so bursts of different IDs may interleave. Each beat is written into its bank.
+
+The critical beat is forwarded to the head waiter in the same cycle in which it is written into its bank,
+and never earlier, so the head waiter's write, which can only follow its return, always lands after the
+beat. The forward waits in one register for a cycle in which B holds no return and no merge. While it waits,
+S selects no read, write or released quad, so the wait is at most three cycles. Other quads of the line are
+not returned before the fill-done operation, so no other write to the line can come earlier.
+
+Once all four beats are in their banks and the forward has left, a fill-done operation passes through S.
+When nothing else waits, the cycle that writes the last beat also offers fill-done, so it is in S in the
+next cycle. Its D sets ``valid`` and clears ``fill_busy``. Later quads of the line therefore return after
+the head waiter. A read hits the line only after fill-done.
+
+Eviction and write-back
+-----------------------
+
+D sends the ways to be written back, up to four of one set, to a write-back request register, and holds
+while that register is still full. The register passes one way a cycle into a copy queue of four. A copy
+engine works on two victims at a time, each with its own slot of the write-back buffer, and copies one row a
+cycle into the buffer at address {slot, row}. It prefers a victim whose bank is not wanted by the operation
+in D or by a waiting beat. A slot holds its line address from the start of its copy to its last W beat. A
+write-back is a burst of four beats (see the *Interface of crummock-cc* for its AW fields), sent in the
+order in which copies finish. The W beats of a burst begin only after its AW handshake, and the slot is free
+again at the last W handshake.
+
+An entry of the awaiting-B list is made when the AW register is loaded, and is freed by the B response. An
+AW waits while the list is full. ``axi_bid`` names the slot, and the response belongs to the oldest
+write-back from that slot still awaiting B. ``axi_bready`` is driven from a register and is 0 only while a B
+error waits to be reported.
+
+A beat for a row of a victim waits while that row is still to be copied. This covers evicted victims as well
+as dropped and flushed lines, whose rows are copied after their D.
+
+Each bank serves one access a cycle, in this order of priority:
+
+1. the write of a merged row, from M,
+2. the access of the operation in D,
+3. a fill beat,
+4. an eviction read.
+
+Fill beats rank above eviction reads because on a miss stream R and W both run nearly every cycle. A beat
+that loses its bank costs an R cycle that the two-beat buffer cannot make up, while the copy engine can take
+a row for its other victim instead. The data does not rest on this order, since a beat waits for the copy of
+its victim row in any case.
+
+A slice whose eight byte enables are all set is written directly from D, and a slice with none set is not
+written. A slice with some but not all enables set is merged. D reads the whole row, B merges the bytes into
+the M register, and M writes the row back. While a merge is in B or M, its bank takes no other access. D
+holds an operation that needs that bank, and beats and eviction reads wait, so a read cannot return the row
+from before the merge.
+
+FLUSH and INVALIDATE
+--------------------
+
+A command sweeps the 64 sets with a counter, one sweep operation through S for each set. Both shader ports
+stay open during a sweep, because closing the read port while the sweep waits for pins would deadlock a wave
+whose writes wait for reads held at the port.
+
+FLUSH writes back each way that is valid, dirty and not filling, pinned or not, and leaves it valid and
+clean. A filling way is skipped, so the write of its head waiter stays in the cache. A failed line is not
+dirty.
+
+INVALIDATE writes back each way that is valid, unpinned, not filling and without an entry if it is dirty,
+and invalidates it. Any other way that holds a line gets the ``drop`` flag. A line with ``drop`` set keeps
+the normal order rule. Once its ``count`` is zero and it has no entry, it is written back if dirty and
+invalidated. The write that takes the count to zero, the fill-done operation of a line with an empty list,
+or the D that takes the last record of its list, does this.
+
+A command ends when its sweep is done, no ``drop`` flag is set, and every write-back that was awaiting B
+when the command started, or that the command caused, has its B response. The core then pulses ``cmd_done``.
+A miss stream beside the command keeps adding write-backs of its own, so the command does not wait for the
+awaiting-B list to empty.
+
+Errors
+------
+
+An error response on any beat of a fill marks the fill as failed. Its fill-done operation then puts the line
+in the failed state with ``dirty`` cleared and reports READ_ERROR once. The head waiter's return carries
+``sh_ret_error`` only if the critical beat itself had the error. The waiters of the line and later reads of
+it are returned with ``sh_ret_error`` set and pin the line as usual. The writes that answer them only
+decrement the count. The head waiter's write may reach the line while it is still filling, but its data is
+lost as well, since fill-done clears ``dirty``. A failed line is never written back. It is invalidated when
+its count is zero and it has no entry, and the next read of it misses again.
+
+An error response on B is reported as WRITE_ERROR with the line address, and nothing else is done. The data
+of that write-back is lost.
+
+The core reports each error event as a one-cycle pulse of ``err_valid`` with one bit of ``err_kind`` and the
+line address on ``err_addr``:
+
+==============  ===========================================================
+``err_kind``    event
+==============  ===========================================================
+bit 0           READ_ERROR, at the fill-done operation of a failed fill
+bit 1           WRITE_ERROR, a B response with an error
+bit 2           WRITE_DROPPED, a write that hit no way
+==============  ===========================================================
+
+When D and B report in the same cycle, the D event goes first and the B response is held, with
+``axi_bready`` at 0, until the next cycle.
+
+Clocks and crossings
+--------------------
+
+==========  ==========  =============  ==========================================================
+clock       port        period         logic
+==========  ==========  =============  ==========================================================
+core        ``clk``     1111 ps        queues, tag pipeline, miss table, banks, fill and eviction
+fabric      ``hclk``    2500 ps        AHB-Lite subordinate and registers
+==========  ==========  =============  ==========================================================
+
+The two clocks are asynchronous. A signal that crosses passes a two-flop synchronizer (``crummock_cc_sync``)
+with no reset. Events cross as toggle handshakes, in which a phase flop is flipped for each event and the
+other side compares the synchronized phase with its own. The data of an event is held stable from the toggle
+until it is acknowledged, so it crosses as a qualified bus.
+
+=====================  ================  ===========  ==========================================
+synchronizer           from              scheme       use
+=====================  ================  ===========  ==========================================
+``u_enable_sync``      CTRL.ENABLE       level        ``cfg_enable``, opens the read port
+``u_fabric_up_sync``   fabric out of     level        tells the core side that the fabric is in
+                       reset                          reset
+``u_command_sync``     command phase     toggle       a FLUSH or INVALIDATE, with its kind held
+``u_event_ack_sync``   error ack phase   toggle       frees the error transfer
+``u_core_ready_sync``  ``core_ready``    level        STATUS.CORE_RESET, holds new commands
+``u_accept_sync``      accept phase      toggle       the core has started the command
+``u_done_sync``        done phase        toggle       the command has ended, clears STATUS.BUSY
+``u_event_sync``       error phase       toggle       error kinds and line address held stable
+=====================  ================  ===========  ==========================================
+
+The first four are in ``u_ctrl`` on ``clk`` and the last four in ``u_regs`` on ``hclk``.
+
+A command that CMD takes is sent to the core side on the next ``hclk`` edge, and the core receives the
+one-cycle pulse ``cmd_valid`` 3 to 4 ``clk`` cycles later. Only one command is outstanding at a time, and
+the next one is sent only after ``cmd_done`` of the previous. STATUS.BUSY is 1 while a command is held, in
+transit or running, and it clears 2 to 3 ``hclk`` cycles after ``cmd_done``. While STATUS.CORE_RESET is 1 a
+command is held and sent once the core is ready.
+
+Error events from the core are collected on the ``clk`` side while a transfer to the fabric is in flight,
+with their kinds ORed and the address of the first kept. A round trip takes about 15 ns. The fabric ORs the
+kinds of each transfer into ERR_STATUS, after any W1C write in the same cycle. It loads ERR_ADDR only while
+ERR_STATUS is 0, so ERR_ADDR holds the first error recorded since ERR_STATUS was last 0. Note that events
+which arrive within one round trip are sent together, so after a clear in the middle of a burst of events
+ERR_ADDR can hold the first address of the batch rather than that of the first event after the clear.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are asynchronous at the pins, and
+each passes a two-flop reset synchronizer in its own domain whose output (``core_rst``, ``fabric_rst``) is
+the synchronous active-high reset of that domain, because ASAP7's scan flops have no asynchronous reset.
+``rst_n`` is also the AXI link's ARESETn and the reset of the shader ports, so the L2 slice and the shader
+engine drop their outstanding transfers with it.
+
+No port accepts a transfer while the logic behind it is in reset. At power-up both resets are asserted
+together. Either one may then be asserted alone at any time, also in traffic.
+
+A core reset alone empties both queues and clears the pipeline, the miss table, the fill and eviction engine
+and the core side of the crossings. When ``core_rst`` is released, the core runs a reset sweep that writes a
+cleared tag word to each of the 64 sets, which takes about 190 cycles. Nothing is written back, so the data
+of dirty lines is lost. ``core_ready`` stays 0 until the sweep ends, and the shader and AXI ready outputs
+stay 0 until then. The registers keep their values. Error events that the core raised before the reset are
+still delivered, each once. Those not yet sent are held through the reset and sent 5 cycles after
+``core_ready`` returns.
+
+A command that is running when the core is reset, or that is sent in the few cycles before STATUS.CORE_RESET
+reads 1, is ended by the reset and is not run afterwards. STATUS.BUSY clears during the reset. Nothing is
+lost by this, because the reset sweep invalidates all lines anyway. A command written while
+STATUS.CORE_RESET reads 1 is held and run once after the sweep.
+
+A fabric reset alone returns the registers to their reset values. CTRL.ENABLE becomes 0, so the read port
+closes about three ``clk`` cycles later. Reads already accepted are returned, and the write port stays open
+so that the writes answering them can land. A command that the core has started runs to its end, and
+STATUS.BUSY reads 1 until then. A command that was taken but not yet started is discarded. Error events
+raised during a fabric reset, and in the few cycles after it until the crossing runs again, are dropped. The
+AHB address phase has no reset, and a register write in the two cycles after ``hresetn`` rises, while
+``fabric_rst`` is still asserted, takes precedence over the reset, so the port works from the first cycle
+after ``hresetn`` rises.
+
+The side that leaves reset loads the other side's synchronized phase of each handshake instead of a
+constant, and its synchronizer flops are outside its own reset. A reset of either side alone therefore
+neither repeats a command nor creates or repeats an error event, provided that the reset is as long as the
+*Interface of crummock-cc* requires. The handshake phases are forced to 0 only
+while both sides are in reset, as at power-up.
+
+Modes and scan
+--------------
+
+The block has two modes. In ``func`` the clocks run as given above with ``scan_en`` and ``scan_mode`` at 0.
+In ``shift`` both clock ports run at 10,000 ps (100 MHz) with ``scan_en`` and ``scan_mode`` at 1.
+
+All flops are scan flops. The flops are stitched into eight chains by location after placement:
+``scan_in[6:0]`` to ``scan_out[6:0]`` on ``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``hclk``. No chain
+ends on the first flop of a synchronizer. ``scan_out`` is 0 in the RTL. ``scan_en`` is the test enable of
+each clock gate, so gated registers shift as well. ``scan_mode`` makes each reset synchronizer pass its pin
+straight through, so the resets are controlled from the pins during test.
+
+Clock gates are instantiated in the RTL through ``crummock_cc_clock_gate``. They gate the wide data
+registers that load only for some operations: the write data of T and D, the new tag word and the last
+written word of the bypass, the B, M and R data registers, the fill buffer and the forward register, the W
+data register, and the line addresses of the miss-table entries and of the awaiting-B list.
+
+Performance
+-----------
+
+Hit latency
+~~~~~~~~~~~
+
+A hit returns 6 cycles after its handshake at the port (`Tag pipeline`_), within the 7 allowed. The figure
+is counted from the handshake cycle to the cycle in which ``sh_ret_valid`` is 1.
+
+Throughput
+~~~~~~~~~~
+
+The block accepts one quad, read or write, a cycle. On a stream of misses the miss table limits the rate.
+The rate is stated against an L2 slice that returns the first read beat 160 cycles after the AR handshake
+and answers each write-back with B 160 cycles after its last W beat. At the least, an entry is held from its
+allocation in cycle 0, through the AR handshake in cycle 1 and the beats in cycles 161 to 164, until its
+fill-done operation frees it in cycle 165. In the RTL the AR is valid in the cycle after the allocating D,
+the last beat is in its bank about 2 cycles after it arrives, fill-done reaches D 2 cycles later, and the
+entry is allocated again 1 to 2 cycles after that. The hold time as built is therefore about 171 cycles.
+
+With N entries and a hold time of H cycles, the miss table allows at most N / H lines a cycle. The AXI read
+port allows 0.25, one beat a cycle with four beats a line. The target is min(N / 160, 0.25) lines a cycle,
+measured on a stream of reads that each miss a new line at consecutive line addresses, with each read
+answered by its write so that all victims are dirty.
+
+=====  =========  =========  ==================  ==========================
+N      N / 165    N / 171    min(N / 160, 0.25)  target met (H = 171)
+=====  =========  =========  ==================  ==========================
+32     0.194      0.187      0.200               no
+41     0.248      0.240      0.250               no
+42     0.255      0.246      0.250               no
+43     0.261      0.251      0.250               yes
+48     0.291      0.281      0.250               yes
+=====  =========  =========  ==================  ==========================
+
+Below 0.25 x H entries the rate is bound by the hold time and stays under the target. Above it the AXI read
+port binds. The shortest hold time puts the bound at 42 entries, and the hold time as built at 43.
+``MISS_ENTRIES`` is therefore set within 43 to 48 of its range. The upper end is the largest count accepted
+for the area of the block, and the value is chosen after the first synthesis as the one nearest to the
+planned 48,000 cells.
+
+*Open:* the value is not chosen yet, and the RTL default stays at 48 until it is.
+
+Each line of the miss stream takes three slots in S, for its allocation, its write and its fill-done
+operation. At 0.25 lines a cycle that is 0.75 of the slots of S.
+
+At 0.25 lines a cycle with all victims dirty, the R and W channels are both busy every cycle. A write-back
+slot is turned round in about 10 cycles (copy of four rows, AW, four W beats), so the 16 slots are far from
+binding. A line address stays in the awaiting-B list from its AW through four W beats and the 160 cycles to
+B, about 1 + 4 + 160 = 165 cycles, so 0.25 x 165 = 41 addresses await B in steady state. The list of 48
+leaves 7 entries of margin.
+
+Floorplan
+---------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+=============================  ======  ==============  ===========
+item                           count   size (um)       area (um2)
+=============================  ======  ==============  ===========
+``fakeram_256x64``             16      16.72 x 42.0    11,235.8
+``fakeregfile_64x64``          7       8.36 x 28.0     1,638.6
+``fakeregfile_128x64``         1       8.36 x 33.6     280.9
+macros                         24                      13,155.3
+standard cells, estimate       48,000                  6,500
+standard cells, synthesis      48,525                  7,303
+=============================  ======  ==============  ===========
+
+Before any synthesis the cell area was estimated at about 0.135 um2 a cell. At 52% utilization, counted over
+cells and macros, that gives a core of (6,500 + 13,155) / 0.52 = 37,800 um2. A rectangle of 1.6:1 then has a
+height of sqrt(37,800 / 1.6) = 154 um and a width of 1.6 x 154 = 246 um.
+
+A synthesis of the RTL at ``MISS_ENTRIES`` 48, before RTL freeze, gave 48,525 standard cells with an area of
+7,303 um2. The core then needs (7,303 + 13,155) / 0.52 = 39,340 um2, or about 251 x 157 um. The floorplan
+uses a die of 255.744 x 159.840 um (1.6:1) with a margin of 2.16 um on each side, so the core is 251.424 x
+155.520 um (39,101 um2) and the utilization is 52.3%. The die is a multiple of the macro placement grid,
+0.432 um in x and 2.16 um in y. The outline is fixed at RTL freeze from the synthesis of the frozen RTL.
+
+Placement
+~~~~~~~~~
+
+The data path is cut into four 64-bit slices, each placed as a column. From north to south, a column
+contains the write-queue slice and the return registers under its pins, its four way macros in two rows of
+two with the pins of each pair facing a channel between them, its write-back macro, and its R and W
+registers over its AXI data pins. Slices 0 and 1 are placed west of a central spine and slices 2 and 3 east
+of it. The spine contains the read queue, the tag and wait-list macros with the tag pipeline between them,
+the miss table, and the AXI control channels. The AHB registers and the synchronizers are placed in a strip
+at the east edge.
+
+A column is 45.36 um wide, which holds two macros (2 x 16.72 = 33.44 um), a channel of 11.49 um between
+their pins and a gap of 0.43 um to the next column. The spine is 54.43 um wide, and the four columns and the
+spine leave a strip of 251.42 - 4 x 45.36 - 54.43 = 15.55 um at the east edge. A column has 2 x 42.0 + 28.0
+= 112 um of macros in a core 155.5 um high. A band of 18.5 um under the north pins holds the write queue and
+the return registers, and the rest of the height, with the gaps between macros, holds the registers of the
+AXI data channels. No path crosses more than half the die in one cycle.
+
+Pins
+~~~~
+
+Pins on the north and south edges are on M5 and pins on the east edge are on M4, both at a pitch of 0.048
+um. Each slice's data bits are placed above and below its own column, and the control signals above and
+below the spine.
+
+=======  ======================================  ======  ===========  =======  ======
+edge     ports                                   pins    length (um)  tracks   share
+=======  ======================================  ======  ===========  =======  ======
+north    ``sh_rd_``, ``sh_wr_``, ``sh_ret_``     673     255.7        5,328    13%
+south    ``axi_``                                690     255.7        5,328    13%
+east     ``ahb_``, clocks, resets, scan          104     159.8        3,330    3%
+west     none                                    0       159.8        3,330    0%
+=======  ======================================  ======  ===========  =======  ======
+
+Of the north pins, 136 belong to each slice (64 of ``sh_wr_data``, 8 of ``sh_wr_be`` and 64 of
+``sh_ret_data``) and 129 to the spine. Of the south pins, 136 belong to each slice (64 of ``axi_rdata``, 64
+of ``axi_wdata`` and 8 of ``axi_wstrb``) and 146 to the spine. A slice's 136 pins on every second track take
+13 um of its 45.36 um column.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The delay outside the block at each
+interface, and what is left inside it for setup, are:
+
+===============  ===========  ============  ================  =============
+interface        period (ps)  outside (ps)  uncertainty (ps)  inside (ps)
+===============  ===========  ============  ================  =============
+``sh_``          1111         722           33                356
+``axi_``         1111         500           33                578
+``ahb_``         2500         1250          75                1175
+every port,      10000        5000          300               4700
+``shift``
+===============  ===========  ============  ================  =============
+
+The inside figure holds a register's clock-to-output and the wire to the pin, or the wire from the pin and a
+register's setup, with 5% on-chip variation on top. The shader ports therefore go straight into registers
+and come straight out of registers placed under the pins. At the AXI port, inputs go to registers or to very
+short logic, and outputs are driven from registers.
+
+Inside the block a register-to-register path has 1111 - 33 = 1078 ps. The macro views are typical only, so
+their clock-to-output of 218 ps and setup of 50 ps are taken with 10% derate, 240 ps and 55 ps. A path from
+a bank or tag macro to a register therefore has about 780 ps left for logic, wire and setup, which holds the
+way select and merge of B and the tag compare, bypass and order check of T. The miss-table match of T (a
+33-bit compare against all entries and a priority pick) starts from registers and has the whole cycle.
+
+Power grid
+----------
+
+The grid uses:
+
+- M1 and M2 rails along the cell rows,
+- M5 straps over the cell rows and over the macros,
+- M6 and M7 straps that take at most 25% of the tracks on each layer,
+- M7 feed points for VDD and VSS on a 40 um pitch.
+
+M2 and M6 are both horizontal, so the rails reach M6 only through M5, and M5 straps must cover the cell rows
+as well as the macros. The supply pins of the macros are horizontal M4 bars, which the M5 straps above them
+reach. The feed points are given to the IR analysis as the power sources. Over a core of 251 x 156 um the 40
+um pitch gives about 6 x 4 = 24 feed points for each net, and each feed point must lie on an M7 strap of its
+net.
+
+M7 has 251.424 / 0.064 = 3,929 vertical tracks over the core and M6 has 155.52 / 0.064 = 2,430 horizontal
+ones, so the straps may block at most 982 tracks of M7 and 607 of M6, counted with their spacing. The track
+share of M5, M6 and M7 is reported after the grid is built.
+
+For IR analysis each ``fakeram_256x64`` draws 1.6 mW and each two-port macro 0.9 mW, 16 x 1.6 + 8 x 0.9 =
+32.8 mW in all. The cells draw what the workload run gives them. The static drop is limited to 3% of the
+supply on each rail, which is 21 mV at the typical 0.7 V. The block is flat, so the whole of this limit
+belongs to this level, and flat timing across a hierarchy does not apply since there is only one level.
+
+Verification
+------------
+
+The self-checking testbench drives the ports with models of the shader engine, the L2 slice and an AHB-Lite
+manager, and compares each return and each L2 write with a reference model. Its L2 model answers with the
+latencies given under `Throughput`_, and streams beats when several bursts are waiting.
+
+========================  ==============================================================  ==========================
+run                       contents                                                        figures
+========================  ==============================================================  ==========================
+``+test=workload``        the miss stream of `Throughput`_, also the activity for power   ``miss_lines_per_cycle``,
+                                                                                          ``miss_entries``
+``+test=hits``            uncontended hits                                                ``hit_latency_cycles``
+``+test=order``           back-to-back quads to one line, two primitives on one line,
+                          helper quads, mixed byte enables, a miss to a line that awaits
+                          B, a wave that touches five lines of one set
+``+test=flush``           FLUSH and INVALIDATE in traffic, INVALIDATE of a pinned line
+``+test=errors``          RRESP error on the second beat with waiters of two primitives,
+                          BRESP error, dropped write, error registers
+``+test=core_reset``      ``rst_n`` alone in traffic, an access in the first cycle after
+                          the core is ready, a command written during the reset
+``+test=fabric_reset``    ``hresetn`` alone in traffic and after an error, a register
+                          access in the first cycle after the reset
+``+test=random``          random waves with back-pressure on all AXI channels and a
+                          command in traffic, run with ``+seed=1`` to ``+seed=4``
+========================  ==============================================================  ==========================
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The order and wait-list protocol is checked by two Murphi models in ``model/``, run by ``make model``.
+``order_messages`` models the messages between the shader engine, the block and the L2. ``order_pipeline``
+models the tag pipeline cycle by cycle with its tag words, miss entries and wait lists. Both check
+ownership, data, order and freedom from deadlock. ``model/README.rst`` gives their sizes, what they leave
+out and their run times.
+
+Protocol model findings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The models are described in `Protocol models`_. Both pass with the rules of this specification. Each of the
+cases below fails when its rule is switched off or removed in the model, and each is driven at the ports as
+a directed case of ``+test=order`` unless stated otherwise.
+
+The message model showed a deadlock in the rule that a miss whose set has no free way waits in its entry
+until a way frees. One primitive reads line A, then lines B and C of the same set, and each write waits for
+every read sent before its own. A takes an entry and waits for a way. B and C each take a way and pin it,
+and their writes wait for the return of A, which cannot come. In the block the same happens to a wave that
+touches five lines of one set, or whose later quads pin all four ways while an earlier miss waits. The fix
+is the replay buffer described under `Miss table`_. A miss claims its way when it allocates its entry, and a
+read that finds no candidate way or no free entry is not taken until one frees.
+
+The pipeline model showed these cases:
+
+==================================  ========================================================================
+rule removed                        failing case
+==================================  ========================================================================
+a released quad skips the match     R1 (primitive 1), R2 and R3 (primitive 2) to one missing line in
+                                    consecutive cycles. After the fill, W1 lands while R2 is released. R2
+                                    matches its own entry and is queued behind R3, and no write is left to
+                                    release the line
+a released quad keeps the order     R1 and R2 (primitive 1) and R3 (primitive 2) to one missing line. R3 is
+check                               released while primitive 1 still pins the line, and returns the data
+                                    from before W1
+the fill-done operation passes S    A and B in one set, A filling. The fill engine marks A valid at its
+                                    last beat, and a miss to B whose T took the older word from the bypass
+                                    writes the word back with A still filling, so A stays filling for ever
+the compare with D covers an entry  A release in D empties the list of A and frees its entry while a read
+that D frees                        of A in T matches that entry. The read joins a list that no entry owns
+                                    (not yet driven at the ports)
+the tag word is bypassed in T       a read that takes the tag word of two cycles ago claims a way that D
+                                    has just given to another line
+==================================  ========================================================================
+
+The models also fixed these rules, which the sections above give:
+
+- a write hits a way that is still filling when it is pinned by the write's primitive (`Order rule`_),
+- a way with a miss-table entry is never a victim, and INVALIDATE drops it instead of invalidating it
+  (`Miss table`_, `FLUSH and INVALIDATE`_),
+- a read of a valid line pinned by another primitive allocates an entry without a fill, and the write that
+  takes the count to zero starts its release (`Order rule`_),
+- dropped and failed lines keep the order rule and leave once their count is zero and they have no entry
+  (`FLUSH and INVALIDATE`_, `Errors`_),
+- a failed line is not written back, even when the head waiter's write reached it first (`Errors`_),
+- FLUSH skips a way that is still filling (`FLUSH and INVALIDATE`_),
+- a fill of a line that awaits B waits for the response (`Fill`_),
+- D writes the tag word only when it changes it (`Tag pipeline`_).
+
+The pipeline model releases one quad at a time, so that a blocked quad goes back ahead of the quads
+released after it. The RTL releases the quads of an entry back to back and discards the released quad in T
+behind a blocked one, which the model does not check. The model lets a fill-done operation pass ahead of the
+forward of the critical beat, while the RTL issues fill-done only after the forward, a case that the model
+covers.
