@@ -1,0 +1,146 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+.DEFAULT_GOAL := all
+
+DESIGN := crummock_cc
+THREADS ?= 6
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+MACROS := fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
+
+BUILD := build
+KIT := $(BUILD)/kit
+RESULTS := $(BUILD)/$(DESIGN)
+LOGS := $(RESULTS)/logs
+FLOW := flow
+TIME := /usr/bin/time -f '%e s wall, %M kB peak'
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/$(DESIGN).func.sdc
+NETLIST ?= $(RESULTS)/synth.v
+
+# a value within 42 to 48 overrides the rtl's default
+MISS_ENTRIES ?=
+RTL_PARAMETERS := $(if $(MISS_ENTRIES),-parameter MISS_ENTRIES=$(MISS_ENTRIES))
+
+LIBERTY := $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
+	SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export DESIGN THREADS PLATFORM_DIR MACROS RTL_PARAMETERS NETLIST
+export KIT_DIR := $(KIT)
+export RESULTS_DIR := $(RESULTS)
+export FLOW_DIR := $(FLOW)
+export SDC_FILE := $(SDC)
+export DESIGN_TOP := $(DESIGN)
+export RTL_FILES := $(RTL)
+export SYNTH_DIR := $(RESULTS)
+
+include tools/flow.mk
+
+STAGES := floorplan pins macros grid scan global detail
+
+.PHONY: all kit synth $(STAGES) ci ci-flow ci-checks early picture equivalence versions clean-layout FORCE
+
+all: detail picture
+
+# A stage reruns only when the content of its inputs or settings changed, not their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ $(foreach name,$(2),echo '$(name)=$($(name))';) sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# seven-layer kit
+
+KIT_FILES := $(addprefix $(KIT)/,tech.lef rcx_patterns.rules setRC.tcl make_tracks.tcl asap7.lyt asap7.lyp)
+
+kit: $(KIT)/kit.done
+
+$(KIT)/kit.inputs: $(FLOW)/derive_kit.py FORCE
+	$(call stamp,$(FLOW)/derive_kit.py,PLATFORM_DIR)
+
+$(KIT)/kit.done: $(KIT)/kit.inputs
+	python3 $(FLOW)/derive_kit.py --platform $(PLATFORM_DIR) --out $(KIT)
+	touch $@
+
+$(KIT_FILES): $(KIT)/kit.done ;
+
+# synthesis
+
+synth: $(RESULTS)/synth.v
+
+$(RESULTS)/synth.inputs: $(RTL) $(SDC) tools/synth.tcl $(KIT)/kit.done FORCE
+	$(call stamp,$(filter-out FORCE,$^),RTL_PARAMETERS MACROS)
+
+$(RESULTS)/synth.v: $(RESULTS)/synth.inputs
+	@mkdir -p $(LOGS)
+	rm -rf $(RESULTS)/stages
+	$(TIME) -o $(LOGS)/synth.time $(run_synthesis) 2>&1 | tee $(LOGS)/synth.log
+
+# layout stages, each from the database of the one before
+
+floorplan_inputs := $(NETLIST) $(FLOW)/geometry.tcl $(FLOW)/libraries.tcl $(KIT)/kit.done
+pins_inputs := $(RESULTS)/floorplan.odb $(FLOW)/geometry.tcl
+macros_inputs := $(RESULTS)/pins.odb $(FLOW)/geometry.tcl
+grid_inputs := $(RESULTS)/macros.odb $(FLOW)/grid_share.tcl
+scan_inputs := $(RESULTS)/grid.odb
+global_inputs := $(RESULTS)/scan.odb $(SDC) $(FLOW)/libraries.tcl $(FLOW)/stitch.tcl $(FLOW)/trace_chains.tcl $(FLOW)/timing.tcl
+detail_inputs := $(RESULTS)/global.odb $(SDC) $(FLOW)/libraries.tcl $(FLOW)/trace_chains.tcl $(FLOW)/timing.tcl
+
+$(STAGES): %: $(RESULTS)/%.odb
+
+$(RESULTS)/%.inputs: $$($$*_inputs) $(FLOW)/%.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),DESIGN MACROS)
+
+$(RESULTS)/%.odb: $(RESULTS)/%.inputs
+	@mkdir -p $(LOGS) $(RESULTS)/reports
+	$(TIME) -o $(LOGS)/$*.time $(call run_layout,$(FLOW)/$*.tcl) 2>&1 | tee $(LOGS)/$*.log
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb ;
+
+# checks held in ci on the globally placed design
+
+ci: ci-flow equivalence early
+
+ci-flow: ci-checks
+
+ci-checks: $(RESULTS)/global.odb
+	$(call run_layout,$(FLOW)/ci_checks.tcl) 2>&1 | tee $(LOGS)/ci_checks.log
+
+# sign-off's early checks of the constraints and taps on the same database
+
+early: $(RESULTS)/global.def
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/global.def
+
+# picture of the placed design, drawn by openroad from the def
+
+picture: $(RESULTS)/detail.png
+
+$(RESULTS)/detail.png: $(RESULTS)/detail.odb $(FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(FLOW)/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+# equivalence of the placed netlist with the rtl, scan held off
+
+EQUIVALENCE_DIR := $(RESULTS)/equivalence
+
+equivalence: $(EQUIVALENCE_DIR)/pass
+
+$(EQUIVALENCE_DIR)/pass: $(RESULTS)/detail.odb $(RESULTS)/synth.v $(RTL) tools/equivalence.yaml tools/strip_scan_outputs.py
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in/liberty
+	$(call run_reference,$(RTL),$(EQUIVALENCE_DIR)/in/reference.v) 2>&1 | tee $(LOGS)/reference.log
+	python3 tools/strip_scan_outputs.py $(RESULTS)/detail.v $(EQUIVALENCE_DIR)/in/placed.v
+	cp -r $(RESULTS)/stages $(EQUIVALENCE_DIR)/in/stages
+	for lib in $(LIBERTY); do zcat -f $$lib > $(EQUIVALENCE_DIR)/in/liberty/$$(basename $$lib .gz); done
+	$(call run_equivalence,$(EQUIVALENCE_DIR)) 2>&1 | tee $(LOGS)/equivalence.log
+	touch $@
+
+versions:
+	@$(tool_versions)
+
+clean-layout:
+	rm -f $(foreach stage,$(STAGES),$(RESULTS)/$(stage).odb $(RESULTS)/$(stage).def $(RESULTS)/$(stage).inputs)
+
+FORCE:

@@ -1,0 +1,113 @@
+set database [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "$::env(RESULTS_DIR)/global.odb"}]
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $database
+set block [ord::get_db_block]
+set faults {}
+
+# constraints, noting every query that finds nothing
+set unmatched {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command {}
+    proc ::$command {args} [string map [list COMMAND $command] {
+        set found [::sta::COMMAND {*}$args]
+        if {[llength $found] == 0 && "-quiet" ni $args} {
+            lappend ::unmatched "COMMAND $args"
+        }
+        return $found
+    }]
+}
+source $::env(SDC_FILE)
+foreach query $unmatched {
+    lappend faults "constraint matches nothing: $query"
+}
+
+# every endpoint timed
+set report $::env(RESULTS_DIR)/reports/ci_check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock > $report
+set handle [open $report]
+set text [string trim [read $handle]]
+close $handle
+if {$text ne ""} {
+    lappend faults "unconstrained endpoints or unclocked registers, see $report"
+}
+
+# macros inside the core, on the placement grid, in a legal orientation and apart from each other
+set core [$block getCoreArea]
+set site [lindex [$block getRows] 0]
+set site_width [[$site getSite] getWidth]
+set row_height [[$site getSite] getHeight]
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lappend macros $inst
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+        lappend faults "macro $name is not fixed in place"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "macro $name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+        lappend faults "macro $name is off the placement grid"
+    }
+    if {[$inst getOrient] in {MY R180} && ![$master getSymmetryY]} {
+        lappend faults "macro $name is mirrored against its symmetry"
+    }
+    if {[$inst getOrient] in {MX R180} && ![$master getSymmetryX]} {
+        lappend faults "macro $name is mirrored against its symmetry"
+    }
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+        lappend faults "macro $name is turned ([$inst getOrient])"
+    }
+}
+for {set first 0} {$first < [llength $macros]} {incr first} {
+    set box [[lindex $macros $first] getBBox]
+    foreach other [lrange $macros [expr {$first + 1}] end] {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend faults "macros [[lindex $macros $first] getName] and [$other getName] overlap"
+        }
+    }
+}
+if {[llength $macros] != 24} {
+    lappend faults "[llength $macros] macros where the floorplan has 24"
+}
+
+# supplies: every supply pin on its net, and each net's grid in one piece
+set open_pins 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $expected} {
+            incr open_pins
+            if {$open_pins <= 10} {
+                lappend faults "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+            }
+        }
+    }
+}
+if {$open_pins > 10} {
+    lappend faults "[expr {$open_pins - 10}] more supply pins off their nets"
+}
+foreach net_name {VDD VSS} {
+    if {[catch {check_power_grid -net $net_name -floorplanning} message]} {
+        lappend faults "supply $net_name: $message"
+    }
+}
+
+foreach fault $faults {
+    puts "ci: $fault"
+}
+if {[llength $faults]} {
+    error "ci: [llength $faults] faults in $database"
+}
+puts "ci: constraints, endpoints, macros and supplies are clean in $database"
