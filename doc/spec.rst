@@ -747,8 +747,12 @@ The models also fixed these rules, which the sections above give:
 - a fill of a line that awaits B waits for the response (`Fill`_),
 - D writes the tag word only when it changes it (`Tag pipeline`_).
 
-The pipeline model releases one quad at a time, so that a blocked quad goes back ahead of the quads
-released after it. The RTL releases the quads of an entry back to back and discards the released quad in T
-behind a blocked one, which the model does not check. The model lets a fill-done operation pass ahead of the
-forward of the critical beat, while the RTL issues fill-done only after the forward, a case that the model
-covers.
+The pipeline model uses the release, replay, fill and admission rules of this specification. The release
+engine sends the quads of an entry back to back, and a refused quad kills the released quad behind it. A
+held read goes into the replay buffer of two reads with the read behind it. The head waiter pins the line at
+allocation and returns with the critical beat, and fill-done follows the forward. Admission counts the
+entries that D and a fill-done in T free in the same cycle. The model fails when the kill, the hold of the
+read behind, the stop of reads in the hold cycle, the wait of fill-done for the forward or the count of the
+read in D at admission is removed, as ``model/README.rst`` lists. The model has no stall of D, no wait-list slot count, no fill
+error, no sweep and no count limit, and with three reads it never reaches a fill-done whose list holds
+waiters while a read waits for admission with every entry in use. Those cases are left to the testbench.
