@@ -1,5 +1,5 @@
 module crummock_cc #(
-    parameter int MISS_ENTRIES = 48
+    parameter int MISS_ENTRIES = 43
 ) (
     input  logic         clk,
     input  logic         rst_n,
