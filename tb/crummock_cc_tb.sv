@@ -1,0 +1,1372 @@
+module crummock_cc_tb;
+
+    import crummock_cc_model_pkg::*;
+
+    localparam bit [7:0] CTRL = 8'h00;
+    localparam bit [7:0] CMD = 8'h04;
+    localparam bit [7:0] STATUS = 8'h08;
+    localparam bit [7:0] ERR_STATUS = 8'h0C;
+    localparam bit [7:0] ERR_ADDR = 8'h10;
+    localparam bit [7:0] ERR_ADDR_HI = 8'h14;
+    localparam bit [7:0] PARAM = 8'h18;
+
+    logic         clk = 0;
+    logic         rst_n = 0;
+    logic         hclk = 0;
+    logic         hresetn = 0;
+    logic         scan_en = 0;
+    logic         scan_mode = 0;
+    logic [7:0]   scan_in = 0;
+    logic [7:0]   scan_out;
+
+    logic         sh_rd_valid;
+    logic         sh_rd_ready;
+    logic [39:0]  sh_rd_addr;
+    logic         sh_rd_bpp64;
+    logic [3:0]   sh_rd_coverage;
+    logic [11:0]  sh_rd_prim;
+    logic [6:0]   sh_rd_slot;
+    logic         sh_wr_valid;
+    logic         sh_wr_ready;
+    logic [39:0]  sh_wr_addr;
+    logic [255:0] sh_wr_data;
+    logic [31:0]  sh_wr_be;
+    logic [11:0]  sh_wr_prim;
+    logic         sh_ret_valid;
+    logic [255:0] sh_ret_data;
+    logic [6:0]   sh_ret_slot;
+    logic         sh_ret_error;
+
+    logic         axi_arvalid;
+    logic         axi_arready;
+    logic [5:0]   axi_arid;
+    logic [39:0]  axi_araddr;
+    logic [7:0]   axi_arlen;
+    logic [2:0]   axi_arsize;
+    logic [1:0]   axi_arburst;
+    logic         axi_rvalid;
+    logic         axi_rready;
+    logic [5:0]   axi_rid;
+    logic [255:0] axi_rdata;
+    logic [1:0]   axi_rresp;
+    logic         axi_rlast;
+    logic         axi_awvalid;
+    logic         axi_awready;
+    logic [5:0]   axi_awid;
+    logic [39:0]  axi_awaddr;
+    logic [7:0]   axi_awlen;
+    logic [2:0]   axi_awsize;
+    logic [1:0]   axi_awburst;
+    logic         axi_wvalid;
+    logic         axi_wready;
+    logic [255:0] axi_wdata;
+    logic [31:0]  axi_wstrb;
+    logic         axi_wlast;
+    logic         axi_bvalid;
+    logic         axi_bready;
+    logic [5:0]   axi_bid;
+    logic [1:0]   axi_bresp;
+
+    logic         ahb_hsel;
+    logic [7:0]   ahb_haddr;
+    logic [1:0]   ahb_htrans;
+    logic         ahb_hwrite;
+    logic [2:0]   ahb_hsize;
+    logic [31:0]  ahb_hwdata;
+    logic         ahb_hready;
+    logic         ahb_hreadyout;
+    logic         ahb_hresp;
+    logic [31:0]  ahb_hrdata;
+
+    crummock_cc dut (.*);
+
+    crummock_cc_shader_engine u_shader (.*);
+
+    crummock_cc_l2_slice u_l2 (.*);
+
+    crummock_cc_ahb_manager u_ahb (.*);
+
+    crummock_cc_model model;
+    real          period_ns = 1.111;
+    string        test = "workload";
+    int           seed = 1;
+    bit [31:0]    random_state = 32'h2545_F491;
+    int           errors = 0;
+    longint       cycle = 0;
+    int           miss_entries = 0;
+    bit [11:0]    prim_counter = 0;
+
+    // core reset and enable tracking
+    int           core_reset_edges = 0;
+    longint       core_release_cycle = 0;
+    longint       core_ready_cycle = 0;
+    bit           core_ready_seen = 0;
+    longint       read_open_cycle = 0;
+    bit           read_open_seen = 0;
+    bit           enable_shadow = 0;
+    longint       enable_change_cycle = 0;
+    bit           write_ready_before = 0;
+    bit           write_valid_before = 0;
+
+    // traffic
+    bit [32:0]    pool [$];
+    bit           line_bpp64 [bit [32:0]];
+    bit           traffic_stop = 0;
+    bit           traffic_running = 0;
+    bit           reread_running = 0;
+    int           waves_max_prims = 3;
+    int           waves_max_quads = 6;
+    int           helper_percent = 10;
+    int           wait_for_percent = 20;
+
+    // watchdog
+    logic         watchdog_busy = 0;
+    longint       watchdog_progress = 0;
+
+    crummock_cc_watchdog u_watchdog (
+        .clk           (clk),
+        .busy          (watchdog_busy),
+        .last_progress (watchdog_progress),
+        .cycle         (cycle)
+    );
+
+    // core clock in whole picoseconds, so that 1.111 ns is not rounded to 1.112 ns
+    initial begin
+        real value;
+        real high_ns;
+        if ($value$plusargs("period_ns=%f", value))
+            period_ns = value;
+        high_ns = real'(longint'(period_ns * 500.0)) / 1000.0;
+        forever begin
+            #(high_ns) clk = 1;
+            #(period_ns - high_ns) clk = 0;
+        end
+    end
+
+    // fabric clock, offset so that its edges drift against the core clock
+    initial begin
+        #0.37;
+        forever #1.25 hclk = ~hclk;
+    end
+
+    function automatic bit [31:0] random32();
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 17);
+        random_state = random_state ^ (random_state << 5);
+        return random_state;
+    endfunction
+
+    function automatic int random_range(int low, int high);
+        if (high <= low)
+            return low;
+        return low + int'(random32() % (high - low + 1));
+    endfunction
+
+    function automatic bit chance(int percent);
+        return int'(random32() % 100) < percent;
+    endfunction
+
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= 20)
+            $display("ERROR %t tb: %s", $time, message);
+    endfunction
+
+    function automatic int total_errors();
+        return errors + u_shader.errors + u_l2.errors + u_ahb.errors;
+    endfunction
+
+    // monitors
+    always @(posedge clk) begin
+        cycle = cycle + 1;
+        if (!rst_n) begin
+            core_reset_edges = core_reset_edges + 1;
+            core_release_cycle = cycle;
+            core_ready_seen = 0;
+            read_open_seen = 0;
+
+            // rst_n passes a two-flop synchronizer, so an open write port stays open for two more edges
+            if (core_reset_edges == 1 && write_ready_before && !write_valid_before && !sh_wr_ready)
+                fail("sh_wr_ready fell at the first edge after rst_n, before the reset synchronizer");
+        end
+        else begin
+            core_reset_edges = 0;
+            if (!core_ready_seen && sh_wr_ready) begin
+                core_ready_seen = 1;
+                core_ready_cycle = cycle;
+            end
+            if (!read_open_seen && sh_rd_ready) begin
+                read_open_seen = 1;
+                read_open_cycle = cycle;
+            end
+        end
+
+        // no port takes a transfer while the core is in reset or in its reset sweep of 64 sets
+        if ((core_reset_edges > 3 || (rst_n && cycle - core_release_cycle <= 64))
+            && (sh_rd_ready || sh_wr_ready || axi_rready || axi_bready))
+            fail("a ready output is 1 during the core reset or its sweep");
+        if ((core_reset_edges > 3 || (rst_n && !core_ready_seen))
+            && (sh_ret_valid || axi_arvalid || axi_awvalid || axi_wvalid))
+            fail("a valid output is 1 before the core is ready");
+        if (!enable_shadow && cycle - enable_change_cycle > 24 && sh_rd_ready)
+            fail("sh_rd_ready is 1 while CTRL.ENABLE is 0");
+        if (scan_out !== 8'd0)
+            fail("scan_out is not 0");
+        write_ready_before = rst_n && sh_wr_ready;
+        write_valid_before = sh_wr_valid;
+
+        watchdog_busy <= !(u_shader.idle() && u_l2.idle());
+        watchdog_progress <= (u_shader.last_progress > u_l2.last_progress) ? u_shader.last_progress
+                                                                           : u_l2.last_progress;
+    end
+
+    // helpers
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    function automatic bit [39:0] quad_address(bit [32:0] line, int quad, bit bpp64);
+        if (bpp64)
+            return {line, 2'(quad), 5'd0};
+        return {line, 3'(quad), 4'd0};
+    endfunction
+
+    function automatic bit [32:0] make_line(int set, int tag);
+        return {27'(tag), 6'(set)};
+    endfunction
+
+    function automatic bit [11:0] new_prim();
+        prim_counter = prim_counter + 1;
+        while (u_shader.prim_in_use(prim_counter))
+            prim_counter = prim_counter + 1;
+        return prim_counter;
+    endfunction
+
+    function automatic int send(bit [32:0] line, int quad, bit bpp64, bit [3:0] coverage, bit [11:0] prim,
+                                bit hold = 0, longint earliest = 0, int wait_for_id = -1,
+                                bit [31:0] write_mask = 32'hFFFF_FFFF, int wait_from_id = -1);
+        return u_shader.queue_read(quad_address(line, quad, bpp64), bpp64, coverage, prim, hold, earliest,
+                                   wait_for_id, write_mask, wait_from_id);
+    endfunction
+
+    task automatic wait_returned(int id, int limit, string what);
+        int waited;
+        waited = 0;
+        while (!u_shader.returned(id) && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!u_shader.returned(id))
+            fail($sformatf("%s: read %0d has not returned after %0d cycles", what, id, limit));
+    endtask
+
+    task automatic wait_quiet(int limit, string what);
+        int waited;
+        waited = 0;
+        while (!(u_shader.idle() && u_l2.idle()) && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!(u_shader.idle() && u_l2.idle()))
+            fail($sformatf("%s: traffic still outstanding after %0d cycles (%0d reads outstanding)", what, limit,
+                           u_shader.outstanding()));
+        wait_cycles(16);
+    endtask
+
+    task automatic reg_write(bit [7:0] addr, bit [31:0] data);
+        u_ahb.write(addr, data);
+        if (addr == CTRL && enable_shadow != data[0]) begin
+            enable_shadow = data[0];
+            enable_change_cycle = cycle;
+        end
+    endtask
+
+    task automatic reg_read(bit [7:0] addr, output bit [31:0] data);
+        u_ahb.read(addr, data);
+    endtask
+
+    task automatic reg_expect(bit [7:0] addr, bit [31:0] expected, string what);
+        u_ahb.expect_read(addr, expected, what);
+    endtask
+
+    task automatic command(bit invalidate, int limit, string what);
+        bit [31:0] status;
+        int        polls;
+        int        since [bit [32:0]];
+        string     problem;
+        foreach (model.versions[line])
+            since[line] = model.newest_version(line);
+        model.command_active = 1;
+        reg_write(CMD, invalidate ? 32'd2 : 32'd1);
+        reg_read(STATUS, status);
+        if (!status[0])
+            fail($sformatf("%s: STATUS.BUSY is 0 right after the command was written", what));
+        polls = 0;
+        while (status[0] && polls < limit) begin
+            wait_cycles(20);
+            reg_read(STATUS, status);
+            polls++;
+        end
+        if (status[0])
+            fail($sformatf("%s: the command has not ended after %0d polls", what, limit));
+        model.command_active = 0;
+
+        // every write accepted before the command is in the L2 once STATUS.BUSY is 0
+        foreach (since[line]) begin
+            problem = model.check_flushed(line, u_l2.peek(line), since[line]);
+            if (problem != "")
+                fail($sformatf("%s: %s", what, problem));
+        end
+    endtask
+
+    task automatic compare_memory(string what);
+        string problem;
+        int    count;
+        count = 0;
+        if (traffic_running || !u_shader.idle())
+            fail($sformatf("%s: the L2 is compared while traffic is running", what));
+        foreach (model.versions[line]) begin
+            problem = model.compare_memory(line, u_l2.peek(line));
+            if (problem != "")
+                fail($sformatf("%s: %s", what, problem));
+            count++;
+        end
+        foreach (u_l2.memory[line])
+            if (!model.versions.exists(line))
+                fail($sformatf("%s: line %h was written back but never read", what, line));
+        $display("INFO %s: %0d lines of the L2 compared with the model", what, count);
+    endtask
+
+    task automatic flush_and_compare(string what);
+        wait_quiet(40000, what);
+        command(0, 2000, what);
+        wait_quiet(4000, what);
+        compare_memory(what);
+    endtask
+
+    task automatic wait_core_ready(int limit, string what);
+        int waited;
+        waited = 0;
+        while (!(rst_n && sh_wr_ready) && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!sh_wr_ready)
+            fail($sformatf("%s: the core is not ready %0d cycles after reset", what, limit));
+    endtask
+
+    // rst_n also resets the AXI link and the shader ports, so whatever is in flight is dropped and the L2
+    // holds the truth again
+    task automatic assert_core_reset();
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 0;
+        u_shader.drop_all();
+        u_l2.drop_all();
+        model.core_reset();
+        foreach (model.versions[line])
+            model.reload_line(line, u_l2.peek(line));
+    endtask
+
+    task automatic release_core_reset();
+        @(posedge clk);
+        #(period_ns * 0.6);
+        rst_n = 1;
+    endtask
+
+    // traffic
+
+    function automatic void make_pool(int sets, int tags_per_set, int set_base, int tag_base, int scattered);
+        pool.delete();
+        for (int s = 0; s < sets; s++)
+            for (int t = 0; t < tags_per_set; t++) begin
+                bit [32:0] line;
+                line = make_line(set_base + s * 5 % 64, tag_base + t * 7 + s);
+                pool.push_back(line);
+                line_bpp64[line] = chance(50);
+            end
+        for (int i = 0; i < scattered; i++) begin
+            bit [32:0] line;
+            line = make_line(random_range(0, 63), tag_base + 500 + i);
+            pool.push_back(line);
+            line_bpp64[line] = chance(50);
+        end
+    endfunction
+
+    // a wave holds quads of a few primitives, and a write may wait for an earlier read of its wave
+    function automatic void queue_wave();
+        int wave_ids [$];
+        int prims;
+        prims = random_range(1, waves_max_prims);
+        for (int p = 0; p < prims; p++) begin
+            bit [11:0] prim;
+            bit        used [bit [39:0]];
+            int        quads;
+            prim = new_prim();
+            used.delete();
+            quads = random_range(1, waves_max_quads);
+            for (int q = 0; q < quads; q++) begin
+                bit [32:0] line;
+                bit        bpp64;
+                int        quad;
+                bit [3:0]  coverage;
+                int        wait_for;
+                int        id;
+                bit [39:0] addr;
+                line = pool[random_range(0, pool.size() - 1)];
+                bpp64 = line_bpp64[line];
+                quad = random_range(0, bpp64 ? 3 : 7);
+                addr = quad_address(line, quad, bpp64);
+                if (used.exists(addr))
+                    continue;
+                used[addr] = 1;
+                coverage = chance(helper_percent) ? 4'd0 : 4'(random_range(1, 15));
+                wait_for = -1;
+                if (wave_ids.size() != 0 && chance(wait_for_percent))
+                    wait_for = wave_ids[random_range(0, wave_ids.size() - 1)];
+                id = send(line, quad, bpp64, coverage, prim, 0, 0, wait_for);
+                wave_ids.push_back(id);
+            end
+        end
+    endfunction
+
+    task automatic traffic(int waves);
+        for (int w = 0; w < waves && !traffic_stop; w++) begin
+            while (u_shader.requests.size() > 12 && !traffic_stop)
+                @(posedge clk);
+            if (!traffic_stop)
+                queue_wave();
+        end
+        traffic_running = 0;
+    endtask
+
+    // the flag is set before the fork so that a wait right after it cannot miss the generator
+    task automatic start_traffic(int waves);
+        traffic_stop = 0;
+        traffic_running = 1;
+        fork
+            traffic(waves);
+        join_none
+    endtask
+
+    task automatic wait_traffic_done(int limit);
+        int waited;
+        waited = 0;
+        while (traffic_running && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (traffic_running)
+            fail("the traffic generator did not finish");
+    endtask
+
+    // start-up
+
+    task automatic start_up();
+        bit [31:0] param;
+        rst_n = 0;
+        hresetn = 0;
+        wait_cycles(24);
+        u_ahb.checking = 1;
+        @(negedge hclk);
+        hresetn = 1;
+        release_core_reset();
+        wait_core_ready(3000, "start-up");
+        wait_cycles(1);
+        if (core_ready_seen)
+            $display("INFO core ready %0d cycles after rst_n rose", core_ready_cycle - core_release_cycle);
+        reg_expect(STATUS, 32'd0, "start-up");
+        reg_read(PARAM, param);
+        miss_entries = int'(param[7:0]);
+        if (param[31:8] != 24'h04_40 || miss_entries < 42 || miss_entries > 48)
+            fail($sformatf("PARAM reads %h, expected 4 ways, 64 sets and 42 to 48 entries", param));
+        u_l2.miss_entries = miss_entries;
+        reg_write(CTRL, 32'd1);
+        wait_cycles(30);
+        if (!sh_rd_ready)
+            fail("sh_rd_ready is 0 after CTRL.ENABLE was set");
+    endtask
+
+    function automatic int count_between(ref longint cycles [$], input longint low, input longint high);
+        int count;
+        count = 0;
+        foreach (cycles[i])
+            if (cycles[i] > low && cycles[i] <= high)
+                count++;
+        return count;
+    endfunction
+
+    // miss stream over consecutive lines with dirty victims
+
+    task automatic test_workload();
+        int        lines;
+        int        rereads;
+        int        first;
+        int        last;
+        longint    window;
+        real       rate;
+        bit [32:0] base;
+        bit [11:0] prim;
+        $display("COVERS design review findings 2 5 9, every entry of the awaiting-B list");
+        u_shader.write_delay_min = 2;
+        u_shader.write_delay_max = 2;
+        u_shader.full_enables = 1;
+        u_shader.discard_percent = 0;
+        lines = 1200;
+        rereads = 48;
+        base = 33'h0_0001_0000;
+        for (int i = 0; i < lines; i++) begin
+            if (i % 4 == 0)
+                prim = new_prim();
+            void'(send(base + 33'(i), i % 4, 1, 4'hF, prim));
+        end
+
+        // the lines evicted last come back at once, while many of their write-backs await B
+        for (int i = 0; i < rereads; i++) begin
+            if (i % 4 == 0)
+                prim = new_prim();
+            void'(send(base + 33'(lines - 256 - rereads + i), (i + 1) % 4, 1, 4'hF, prim));
+        end
+        wait_quiet(60000, "workload");
+        if (u_l2.reads_requested != lines + rereads)
+            fail($sformatf("workload: %0d fills for %0d missing lines", u_l2.reads_requested, lines + rereads));
+        if (u_l2.write_backs != lines + rereads - 256)
+            fail($sformatf("workload: %0d write-backs, expected one for each of the %0d dirty victims",
+                           u_l2.write_backs, lines + rereads - 256));
+        first = 320;
+        last = 1120;
+        window = u_l2.fill_done_cycles[last] - u_l2.fill_done_cycles[first];
+        rate = real'(last - first) / real'(window);
+        $display("INFO R channel in the window: %0d cycles stalled by axi_rready, %0d cycles with no beat to send",
+                 count_between(u_l2.r_stall_cycles, u_l2.fill_done_cycles[first], u_l2.fill_done_cycles[last]),
+                 count_between(u_l2.r_empty_cycles, u_l2.fill_done_cycles[first], u_l2.fill_done_cycles[last]));
+        $display("FIGURE miss_lines_per_cycle %0.4f", rate);
+        $display("FIGURE miss_entries %0d", miss_entries);
+        $display("FIGURE steady_start_ns %0.1f", real'(u_l2.fill_done_cycles[first]) * period_ns);
+        $display("FIGURE steady_end_ns %0.1f", real'(u_l2.fill_done_cycles[last]) * period_ns);
+
+        // finding 9 on every entry of the awaiting-B list, with the miss table otherwise idle
+        wait_quiet(4000, "workload");
+        reread_running = 1;
+        fork
+            reread_written_back();
+        join_none
+        command(1, 4000, "INVALIDATE of dirty lines");
+        reread_running = 0;
+        flush_and_compare("workload");
+    endtask
+
+    // every line whose write-back address is taken is read again at once, so its fill must wait for B
+    task automatic reread_written_back();
+        longint seen;
+        int     count;
+        seen = u_l2.last_aw_cycle;
+        count = 0;
+        while (reread_running) begin
+            @(posedge clk);
+            if (u_l2.last_aw_cycle != seen) begin
+                seen = u_l2.last_aw_cycle;
+                void'(send(u_l2.last_aw_line, count % 4, 1, 4'hF, new_prim()));
+                count++;
+            end
+        end
+        $display("INFO %0d lines read again as their write-back started", count);
+    endtask
+
+    // uncontended hits, registers, the closed read port
+
+    task automatic test_registers();
+        bit [31:0] data;
+        reg_expect(CTRL, 32'd1, "registers");
+        reg_expect(CMD, 32'd0, "registers");
+        reg_expect(STATUS, 32'd0, "registers");
+        reg_expect(ERR_STATUS, 32'd0, "registers");
+        reg_expect(ERR_ADDR, 32'd0, "registers");
+        reg_expect(ERR_ADDR_HI, 32'd0, "registers");
+        reg_expect(8'h1C, 32'd0, "unused address");
+        reg_expect(8'h20, 32'd0, "unused address");
+        reg_expect(8'h40, 32'd0, "unused address");
+        reg_expect(8'hFC, 32'd0, "unused address");
+        reg_write(CTRL, 32'hFFFF_FFFF);
+        reg_expect(CTRL, 32'd1, "CTRL holds only ENABLE");
+        reg_write(STATUS, 32'hFFFF_FFFF);
+        reg_write(PARAM, 32'd0);
+        reg_write(ERR_ADDR, 32'hFFFF_FFFF);
+        reg_write(ERR_ADDR_HI, 32'hFFFF_FFFF);
+        reg_write(ERR_STATUS, 32'hFFFF_FFFF);
+        reg_write(8'h1C, 32'hFFFF_FFFF);
+        reg_expect(STATUS, 32'd0, "STATUS is read-only");
+        reg_expect(ERR_ADDR, 32'd0, "ERR_ADDR is read-only");
+        reg_expect(ERR_ADDR_HI, 32'd0, "ERR_ADDR_HI is read-only");
+        reg_expect(ERR_STATUS, 32'd0, "ERR_STATUS clears only set bits");
+        reg_expect(8'h1C, 32'd0, "unused address ignores writes");
+        reg_read(PARAM, data);
+        if (int'(data[7:0]) != miss_entries || data[31:8] != 24'h04_40)
+            fail($sformatf("PARAM changed to %h after a write", data));
+
+        // only selected 32-bit NONSEQ or SEQ transfers count
+        u_ahb.transfer(1, 2'b10, 1, CTRL, 3'd0, 32'd0, data);
+        u_ahb.transfer(1, 2'b10, 1, CTRL, 3'd1, 32'd0, data);
+        u_ahb.transfer(0, 2'b10, 1, CTRL, 3'd2, 32'd0, data);
+        u_ahb.transfer(1, 2'b00, 1, CTRL, 3'd2, 32'd0, data);
+        u_ahb.transfer(1, 2'b01, 1, CTRL, 3'd2, 32'd0, data);
+        reg_expect(CTRL, 32'd1, "CTRL after ignored transfers");
+        u_ahb.transfer(1, 2'b11, 1, CTRL, 3'd2, 32'd0, data);
+        enable_shadow = 0;
+        enable_change_cycle = cycle;
+        reg_expect(CTRL, 32'd0, "CTRL after a SEQ write");
+        reg_write(CTRL, 32'd1);
+        reg_expect(CTRL, 32'd1, "CTRL");
+
+        // an address phase held by another subordinate's wait states is taken once, when the bus is ready
+        for (int wait_states = 1; wait_states <= 3; wait_states++) begin
+            u_ahb.transfer_behind_other(1, CTRL, 32'd1, wait_states, data);
+            reg_expect(CTRL, 32'd1, "CTRL written behind another subordinate's wait states");
+            u_ahb.transfer_behind_other(1, CMD, 32'd0, wait_states, data);
+            reg_expect(STATUS, 32'd0, "STATUS after a CMD write of 0 behind another subordinate's wait states");
+            u_ahb.transfer_behind_other(0, PARAM, 32'd0, wait_states, data);
+            if (int'(data[7:0]) != miss_entries || data[31:8] != 24'h04_40)
+                fail($sformatf("PARAM read behind another subordinate's wait states gave %h", data));
+        end
+    endtask
+
+    task automatic test_hits();
+        bit [32:0] warm [$];
+        int        ids [$];
+        int        worst;
+        int        worst_stream;
+        int        fills_before;
+        int        id;
+        bit [11:0] prim;
+        $display("COVERS hit latency, registers, closed read port");
+        test_registers();
+
+        // warm sixteen lines in sixteen sets
+        u_shader.write_delay_min = 1;
+        u_shader.write_delay_max = 4;
+        for (int i = 0; i < 16; i++) begin
+            bit [32:0] line;
+            line = make_line(3 * i + 1, 40 + i);
+            warm.push_back(line);
+            line_bpp64[line] = i >= 8;
+            void'(send(line, i % 4, i >= 8, 4'hF, new_prim()));
+        end
+        wait_quiet(3000, "hits warm-up");
+
+        // isolated hits
+        fills_before = u_l2.reads_requested;
+        worst = 0;
+        for (int round = 0; round < 4; round++)
+            foreach (warm[i]) begin
+                int latency;
+                id = send(warm[i], (round + i) % (line_bpp64[warm[i]] ? 4 : 8), line_bpp64[warm[i]],
+                          4'(random_range(1, 15)), new_prim());
+                wait_returned(id, 400, "isolated hit");
+                latency = int'(u_shader.reads[id].return_cycle - u_shader.reads[id].accept_cycle);
+                if (latency > worst)
+                    worst = latency;
+                wait_cycles(12);
+            end
+        wait_quiet(2000, "isolated hits");
+
+        // hits back to back, with the writes held so that nothing else needs the pipeline
+        prim = new_prim();
+        ids.delete();
+        foreach (warm[i])
+            ids.push_back(send(warm[i], 3 - (i % 4), line_bpp64[warm[i]], 4'hF, prim, 1));
+        foreach (ids[i])
+            wait_returned(ids[i], 400, "back-to-back hits");
+        worst_stream = 0;
+        foreach (ids[i]) begin
+            int latency;
+            latency = int'(u_shader.reads[ids[i]].return_cycle - u_shader.reads[ids[i]].accept_cycle);
+            if (latency > worst_stream)
+                worst_stream = latency;
+            if (i > 0 && u_shader.reads[ids[i]].accept_cycle != u_shader.reads[ids[i - 1]].accept_cycle + 1)
+                fail($sformatf("back-to-back hit %0d was accepted %0d cycles after the one before", i,
+                               u_shader.reads[ids[i]].accept_cycle - u_shader.reads[ids[i - 1]].accept_cycle));
+        end
+        foreach (ids[i])
+            u_shader.release_write(ids[i]);
+        wait_quiet(2000, "back-to-back hits");
+        if (u_l2.reads_requested != fills_before)
+            fail($sformatf("hits: %0d fills were requested for lines that were valid",
+                           u_l2.reads_requested - fills_before));
+        $display("INFO longest latency of isolated hits %0d cycles, of back-to-back hits %0d cycles", worst,
+                 worst_stream);
+        if (worst_stream > worst)
+            worst = worst_stream;
+        $display("FIGURE hit_latency_cycles %0d", worst);
+        if (worst > 7)
+            fail($sformatf("hit latency %0d cycles, at most 7 allowed", worst));
+        if (worst == 0)
+            fail("no hit was measured");
+
+        // a closed read port takes no read, the write port stays open
+        prim = new_prim();
+        id = send(warm[0], 1, 0, 4'hF, prim, 1);
+        wait_returned(id, 400, "closed port set-up");
+        reg_write(CTRL, 32'd0);
+        wait_cycles(40);
+        ids.delete();
+        ids.push_back(send(warm[1], 2, 0, 4'hF, new_prim()));
+        u_shader.release_write(id);
+        wait_cycles(200);
+        if (!u_shader.written(id))
+            fail("the write port did not take a write while the cache was disabled");
+        if (u_shader.reads[ids[0]].accept_cycle != 0 || u_shader.returned(ids[0]))
+            fail("a read was taken while the cache was disabled");
+        reg_write(CTRL, 32'd1);
+        wait_returned(ids[0], 400, "read after enable");
+        flush_and_compare("hits");
+    endtask
+
+    // order, chaining, helper quads and the directed cases of the design review
+
+    task automatic test_order();
+        bit [32:0] line;
+        bit [11:0] prim;
+        bit [11:0] first_prim;
+        int        ids [$];
+        int        id;
+        int        held;
+        int        next;
+        $display("COVERS design review findings 1 3 4 9, protocol model finding M1");
+        u_shader.write_delay_min = 1;
+        u_shader.write_delay_max = 12;
+        u_shader.discard_percent = 20;
+
+        // back-to-back quads chain onto one missing line, two primitives and a helper
+        line = make_line(2, 300);
+        prim = new_prim();
+        for (int quad = 0; quad < 8; quad++)
+            void'(send(line, quad, 0, 4'(quad + 1), prim));
+        prim = new_prim();
+        void'(send(line, 0, 0, 4'hF, prim));
+        void'(send(line, 3, 0, 4'h0, prim));
+        void'(send(line, 5, 0, 4'hA, prim));
+        prim = new_prim();
+        void'(send(line, 5, 0, 4'h5, prim));
+        line = make_line(3, 300);
+        for (int p = 0; p < 4; p++) begin
+            prim = new_prim();
+            void'(send(line, 2, 1, 4'hF, prim));
+            void'(send(line, p == 2 ? 3 : p, 1, 4'h3, prim));
+        end
+        wait_quiet(4000, "chaining");
+
+        // two primitives on one valid line
+        line = make_line(3, 300);
+        for (int p = 0; p < 3; p++) begin
+            prim = new_prim();
+            void'(send(line, 0, 1, 4'hF, prim));
+            void'(send(line, (p + 1) % 4, 1, 4'hC, prim));
+        end
+        wait_quiet(3000, "two primitives");
+
+        // helper quads wait for a missing line but not for pins, and pin nothing
+        line = make_line(4, 300);
+        id = send(line, 1, 0, 4'h0, new_prim());
+        wait_returned(id, 400, "helper on a missing line");
+        line = make_line(3, 300);
+        held = send(line, 1, 1, 4'hF, new_prim(), 1);
+        wait_returned(held, 200, "helper set-up");
+        id = send(line, 1, 1, 4'h0, new_prim());
+        wait_returned(id, 60, "helper behind another primitive's pin");
+        next = send(line, 1, 1, 4'hF, new_prim());
+        wait_cycles(60);
+        if (u_shader.returned(next))
+            fail("a read returned before the earlier primitive's write");
+        u_shader.release_write(held);
+        wait_returned(next, 200, "read after the pin was released");
+        wait_quiet(1000, "helpers");
+        id = send(line, 2, 1, 4'h0, new_prim());
+        wait_returned(id, 60, "helper on a free line");
+        wait_cycles(4);
+        next = send(line, 2, 1, 4'hF, new_prim());
+        wait_returned(next, 60, "read after a helper");
+        if (u_shader.reads[next].return_cycle - u_shader.reads[next].accept_cycle > 7)
+            fail("a helper quad left its line pinned");
+        wait_quiet(2000, "helpers");
+
+        // finding 3, a released quad that is still blocked goes back to the head of its list
+        line = make_line(3, 300);
+        held = send(line, 3, 1, 4'hF, new_prim(), 1);
+        ids.delete();
+        ids.push_back(send(line, 3, 1, 4'hF, new_prim()));
+        prim = new_prim();
+        ids.push_back(send(line, 3, 1, 4'hF, prim));
+        ids.push_back(send(line, 0, 1, 4'hF, prim));
+        wait_returned(held, 200, "finding 3 set-up");
+        wait_cycles(40);
+        foreach (ids[i])
+            if (u_shader.returned(ids[i]))
+                fail("finding 3: a read returned while an earlier primitive held the line");
+        u_shader.release_write(held);
+        wait_quiet(2000, "finding 3, valid line");
+
+        line = make_line(5, 300);
+        held = send(line, 1, 0, 4'hF, new_prim(), 1);
+        ids.delete();
+        ids.push_back(send(line, 1, 0, 4'hF, new_prim()));
+        ids.push_back(send(line, 1, 0, 4'hF, new_prim()));
+        wait_returned(held, 400, "finding 3 fill");
+        wait_cycles(60);
+        foreach (ids[i])
+            if (u_shader.returned(ids[i]))
+                fail("finding 3: a waiter released by the fill returned before the head's write");
+        u_shader.release_write(held);
+        wait_quiet(2000, "finding 3, missing line");
+
+        // finding 1, reads up to five cycles behind a write with mixed byte enables
+        line = make_line(6, 300);
+        void'(send(line, 0, 0, 4'hF, new_prim()));
+        wait_quiet(1000, "finding 1 set-up");
+        held = send(line, 0, 0, 4'hF, new_prim(), 1, 0, -1, 32'h0000_000F);
+        wait_returned(held, 200, "finding 1 set-up");
+        for (int offset = -1; offset <= 5; offset++) begin
+            @(posedge clk);
+            prim = new_prim();
+            next = send(line, 0, 0, 4'hF, prim, 1, cycle + 1 + offset, -1, offset[0] ? 32'h0000_0F0F : 32'h0000_00F0);
+            void'(send(line, 6, 0, 4'hF, prim, 0, cycle + 1 + offset));
+            void'(send(line, 1, 0, 4'hF, prim, 0, cycle + 1 + offset));
+            u_shader.release_write(held);
+            wait_returned(next, 200, "finding 1");
+            held = next;
+        end
+        u_shader.release_write(held);
+        wait_quiet(2000, "finding 1");
+
+        // finding 4, the last beat of a fill against hits to the other ways of its set
+        for (int round = 0; round < 3; round++) begin
+            bit [32:0] hit_line;
+            bit [32:0] other_line;
+            bit [32:0] fill_line;
+            longint    last_beat;
+            int        fill_id;
+            hit_line = make_line(10 + round, 300);
+            other_line = make_line(10 + round, 301);
+            fill_line = make_line(10 + round, 302);
+            void'(send(hit_line, 0, 0, 4'hF, new_prim()));
+            void'(send(other_line, 0, 1, 4'hF, new_prim()));
+            wait_quiet(1000, "finding 4 set-up");
+            fill_id = send(fill_line, 2, 1, 4'hF, new_prim());
+            wait_fill_requested(fill_line, 400, "finding 4");
+            last_beat = longint'(u_l2.ar_cycles[fill_line]) + u_l2.latency + 3;
+            prim = new_prim();
+            for (int j = 0; j < 12; j++)
+                if (j < 8)
+                    void'(send(hit_line, j, 0, 4'hF, prim, 0, last_beat - 10 + round * 2 + j));
+                else
+                    void'(send(other_line, j - 8, 1, 4'hF, prim, 0, last_beat - 10 + round * 2 + j));
+            wait_quiet(2000, "finding 4");
+            fills_expected_none(fill_line, "finding 4");
+        end
+
+        // finding 9, a miss to a line whose write-back awaits B
+        line = make_line(20, 300);
+        void'(send(line, 1, 1, 4'hF, new_prim()));
+        wait_quiet(1000, "finding 9 set-up");
+        for (int t = 1; t <= 6; t++)
+            void'(send(make_line(20, 300 + t), 0, 1, 4'h0, new_prim()));
+        begin
+            int waited;
+            waited = 0;
+            while (!u_l2.write_back_pending(line) && waited < 3000) begin
+                @(posedge clk);
+                waited++;
+            end
+            if (!u_l2.write_back_pending(line))
+                fail("finding 9: the dirty line was not written back");
+        end
+        id = send(line, 1, 1, 4'hF, new_prim());
+        wait_returned(id, 1000, "finding 9");
+        wait_quiet(2000, "finding 9");
+
+        // protocol model finding M1, one wave over five lines of one set, and every write waits for
+        // all earlier reads of the wave
+        for (int round = 0; round < 2; round++) begin
+            int first_id;
+            int last_id;
+            prim = new_prim();
+            first_id = -1;
+            last_id = -1;
+            for (int t = 0; t < 6; t++) begin
+                line = make_line(24 + round, 310 + round * 10 + (t == 0 ? 0 : t - 1));
+                id = send(line, t == 1 ? 1 : 0, 1, 4'hF, prim, 0, 0, last_id, 32'hFFFF_FFFF, first_id);
+                if (first_id < 0)
+                    first_id = id;
+                last_id = id;
+            end
+            wait_quiet(4000, "five lines of one set in one wave");
+        end
+        flush_and_compare("order");
+    endtask
+
+    task automatic wait_fill_requested(bit [32:0] line, int limit, string what);
+        int waited;
+        waited = 0;
+        while (!u_l2.ar_cycles.exists(line) && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!u_l2.ar_cycles.exists(line))
+            fail($sformatf("%s: no fill of line %h was requested", what, line));
+    endtask
+
+    // the line was filled once and must now hit
+    task automatic fills_expected_none(bit [32:0] line, string what);
+        int fills_before;
+        int id;
+        fills_before = u_l2.reads_requested;
+        id = send(line, 3, 1, 4'hF, new_prim());
+        wait_returned(id, 100, what);
+        if (u_l2.reads_requested != fills_before)
+            fail($sformatf("%s: line %h was fetched again, so its fill never completed", what, line));
+    endtask
+
+    // FLUSH and INVALIDATE in mid-traffic, and against pinned lines
+
+    task automatic test_flush();
+        bit [31:0] status;
+        int        held;
+        int        id;
+        int        fills_before;
+        bit [32:0] line;
+        $display("COVERS design review finding 10");
+        u_l2.set_stalls(10);
+        u_shader.write_delay_min = 1;
+        u_shader.write_delay_max = 24;
+        u_shader.discard_percent = 15;
+        make_pool(8, 6, 7, 1000, 6);
+        start_traffic(90);
+        wait_cycles(600);
+        command(0, 2000, "FLUSH in traffic");
+        wait_cycles(300);
+        command(1, 2000, "INVALIDATE in traffic");
+        wait_cycles(200);
+        command(0, 2000, "FLUSH in traffic");
+        wait_traffic_done(60000);
+        wait_quiet(40000, "flush traffic");
+
+        // INVALIDATE waits for a pinned line to be written
+        line = pool[0];
+        held = send(line, 0, line_bpp64[line], 4'hF, new_prim(), 1);
+        wait_returned(held, 400, "pinned line");
+        model.command_active = 1;
+        reg_write(CMD, 32'd2);
+        wait_cycles(600);
+        reg_read(STATUS, status);
+        if (!status[0])
+            fail("INVALIDATE ended while a line was still pinned");
+        u_shader.release_write(held);
+        wait_cycles(400);
+        reg_read(STATUS, status);
+        if (status[0])
+            fail("INVALIDATE did not end after the pinned line was written");
+        model.command_active = 0;
+        fills_before = u_l2.reads_requested;
+        id = send(line, 0, line_bpp64[line], 4'hF, new_prim());
+        wait_returned(id, 400, "read after INVALIDATE");
+        if (u_l2.reads_requested == fills_before)
+            fail("a line dropped by INVALIDATE still hit");
+
+        // FLUSH does not wait for pins
+        line = pool[1];
+        held = send(line, 1, line_bpp64[line], 4'hF, new_prim(), 1);
+        wait_returned(held, 400, "pinned line");
+        command(0, 200, "FLUSH with a pinned line");
+        u_shader.release_write(held);
+        wait_quiet(2000, "FLUSH with a pinned line");
+
+        // everything reaches the L2, then every line is fetched again after INVALIDATE
+        flush_and_compare("flush");
+        command(1, 2000, "INVALIDATE");
+        fills_before = u_l2.reads_requested;
+        foreach (pool[i])
+            void'(send(pool[i], 0, line_bpp64[pool[i]], 4'h0, new_prim()));
+        wait_quiet(20000, "reads after INVALIDATE");
+        if (u_l2.reads_requested - fills_before != pool.size())
+            fail($sformatf("%0d fills after INVALIDATE for %0d lines", u_l2.reads_requested - fills_before, pool.size()));
+        flush_and_compare("flush");
+    endtask
+
+    // AXI errors and the error registers
+
+    function automatic bit [31:0] error_address_low(bit [32:0] line);
+        return {line[24:0], 7'd0};
+    endfunction
+
+    function automatic bit [31:0] error_address_high(bit [32:0] line);
+        return {24'd0, line[32:25]};
+    endfunction
+
+    task automatic test_errors();
+        bit [32:0] line;
+        bit [32:0] dirty_line;
+        bit [32:0] stray_line;
+        int        head;
+        int        second;
+        int        third;
+        int        id;
+        $display("COVERS design review finding 6, AXI errors, error registers");
+        u_shader.write_delay_min = 4;
+        u_shader.write_delay_max = 12;
+
+        // finding 6, an error on the second beat with waiters of two primitives
+        line = make_line(9, 700);
+        u_l2.arm_read_error(line, 1);
+        head = send(line, 2, 1, 4'hF, new_prim(), 1);
+        second = send(line, 3, 1, 4'hF, new_prim());
+        third = send(line, 2, 1, 4'hF, u_shader.reads[second].prim);
+        wait_returned(head, 400, "finding 6 head");
+        $display("INFO finding 6: the head waiter returned with error flag %0d", u_shader.reads[head].error);
+        wait_cycles(10);
+        u_shader.release_write(head);
+        wait_quiet(3000, "finding 6");
+        reg_expect(ERR_STATUS, 32'd1, "READ_ERROR alone after a fill error");
+        reg_expect(ERR_ADDR, error_address_low(line), "ERR_ADDR of the fill error");
+        reg_expect(ERR_ADDR_HI, error_address_high(line), "ERR_ADDR_HI of the fill error");
+        for (int quad = 0; quad < 4; quad++)
+            void'(send(line, quad, 1, 4'hF, new_prim()));
+        wait_quiet(3000, "reads after the fill error");
+        reg_write(ERR_STATUS, 32'd1);
+        reg_expect(ERR_STATUS, 32'd0, "ERR_STATUS after clearing");
+
+        // an error on the critical beat reaches the head waiter
+        line = make_line(9, 701);
+        u_l2.arm_read_error(line, 0);
+        head = send(line, 1, 0, 4'hF, new_prim());
+        second = send(line, 4, 0, 4'h0, new_prim());
+        wait_quiet(3000, "critical beat error");
+        if (!u_shader.reads[head].error)
+            fail("a read whose critical beat failed returned without the error flag");
+        reg_expect(ERR_STATUS, 32'd1, "READ_ERROR after a critical beat error");
+        reg_write(ERR_STATUS, 32'd1);
+
+        // a B error on a write-back
+        dirty_line = make_line(9, 702);
+        void'(send(dirty_line, 0, 1, 4'hF, new_prim()));
+        wait_quiet(2000, "B error set-up");
+        u_l2.arm_write_error(dirty_line);
+        command(0, 2000, "FLUSH with a B error");
+        reg_expect(ERR_STATUS, 32'd2, "WRITE_ERROR after a B error");
+        reg_expect(ERR_ADDR, error_address_low(dirty_line), "ERR_ADDR of the B error");
+        reg_expect(ERR_ADDR_HI, error_address_high(dirty_line), "ERR_ADDR_HI of the B error");
+
+        // a write that answers no read is dropped, and ERR_ADDR keeps the first address
+        stray_line = make_line(9, 703);
+        u_shader.queue_stray_write(quad_address(stray_line, 0, 1), 12'hABC, 32'hFFFF_FFFF);
+        wait_quiet(1000, "dropped write");
+        reg_expect(ERR_STATUS, 32'd6, "WRITE_DROPPED beside WRITE_ERROR");
+        reg_expect(ERR_ADDR, error_address_low(dirty_line), "ERR_ADDR keeps the first error");
+        reg_write(ERR_STATUS, 32'd2);
+        reg_expect(ERR_STATUS, 32'd4, "ERR_STATUS after clearing WRITE_ERROR");
+        reg_write(ERR_STATUS, 32'd4);
+        reg_expect(ERR_STATUS, 32'd0, "ERR_STATUS after clearing WRITE_DROPPED");
+
+        // two dropped writes in consecutive cycles
+        u_shader.queue_stray_write(quad_address(stray_line, 1, 1), 12'hABD, 32'h0000_FFFF);
+        u_shader.queue_stray_write(quad_address(make_line(9, 704), 1, 1), 12'hABD, 32'h0000_FFFF);
+        wait_quiet(1000, "dropped writes");
+        reg_expect(ERR_STATUS, 32'd4, "WRITE_DROPPED after two dropped writes");
+        reg_expect(ERR_ADDR, error_address_low(stray_line), "ERR_ADDR of the first dropped write");
+        reg_expect(ERR_ADDR_HI, error_address_high(stray_line), "ERR_ADDR_HI of the first dropped write");
+        reg_write(ERR_STATUS, 32'd4);
+
+        // a dropped write leaves a pinned line alone
+        id = send(stray_line, 0, 1, 4'hF, new_prim(), 1);
+        wait_returned(id, 400, "pinned line");
+        u_shader.queue_stray_write(quad_address(stray_line, 0, 1), 12'hABE, 32'hFFFF_FFFF);
+        wait_cycles(40);
+        u_shader.release_write(id);
+        wait_quiet(1000, "dropped write on a pinned line");
+        reg_expect(ERR_STATUS, 32'd4, "WRITE_DROPPED on a pinned line");
+        reg_write(ERR_STATUS, 32'd4);
+        flush_and_compare("errors");
+        reg_expect(ERR_STATUS, 32'd0, "ERR_STATUS at the end");
+    endtask
+
+    // core reset alone in mid-traffic
+
+    task automatic test_core_reset();
+        bit [31:0] status;
+        int        first;
+        int        waited;
+        int        ar_before;
+        int        aw_before;
+        bit [32:0] line;
+        $display("COVERS design review findings 7 8");
+        u_l2.set_stalls(30);
+        u_shader.write_delay_min = 1;
+        u_shader.write_delay_max = 10;
+        make_pool(5, 8, 30, 2000, 0);
+
+        // half a write burst and a fill outstanding
+        start_traffic(400);
+        waited = 0;
+        while (!(u_l2.burst_beats == 2 && u_l2.fills.size() != 0) && waited < 20000) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (waited >= 20000)
+            fail("core reset: no half-written burst with a fill outstanding was seen");
+        traffic_stop = 1;
+        assert_core_reset();
+        wait_cycles(12);
+
+        // a command written during the core reset is held, not lost
+        reg_read(STATUS, status);
+        if (!status[1])
+            fail("STATUS.CORE_RESET is 0 during the core reset");
+        model.command_active = 1;
+        reg_write(CMD, 32'd1);
+        reg_read(STATUS, status);
+        if (status[1:0] != 2'b11)
+            fail($sformatf("STATUS is %h after a command written during the core reset", status));
+        wait_cycles(20);
+
+        // an access in the first cycle the port is open
+        line = pool[3];
+        first = send(line, 2, line_bpp64[line], 4'hF, new_prim());
+        release_core_reset();
+        wait_returned(first, 2000, "first read after the core reset");
+        if (u_shader.reads[first].accept_cycle != read_open_cycle)
+            fail($sformatf("the first read after the core reset was taken in cycle %0d, the port opened in %0d",
+                           u_shader.reads[first].accept_cycle, read_open_cycle));
+        waited = 0;
+        status = 32'd1;
+        while (status[0] && waited < 200) begin
+            wait_cycles(20);
+            reg_read(STATUS, status);
+            waited++;
+        end
+        if (status != 0)
+            fail($sformatf("STATUS is %h after the held command should have run", status));
+        model.command_active = 0;
+
+        // no replayed command, so dirty lines stay cached and nothing moves while idle
+        wait_quiet(4000, "after the core reset");
+        for (int i = 0; i < 8; i++)
+            void'(send(make_line(40 + i, 2100), i % 4, 1, 4'hF, new_prim()));
+        wait_quiet(4000, "dirty lines");
+        ar_before = u_l2.reads_requested;
+        aw_before = u_l2.write_backs;
+        wait_cycles(400);
+        if (u_l2.reads_requested != ar_before || u_l2.write_backs != aw_before)
+            fail("AXI traffic while the cache was idle after a core reset");
+        for (int i = 0; i < 8; i++)
+            void'(send(make_line(40 + i, 2100), (i + 1) % 4, 1, 4'hF, new_prim()));
+        wait_quiet(2000, "hits after the core reset");
+        if (u_l2.reads_requested != ar_before)
+            fail("lines written after a core reset were lost");
+
+        // a core reset right after a command does not repeat it, and the next command runs in full
+        command(0, 2000, "FLUSH before a core reset");
+        assert_core_reset();
+        wait_cycles(20);
+        release_core_reset();
+        wait_core_ready(2000, "second core reset");
+        for (int i = 0; i < 8; i++)
+            void'(send(make_line(40 + i, 2100), 0, 1, 4'hF, new_prim()));
+        wait_quiet(4000, "after the second core reset");
+        ar_before = u_l2.reads_requested;
+        aw_before = u_l2.write_backs;
+        wait_cycles(400);
+        if (u_l2.reads_requested != ar_before || u_l2.write_backs != aw_before)
+            fail("AXI traffic while idle after a core reset that followed a command");
+        flush_and_compare("core reset after a command");
+
+        // an error raised just before a core reset is still recorded, once
+        // the dropped write is decided three cycles after its handshake, and the core keeps working for
+        // two edges after rst_n falls, so even the shortest delay here raises the event before the reset
+        for (int delay = 0; delay <= 16; delay++) begin
+            bit [31:0] error_status;
+            u_shader.queue_stray_write(quad_address(make_line(50, 2200 + delay), 0, 1), 12'hFED, 32'hFFFF_FFFF);
+            while (!u_shader.idle())
+                @(posedge clk);
+            wait_cycles(delay);
+            assert_core_reset();
+            wait_cycles(24);
+            release_core_reset();
+            wait_core_ready(2000, "core reset after an error");
+            reg_read(ERR_STATUS, error_status);
+            if (error_status != 32'd4)
+                fail($sformatf("ERR_STATUS is %h after an error raised %0d cycles before a core reset",
+                               error_status, delay));
+            reg_expect(ERR_ADDR, error_address_low(make_line(50, 2200 + delay)), "ERR_ADDR across a core reset");
+            reg_write(ERR_STATUS, 32'd4);
+        end
+        reg_expect(ERR_STATUS, 32'd0, "ERR_STATUS after the resets");
+
+        // a core reset while a fill streams in
+        start_traffic(200);
+        waited = 0;
+        while (!(u_l2.active_valid && u_l2.beat == 2) && waited < 20000) begin
+            @(posedge clk);
+            waited++;
+        end
+        traffic_stop = 1;
+        assert_core_reset();
+        wait_cycles(24);
+        release_core_reset();
+        wait_core_ready(2000, "third core reset");
+        start_traffic(60);
+        wait_traffic_done(40000);
+        flush_and_compare("core reset");
+    endtask
+
+    // fabric reset alone in mid-traffic
+
+    task automatic fabric_reset_pulse(int hold_cycles, bit access_first, bit drain);
+        int waited;
+        @(posedge hclk);
+        #0.6;
+        hresetn = 0;
+        u_ahb.bus_reset();
+        enable_shadow = 0;
+        enable_change_cycle = cycle;
+        repeat (hold_cycles) @(posedge hclk);
+
+        // traffic already in the core completes while the fabric is in reset
+        waited = 0;
+        while (drain && (u_shader.outstanding() != 0 || u_shader.writes.size() != 0) && waited < 20000) begin
+            @(posedge hclk);
+            waited++;
+        end
+        if (drain && u_shader.outstanding() != 0)
+            fail($sformatf("%0d reads in flight did not complete during the fabric reset", u_shader.outstanding()));
+        @(negedge hclk);
+        hresetn = 1;
+        if (access_first) begin
+            u_ahb.write(CTRL, 32'd1, 1);
+            enable_shadow = 1;
+            enable_change_cycle = cycle;
+        end
+    endtask
+
+    task automatic test_fabric_reset();
+        bit [31:0] status;
+        $display("COVERS design review finding 8");
+        u_l2.set_stalls(10);
+        make_pool(6, 6, 17, 3000, 4);
+
+        // an error event is recorded before the reset
+        u_shader.queue_stray_write(quad_address(make_line(60, 3100), 0, 1), 12'hF00, 32'hFFFF_FFFF);
+        wait_quiet(1000, "fabric reset set-up");
+        reg_expect(ERR_STATUS, 32'd4, "WRITE_DROPPED before the fabric reset");
+
+        // a fabric reset in traffic closes the read port, and what is in flight completes
+        start_traffic(60);
+        wait_cycles(500);
+        fabric_reset_pulse(40, 1, 1);
+        reg_expect(CTRL, 32'd1, "CTRL written in the first cycle after the fabric reset");
+        reg_expect(ERR_STATUS, 32'd0, "ERR_STATUS after the fabric reset");
+        reg_expect(ERR_ADDR, 32'd0, "ERR_ADDR after the fabric reset");
+        reg_expect(STATUS, 32'd0, "STATUS after the fabric reset");
+        wait_cycles(300);
+        reg_expect(ERR_STATUS, 32'd0, "ERR_STATUS some time after the fabric reset");
+        wait_traffic_done(40000);
+        wait_quiet(20000, "traffic after the fabric reset");
+
+        // one new error is recorded once
+        u_shader.queue_stray_write(quad_address(make_line(60, 3101), 0, 1), 12'hF01, 32'hFFFF_FFFF);
+        wait_quiet(1000, "error after the fabric reset");
+        reg_expect(ERR_STATUS, 32'd4, "WRITE_DROPPED after the fabric reset");
+        reg_write(ERR_STATUS, 32'd4);
+        wait_cycles(100);
+        reg_expect(ERR_STATUS, 32'd0, "ERR_STATUS cleared");
+
+        // a fabric reset during a command, after which the next command runs in full
+        for (int i = 0; i < 8; i++)
+            void'(send(pool[i], 0, line_bpp64[pool[i]], 4'hF, new_prim()));
+        wait_quiet(4000, "dirty lines");
+        model.command_active = 1;
+        reg_write(CMD, 32'd1);
+        fabric_reset_pulse(8, 0, 0);
+        reg_write(CTRL, 32'd1);
+        wait_cycles(1500);
+        reg_read(STATUS, status);
+        if (status != 0)
+            fail($sformatf("STATUS is %h long after a fabric reset during a command", status));
+        for (int i = 8; i < 16; i++)
+            void'(send(pool[i], 0, line_bpp64[pool[i]], 4'hF, new_prim()));
+        wait_quiet(4000, "dirty lines");
+        command(0, 2000, "FLUSH after a fabric reset");
+        wait_quiet(2000, "FLUSH after a fabric reset");
+        compare_memory("fabric reset");
+        reg_expect(ERR_STATUS, 32'd0, "ERR_STATUS at the end");
+    endtask
+
+    // random waves with back-pressure on every channel
+
+    // the seed also picks the shape of the traffic (hot sets, wave length, stalls)
+    task automatic test_random();
+        int sets;
+        int tags;
+        $display("COVERS design review finding 10, random traffic with back-pressure");
+        sets = random_range(1, 8);
+        tags = random_range(3, 8);
+        u_l2.set_stalls(random_range(0, 40));
+        u_shader.read_gap_percent = random_range(0, 40);
+        u_shader.write_gap_percent = random_range(0, 40);
+        u_shader.write_delay_min = 1;
+        u_shader.write_delay_max = random_range(4, 60);
+        u_shader.discard_percent = random_range(0, 30);
+        waves_max_prims = random_range(1, 4);
+        waves_max_quads = random_range(2, 10);
+        helper_percent = random_range(0, 25);
+        wait_for_percent = random_range(0, 60);
+        $display("INFO %0d sets of %0d lines, stalls %0d%%, waves of up to %0d primitives and %0d quads", sets, tags,
+                 u_l2.ar_stall_percent, waves_max_prims, waves_max_quads);
+        make_pool(sets, tags, random_range(0, 63), 4000 + seed * 100, random_range(0, 8));
+        start_traffic(1200 / (waves_max_prims * waves_max_quads / 2 + 1));
+        wait_cycles(random_range(1500, 3000));
+        command(chance(50), 2000, "command in random traffic");
+        wait_traffic_done(80000);
+        flush_and_compare("random");
+    endtask
+
+    initial begin
+        int value;
+        void'($value$plusargs("test=%s", test));
+        if ($value$plusargs("seed=%d", value))
+            seed = value;
+        random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
+        u_shader.random_state = 32'h1234_5678 ^ (32'(seed) * 32'h85EB_CA77);
+        u_l2.random_state = 32'h0BAD_CAFE ^ (32'(seed) * 32'hC2B2_AE3D);
+        $timeformat(-9, 1, " ns", 0);
+        model = new();
+        u_shader.model = model;
+        u_l2.model = model;
+        $display("INFO test %s, seed %0d, core clock period %0.3f ns", test, seed, period_ns);
+
+        start_up();
+        case (test)
+            "workload":     test_workload();
+            "hits":         test_hits();
+            "order":        test_order();
+            "flush":        test_flush();
+            "errors":       test_errors();
+            "core_reset":   test_core_reset();
+            "fabric_reset": test_fabric_reset();
+            "random":       test_random();
+            default:        fail($sformatf("unknown test %s", test));
+        endcase
+
+        $display("INFO reads %0d, returns %0d (%0d with error), writes applied %0d, discarded %0d, write-backs checked %0d",
+                 model.reads_accepted, model.reads_returned, model.error_returns, model.writes_applied,
+                 model.writes_discarded, model.write_backs_checked);
+        $display("INFO fills %0d, write-backs %0d", u_l2.reads_requested, u_l2.write_backs);
+        $display("FIGURE cycles %0d", cycle);
+        if (total_errors() == 0)
+            $display("BENCH PASS");
+        else begin
+            $display("ERROR %0d errors", total_errors());
+            $display("BENCH FAIL");
+        end
+        $finish;
+    end
+
+endmodule
