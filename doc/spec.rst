@@ -14,7 +14,7 @@ corner (SS, 0.63 V, 100 C). The ports and registers are given in the *Interface 
 Units
 -----
 
-The top module ``crummock_cc`` has the parameter ``MISS_ENTRIES`` (default 48, range 42 to 48), which sets
+The top module ``crummock_cc`` has the parameter ``MISS_ENTRIES`` (43, within the range 42 to 48), which sets
 the number of miss-table entries and the AXI read IDs in use, and is read back in PARAM. The reason for its
 range is given under `Throughput`_.
 
@@ -531,7 +531,10 @@ port binds. The shortest hold time puts the bound at 42 entries, and the hold ti
 for the area of the block, and the value is chosen after the first synthesis as the one nearest to the
 planned 48,000 cells.
 
-*Open:* the value is not chosen yet, and the RTL default stays at 48 until it is.
+Syntheses of the RTL with 43 and 48 entries gave 51,044 and 53,528 cells. Each entry costs about 500 cells,
+so 42 entries would come nearest to 48,000 cells but misses the target, and ``MISS_ENTRIES`` is set to 43.
+The workload measures 0.2500 lines a cycle at 43 and at 44 entries. Since the hold time as built leaves 43
+only 0.6% above the bound, a change that lengthens the hold time by one cycle needs the workload run again.
 
 Each line of the miss stream takes three slots in S, for its allocation, its write and its fill-done
 operation. At 0.25 lines a cycle that is 0.75 of the slots of S.
@@ -557,6 +560,7 @@ item                           count   size (um)       area (um2)
 macros                         24                      13,155.3
 standard cells, estimate       48,000                  6,500
 standard cells, synthesis      48,525                  7,303
+standard cells, 43 entries     51,044                  7,369
 =============================  ======  ==============  ===========
 
 Before any synthesis the cell area was estimated at about 0.135 um2 a cell. At 52% utilization, counted over
@@ -564,7 +568,8 @@ cells and macros, that gives a core of (6,500 + 13,155) / 0.52 = 37,800 um2. A r
 height of sqrt(37,800 / 1.6) = 154 um and a width of 1.6 x 154 = 246 um.
 
 A synthesis of the RTL at ``MISS_ENTRIES`` 48, before RTL freeze, gave 48,525 standard cells with an area of
-7,303 um2. The core then needs (7,303 + 13,155) / 0.52 = 39,340 um2, or about 251 x 157 um. The floorplan
+7,303 um2. The core then needs (7,303 + 13,155) / 0.52 = 39,340 um2, or about 251 x 157 um. At 43 entries
+the later RTL gives 7,369 um2 of cells, 52.6% of the same core before scan, taps and repair. The floorplan
 uses a die of 255.744 x 159.840 um (1.6:1) with a margin of 2.16 um on each side, so the core is 251.424 x
 155.520 um (39,101 um2) and the utilization is 52.3%. The die is a multiple of the macro placement grid,
 0.432 um in x and 2.16 um in y. The outline is fixed at RTL freeze from the synthesis of the frozen RTL.
