@@ -1,0 +1,90 @@
+DESIGN ?= crummock_cc
+THREADS ?= 3
+BUILD ?= build
+KIT ?= $(BUILD)/kit
+FLOW ?= flow
+RESULTS ?= $(BUILD)/$(DESIGN)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+MACROS ?= fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
+PYTHON_EXE ?= python3
+
+ifndef run_layout
+include tools/flow.mk
+endif
+include tools/simulation.mk
+
+CHECKS := $(BUILD)/checks
+MODELS := $(CHECKS)/models
+CHECK_TIMEOUT ?= 1800
+
+# the routed layout once it exists, else the placed one
+CHECK_DESIGN ?= design.json
+CHECK_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/detail.v)
+CHECK_CHAINS ?= $(RESULTS)/reports/scan_chains.rpt
+CHECK_DEF ?= $(firstword $(wildcard $(RESULTS)/final.def) $(RESULTS)/detail.def)
+CHECK_GRID_DEF ?= $(firstword $(wildcard $(RESULTS)/final.def) $(RESULTS)/grid.def)
+CHECK_GDS ?= $(RESULTS)/final.gds
+KIT_LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+OWN_CHECKS := check-scan check-fourstate check-slvt check-grid-share check-gds-layers
+
+.PHONY: check-own $(OWN_CHECKS)
+
+# $(1) check name, $(2) command, $(3) log: only an exit status of 0 with the check's own PASS line passes
+define run_check
+	@mkdir -p $(dir $(3))
+	@status=0; timeout $(CHECK_TIMEOUT) $(2) > $(3) 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(3) || true; \
+	if [ $$status -eq 124 ]; then echo "FAIL $(1): no end after $(CHECK_TIMEOUT) s, see $(3)"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then grep -q '^FAIL' $(3) || echo "FAIL $(1): exit status $$status, see $(3)"; exit 1; fi; \
+	if grep -q '^FAIL' $(3) || ! grep -q '^PASS $(1):' $(3); then echo "FAIL $(1): no PASS line, see $(3)"; exit 1; fi
+endef
+
+$(MODELS)/asap7_cells.v: checks/cell_models.py
+	python3 checks/cell_models.py --platform $(PLATFORM_DIR) --out $(MODELS)
+
+# scan shift through every chain
+
+check-scan: $(MODELS)/asap7_cells.v
+	python3 checks/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --models $(MODELS) \
+		--out $(CHECKS)/scan/shift.f
+	$(call run_check,scan_shift,$(call run_netlist_simulation,scan_shift_tb,$(CHECKS)/scan/shift.f),$(CHECKS)/scan/shift.log)
+
+# four-state run through both resets, on the rtl and on the netlist
+
+check-fourstate: $(MODELS)/asap7_cells.v
+	python3 checks/fourstate.py --design $(CHECK_DESIGN) --models $(MODELS) --out $(CHECKS)/fourstate/rtl.f
+	$(call run_check,fourstate,$(call run_rtl_simulation,fourstate_tb,$(CHECKS)/fourstate/rtl.f),$(CHECKS)/fourstate/rtl.log)
+	python3 checks/fourstate.py --design $(CHECK_DESIGN) --netlist $(CHECK_NETLIST) --models $(MODELS) \
+		--out $(CHECKS)/fourstate/netlist.f
+	$(call run_check,fourstate,$(call run_netlist_simulation,fourstate_tb,$(CHECKS)/fourstate/netlist.f),$(CHECKS)/fourstate/netlist.log)
+
+# cell and layer targets
+
+check-slvt:
+	$(call run_check,slvt,python3 checks/slvt_share.py $(CHECK_DEF) --limit 25 --macros $(MACROS),$(CHECKS)/slvt.log)
+
+check-grid-share:
+	@mkdir -p $(CHECKS)/grid
+	$(call run_check,grid_share,env RESULTS_DIR=$(CHECKS)/grid GRID_DEF=$(CHECK_GRID_DEF) KIT_DIR=$(KIT) \
+		PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" FLOW_DIR=$(FLOW) $(call run_layout,checks/grid_share.tcl),$(CHECKS)/grid/share.log)
+
+check-gds-layers:
+	$(call run_check,gds_layers,$(PYTHON_EXE) checks/gds_layers.py $(CHECK_GDS) --layer-map $(KIT_LAYER_MAP),$(CHECKS)/gds_layers.log)
+
+# all five; a missing gds only skips its own check, since the flow does not stream one yet
+
+check-own:
+	@passed=; failed=; skipped=; \
+	for check in $(OWN_CHECKS); do \
+		if [ $$check = check-gds-layers ] && [ ! -f $(CHECK_GDS) ]; then \
+			echo "check-gds-layers: not run, there is no GDS at $(CHECK_GDS) yet"; \
+			skipped="$$skipped $$check"; \
+		elif $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+			passed="$$passed $$check"; \
+		else \
+			failed="$$failed $$check"; \
+		fi; \
+	done; \
+	echo "check-own: passed:$${passed:- none}; failed:$${failed:- none}; not run:$${skipped:- none}"; \
+	[ -z "$$failed" ]
