@@ -629,6 +629,15 @@ every port,      10000        5000          300               4700
 ``shift``
 ===============  ===========  ============  ================  =============
 
+The budgets count from the mean arrival of the clock at the registers, so they follow the clock tree. In
+``func`` the scan ports carry half a period outside (555 ps on ``clk`` for chains 0 to 6, 1250 ps on
+``hclk`` for chain 7), since the specification gives them no budget of their own and they only reach the
+first and last flop of a chain. The reset pins ``rst_n`` and ``hresetn`` feed only the reset synchronizers.
+They are given a zero input delay to name their clock, and each path from them is bounded by one period
+(1111 ps and 2500 ps) with no hold check, because the pins are asynchronous. The paths between ``clk`` and
+``hclk`` are bounded the same way by 1111 ps in ``func`` and by 10000 ps in ``shift``, and every one of them
+ends at a synchronizer or at a register that a synchronized handshake qualifies.
+
 The inside figure holds a register's clock-to-output and the wire to the pin, or the wire from the pin and a
 register's setup, with 5% on-chip variation on top. The shader ports therefore go straight into registers
 and come straight out of registers placed under the pins. At the AXI port, inputs go to registers or to very
