@@ -30,6 +30,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The synchronizers are built as modules of their own, so that their flops and the reset bypass mux
+# are never merged into the logic they feed and the crossing checks can find them.
+set_keep_hierarchy -ports crummock_cc_reset_sync crummock_cc_sync
+
 read_rtl -top $::env(DESIGN_TOP) {*}[split $::env(RTL_PARAMETERS)] $::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
@@ -39,5 +43,5 @@ report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_estimate > $out/synth_estimate.txt
 report_checks -group_path_count 20 > $out/synth_paths.txt
-write_register_record $out/synth_registers.tsv
-write_netlist $out/synth.v
+write_register_record -flat $out/synth_registers.tsv
+write_netlist -flat -paths $out/synth.v
