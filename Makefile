@@ -39,10 +39,12 @@ export RTL_FILES := $(RTL)
 export SYNTH_DIR := $(RESULTS)
 
 include tools/flow.mk
+include checks/checks.mk
 
 STAGES := floorplan pins macros grid scan global detail
 
-.PHONY: all kit synth $(STAGES) ci ci-flow ci-checks early picture equivalence versions clean-layout FORCE
+.PHONY: all kit synth $(STAGES) sources ci ci-signoff ci-flow ci-checks early floorplan-check picture equivalence \
+	versions clean-layout FORCE
 
 all: detail picture
 
@@ -101,19 +103,35 @@ $(RESULTS)/%.odb: $(RESULTS)/%.inputs
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb ;
 
-# checks held in ci on the globally placed design
+# feed points on the package's 40 um array, written from the power grid into a committed file
 
-ci: ci-flow equivalence early
+SOURCES := signoff/$(DESIGN).sources.toml
 
-ci-flow: ci-checks
+sources: $(SOURCES)
+
+$(SOURCES): $(RESULTS)/grid.odb $(FLOW)/power_sources.py
+	python3 $(FLOW)/power_sources.py $(RESULTS)/grid.def $@
+
+# checks held in ci: sign-off's front end, the flow through global placement, equivalence of its netlist,
+# sign-off's early checks of constraints and taps, and the floorplan targets
+
+ci: ci-signoff ci-flow equivalence early floorplan-check
+
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+
+ci-flow: ci-checks sources
 
 ci-checks: $(RESULTS)/global.odb
 	$(call run_layout,$(FLOW)/ci_checks.tcl) 2>&1 | tee $(LOGS)/ci_checks.log
 
-# sign-off's early checks of the constraints and taps on the same database
-
 early: $(RESULTS)/global.def
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/global.def
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS)/global.def --out $(BUILD)/signoff-early
+
+floorplan-check: $(RESULTS)/global.def $(SOURCES)
+	python3 $(FLOW)/check_floorplan.py --floorplan $(RESULTS)/floorplan.def --macros $(RESULTS)/macros.def \
+		--placed $(RESULTS)/global.def --kit $(KIT) --sources $(SOURCES)
+	bash tests/check_floorplan_bad.sh
 
 # picture of the placed design, drawn by openroad from the def
 
@@ -122,16 +140,17 @@ picture: $(RESULTS)/detail.png
 $(RESULTS)/detail.png: $(RESULTS)/detail.odb $(FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(FLOW)/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
-# equivalence of the placed netlist with the rtl, scan held off
+# equivalence of a placed netlist with the rtl, scan held off, by default the last one of the ci flow
 
-EQUIVALENCE_DIR := $(RESULTS)/equivalence
+EQUIVALENCE_STAGE ?= global
+EQUIVALENCE_DIR := $(RESULTS)/equivalence/$(EQUIVALENCE_STAGE)
 
 equivalence: $(EQUIVALENCE_DIR)/pass
 
-$(EQUIVALENCE_DIR)/pass: $(RESULTS)/detail.odb $(RESULTS)/synth.v $(RTL) tools/equivalence.yaml tools/strip_scan_outputs.py
+$(EQUIVALENCE_DIR)/pass: $(RESULTS)/$(EQUIVALENCE_STAGE).odb $(RESULTS)/synth.v $(RTL) tools/equivalence.yaml tools/strip_scan_outputs.py
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in/liberty
 	$(call run_reference,$(RTL),$(EQUIVALENCE_DIR)/in/reference.v) 2>&1 | tee $(LOGS)/reference.log
-	python3 tools/strip_scan_outputs.py $(RESULTS)/detail.v $(EQUIVALENCE_DIR)/in/placed.v
+	python3 tools/strip_scan_outputs.py $(RESULTS)/$(EQUIVALENCE_STAGE).v $(EQUIVALENCE_DIR)/in/placed.v
 	cp -r $(RESULTS)/stages $(EQUIVALENCE_DIR)/in/stages
 	for lib in $(LIBERTY); do zcat -f $$lib > $(EQUIVALENCE_DIR)/in/liberty/$$(basename $$lib .gz); done
 	$(call run_equivalence,$(EQUIVALENCE_DIR)) 2>&1 | tee $(LOGS)/equivalence.log

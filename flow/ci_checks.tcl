@@ -104,10 +104,24 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# names apart, since some netlist readers keep instances and nets in one name space
+set name_clashes 0
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        incr name_clashes
+        if {$name_clashes <= 10} {
+            lappend faults "instance [$inst getName] shares its name with a net"
+        }
+    }
+}
+if {$name_clashes > 10} {
+    lappend faults "[expr {$name_clashes - 10}] more instances share their names with nets"
+}
+
 foreach fault $faults {
     puts "ci: $fault"
 }
 if {[llength $faults]} {
     error "ci: [llength $faults] faults in $database"
 }
-puts "ci: constraints, endpoints, macros and supplies are clean in $database"
+puts "ci: constraints, endpoints, macros, supplies and names are clean in $database"

@@ -8,8 +8,14 @@ global_placement -timing_driven -density 0.6
 
 source $::env(FLOW_DIR)/stitch.tcl
 
+# Global placement leaves cells over the macros and their halos, and the stitch puts its buffers
+# where their loads are, so the stage ends with a legal placement for the checks that read it.
+detailed_placement
+check_placement -verbose
+
 set stage global
 source $::env(FLOW_DIR)/timing.tcl
 
 write_db $::env(RESULTS_DIR)/global.odb
 write_def $::env(RESULTS_DIR)/global.def
+write_verilog $::env(RESULTS_DIR)/global.v

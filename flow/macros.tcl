@@ -67,6 +67,20 @@ place [lindex $wait_ram 0] $spine_east $wait_row R0
 # keep-outs, then taps in what is left of the rows
 set halo_x 1.296
 set halo_y 1.08
+
+# The tap step's halo only cuts the rows, so each macro and its halo also get a hard placement
+# blockage, which the database and the DEF carry to every later step.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    create_blockage -inst [$inst getName] -region [list \
+        [expr {[$box xMin] / double($dbu) - $halo_x}] [expr {[$box yMin] / double($dbu) - $halo_y}] \
+        [expr {[$box xMax] / double($dbu) + $halo_x}] [expr {[$box yMax] / double($dbu) + $halo_y}]]
+}
+
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo_x -halo_width_y $halo_y
 

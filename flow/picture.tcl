@@ -9,9 +9,9 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(RESULTS_DIR)/$stage.def
 
-# cells, macros and the upper straps; the rails would hide the rows
+# cells, macros and the M7 straps; the rails and lower straps would hide the rows
 set options {}
-foreach layer {M1 M2 M3 M4 V1 V2 V3 V4 V5 V6} {
+foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6} {
     lappend options -display_option [list Layers/$layer false]
 }
 save_image {*}$options -width 1600 $::env(RESULTS_DIR)/$stage.png

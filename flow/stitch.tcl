@@ -195,7 +195,7 @@ dict for {key iterms} $sinks {
         incr y $sink_y
     }
     set count [llength $iterms]
-    set leaf [add_cell BUFx4_ASAP7_75t_L "scan_en_leaf_${column}_$row" [expr {$x / $count}] [expr {$y / $count}]]
+    set leaf [add_cell BUFx4_ASAP7_75t_L "scan_en_leaf_buffer_${column}_$row" [expr {$x / $count}] [expr {$y / $count}]]
     set leaf_net [odb::dbNet_create $block "scan_en_leaf_${column}_$row"]
     foreach iterm $iterms {
         $iterm disconnect
@@ -205,7 +205,7 @@ dict for {key iterms} $sinks {
     dict lappend branches $column $leaf
 }
 set port_box [[$block findBTerm scan_en] getBBox]
-set root [add_cell BUFx12f_ASAP7_75t_L scan_en_root [expr {[$port_box xMin] - 6 * $dbu}] [$port_box yMin]]
+set root [add_cell BUFx12f_ASAP7_75t_L scan_en_root_buffer [expr {[$port_box xMin] - 6 * $dbu}] [$port_box yMin]]
 [$root findITerm A] connect $enable_net
 set root_net [odb::dbNet_create $block scan_en_root]
 [$root findITerm Y] connect $root_net
@@ -214,7 +214,7 @@ dict for {column leaves} $branches {
     foreach leaf $leaves {
         incr y [lindex [centre $leaf] 1]
     }
-    set branch [add_cell BUFx6f_ASAP7_75t_L "scan_en_branch_$column" \
+    set branch [add_cell BUFx6f_ASAP7_75t_L "scan_en_branch_buffer_$column" \
         [expr {($column + 0.5) * $tile}] [expr {$y / [llength $leaves]}]]
     [$branch findITerm A] connect $root_net
     set branch_net [odb::dbNet_create $block "scan_en_branch_$column"]

@@ -1,4 +1,4 @@
-include = "signoff/crummock_cc.limits.toml"
+include = ["signoff/crummock_cc.limits.toml", "signoff/crummock_cc.sources.toml"]
 design = "design.json"
 
 [files]

@@ -8,7 +8,7 @@ macros=${MACROS_DEF:-$results/macros.def}
 placed=${PLACED_DEF:-$results/global.def}
 kit=${KIT_DIR:-build/kit}
 sources=${SOURCES:-signoff/crummock_cc.sources.toml}
-work=build/cons/bad
+work=$results/floorplan_bad
 rm -rf "$work"
 mkdir -p "$work"
 
