@@ -43,7 +43,7 @@ include checks/checks.mk
 
 STAGES := floorplan pins macros grid scan global detail
 
-.PHONY: all kit synth $(STAGES) sources ci ci-signoff ci-flow ci-checks early floorplan-check picture equivalence \
+.PHONY: readme-picture all kit synth $(STAGES) sources ci ci-signoff ci-flow ci-checks early floorplan-check picture equivalence \
 	versions clean-layout FORCE
 
 all: detail picture
@@ -139,6 +139,10 @@ picture: $(RESULTS)/detail.png
 
 $(RESULTS)/detail.png: $(RESULTS)/detail.odb $(FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(FLOW)/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+# the small picture in the readme, drawn from the same stage
+readme-picture: $(RESULTS)/detail.odb $(FLOW)/picture.tcl
+	PICTURE_WIDTH=800 PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(FLOW)/picture.tcl 2>&1 | tee $(LOGS)/readme_picture.log
 
 # equivalence of a placed netlist with the rtl, scan held off, by default the last one of the ci flow
 

@@ -9,9 +9,11 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(RESULTS_DIR)/$stage.def
 
-# cells, macros and the M7 straps; the rails and lower straps would hide the rows
+# cells and macros only; the rails and straps would hide the rows
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image {*}$options -width 1600 $::env(RESULTS_DIR)/$stage.png
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+set file [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$::env(RESULTS_DIR)/$stage.png"}]
+save_image {*}$options -width $width $file

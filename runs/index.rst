@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are at SS, in ps; hold is the worst hold
+slack of the same timing, with ideal clocks before the clock tree. Overflow is global routing's, and DRC
+the router's count. Area is the placer's design area, cells and macros.
+
+=========================  ========  ============  =========  ========  ======  ========  =====  ==========
+run                        commit    stage         WNS        TNS       hold    overflow  DRC    area (um2)
+=========================  ========  ============  =========  ========  ======  ========  =====  ==========
+`first_synthesis`_         295edbe   synthesis     -65 (est)  n/a       n/a     n/a       n/a    20,524
+`first_placement`_         (copy)    detail place  -32.9      -203.1    +14.1   n/a       n/a    22,482
+`placement_43_entries`_    5e9c383   detail place  -29.6      -76.9     +18.8   n/a       n/a    22,193
+=========================  ========  ============  =========  ========  ======  ========  =====  ==========
+
+The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48
+entries. The synthesis row gives the 43-entry area; the first run's estimate of the clock was made at 48.
+
+.. _first_synthesis: first_synthesis.rst
+.. _first_placement: first_placement.rst
+.. _placement_43_entries: placement_43_entries.rst
