@@ -63,8 +63,8 @@ and the specification carries its fix. Runs named ``+test=NAME`` are runs of the
      - The hold time is stated, and ``MISS_ENTRIES`` is set where the AXI read port binds. The target is
        unchanged. The RTL holds an entry about 171 cycles, which moves the lower end of the range from 42
        to 43.
-     - ``+test=workload`` (``miss_lines_per_cycle``, ``miss_entries``). The synthesis at each count for the
-       choice of the value is not recorded yet
+     - ``+test=workload`` (``miss_lines_per_cycle``, ``miss_entries``), and the syntheses at 42 to 48
+       entries in the run record *First synthesis at full size*
    * - 6
      - The critical beat gives good data to Q1, which pins the line. The second beat returns SLVERR and
        the line is left invalid. The write of Q1 then finds no pinned line. Dropping it leaves the count
@@ -113,8 +113,9 @@ and the specification carries its fix. Runs named ``+test=NAME`` are runs of the
      - medium
      - M5 straps cover the cell rows as well as the macros, and the track share of M5, M6 and M7 is
        reported.
-     - the supply connectivity check of the flow and the grid check of sign-off. No result is recorded
-       yet
+     - the supply connectivity check of the flow (``make ci-flow``) and ``make check-grid-share`` on the
+       placed design (M5 13.8%, M6 15.8%, M7 17.6%). Sign-off's grid check has not run, since there is no
+       routed design yet
    * - 12
      - One primitive reads line A and then lines B and C of the same set, and each write waits for every
        read sent before its own. A misses and waits in its entry for a way, B and C take both ways and pin
@@ -133,6 +134,8 @@ and the specification carries its fix. Runs named ``+test=NAME`` are runs of the
      - high
      - The compare of the quad in T with the quad in D covers an entry that D frees as well as one that it
        allocates.
-     - ``order_pipeline``. No directed run at the ports exists yet
+     - ``order_pipeline``, and the assertion ``append_to_valid_entry`` in the miss table, which fired when
+       the fix was removed from a copy of the RTL. No directed run at the ports exists yet, because the case
+       needs a release and a read of one line exactly one cycle apart
 
 Findings made later, by review or by the protocol models, are added to the table with the next number.
