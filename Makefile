@@ -118,7 +118,7 @@ $(SOURCES): $(RESULTS)/grid.odb $(FLOW)/power_sources.py
 ci: ci-signoff ci-flow equivalence early floorplan-check
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 ci-flow: ci-checks sources
 
