@@ -40,6 +40,7 @@ export SYNTH_DIR := $(RESULTS)
 
 include tools/flow.mk
 include checks/checks.mk
+include flow/backend.mk
 
 STAGES := floorplan pins macros grid scan global detail
 
@@ -167,3 +168,15 @@ clean-layout:
 	rm -f $(foreach stage,$(STAGES),$(RESULTS)/$(stage).odb $(RESULTS)/$(stage).def $(RESULTS)/$(stage).inputs)
 
 FORCE:
+
+# whole sign-off from the committed files: kit, flow to GDS, the sign-off command, then the project's
+# own checks on the final netlist, DEF and GDS
+
+.PHONY: signoff
+
+signoff: $(RESULTS)/final.gds
+	@mkdir -p $(LOGS)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) check-own || status=1; \
+	exit $$status

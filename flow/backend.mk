@@ -1,0 +1,48 @@
+BACKEND_SCRIPTS := $(FLOW)/backend_setup.tcl $(FLOW)/backend_sdc.tcl $(FLOW)/backend_timing.tcl
+BACKEND_SDC := $(SDC) $(subst .func.,.shift.,$(SDC))
+
+.PHONY: cts route final gds
+
+cts: $(RESULTS)/cts.odb
+route: $(RESULTS)/route.odb
+final: $(RESULTS)/final.odb
+gds: $(RESULTS)/final.gds
+
+# clock tree and its repair, global and detailed routing, fill
+
+cts_inputs := $(RESULTS)/detail.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/cts.tcl
+route_inputs := $(RESULTS)/cts.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/route.tcl
+final_inputs := $(RESULTS)/route.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/trace_chains.tcl $(FLOW)/fill.tcl
+
+$(RESULTS)/cts.inputs: $(cts_inputs) FORCE
+	$(call stamp,$(cts_inputs),DESIGN MACROS CTS_ARGS)
+
+$(RESULTS)/route.inputs: $(route_inputs) FORCE
+	$(call stamp,$(route_inputs),DESIGN MACROS)
+
+$(RESULTS)/final.inputs: $(final_inputs) FORCE
+	$(call stamp,$(final_inputs),DESIGN MACROS)
+
+$(RESULTS)/cts.odb: $(RESULTS)/cts.inputs
+	@mkdir -p $(LOGS) $(RESULTS)/reports
+	$(TIME) -o $(LOGS)/cts.time $(call run_layout,$(FLOW)/cts.tcl) 2>&1 | tee $(LOGS)/cts.log
+
+$(RESULTS)/route.odb: $(RESULTS)/route.inputs
+	@mkdir -p $(LOGS) $(RESULTS)/reports
+	$(TIME) -o $(LOGS)/route.time $(call run_layout,$(FLOW)/route.tcl) 2>&1 | tee $(LOGS)/route.log
+
+$(RESULTS)/final.odb: $(RESULTS)/final.inputs
+	@mkdir -p $(LOGS) $(RESULTS)/reports
+	$(TIME) -o $(LOGS)/final.time $(call run_layout,$(FLOW)/fill.tcl) 2>&1 | tee $(LOGS)/final.log
+
+$(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef: $(RESULTS)/final.odb ;
+
+# GDS from the final DEF, with the cells' layouts merged in; the memory macros have no layout
+
+GDS_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(RESULTS)/final.gds: $(RESULTS)/final.def $(FLOW)/gds.py $(KIT)/kit.done
+	$(TIME) -o $(LOGS)/gds.time python3 $(FLOW)/gds.py --def $(RESULTS)/final.def --tech $(KIT)/asap7.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --no-layout 'fake(ram|regfile)_.*' \
+		--out $@ 2>&1 | tee $(LOGS)/gds.log

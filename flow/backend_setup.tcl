@@ -1,0 +1,20 @@
+# libraries of the slow and the fast corner; the macros have a typical view only, so it serves both
+set libs $::env(PLATFORM_DIR)/lib/NLDM
+foreach {corner process} {slow SS fast FF} {
+    set corner_libraries($corner) {}
+    foreach group [list AO_LVT_${process}_nldm_211120.lib.gz INVBUF_LVT_${process}_nldm_220122.lib.gz \
+                       OA_LVT_${process}_nldm_211120.lib.gz SEQ_LVT_${process}_nldm_220123.lib \
+                       SIMPLE_LVT_${process}_nldm_211120.lib.gz] {
+        read_liberty $libs/asap7sc7p5t_$group
+        lappend corner_libraries($corner) $libs/asap7sc7p5t_$group
+    }
+}
+foreach macro $::env(MACROS) {
+    read_liberty $libs/$macro.lib
+    lappend corner_libraries(slow) $libs/$macro.lib
+    lappend corner_libraries(fast) $libs/$macro.lib
+}
+set scenes {}
+
+# as in synthesis and placement
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*}
