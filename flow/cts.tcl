@@ -70,9 +70,8 @@ puts "cts: clk has [llength $leaves] register leaves ahead of the clock gates"
 
 # macros on the register tree
 # Each macro gets a buffer of its own at its clock pin, driven from the net that feeds the nearest
-# register leaf. Its pins then arrive about one leaf stage after that net, as the registers do,
-# without 25 fF a pin on a register leaf. The register files have two clock pins, so their buffer
-# is the stronger one.
+# register leaf, so that it is clocked with the registers around it and no register leaf carries its
+# 25 fF a pin. The register files have two clock pins, so theirs is the stronger buffer.
 set count 0
 foreach macro $macros {
     set pins {}
