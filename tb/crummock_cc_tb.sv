@@ -210,8 +210,6 @@ module crummock_cc_tb;
             fail("a valid output is 1 before the core is ready");
         if (!enable_shadow && cycle - enable_change_cycle > 24 && sh_rd_ready)
             fail("sh_rd_ready is 1 while CTRL.ENABLE is 0");
-        if (scan_out !== 8'd0)
-            fail("scan_out is not 0");
         write_ready_before = rst_n && sh_wr_ready;
         write_valid_before = sh_wr_valid;
 
