@@ -572,7 +572,25 @@ A synthesis of the RTL at ``MISS_ENTRIES`` 48, before RTL freeze, gave 48,525 st
 the later RTL gives 7,369 um2 of cells, 52.6% of the same core before scan, taps and repair. The floorplan
 uses a die of 255.744 x 159.840 um (1.6:1) with a margin of 2.16 um on each side, so the core is 251.424 x
 155.520 um (39,101 um2) and the utilization is 52.3%. The die is a multiple of the macro placement grid,
-0.432 um in x and 2.16 um in y. The outline is fixed at RTL freeze from the synthesis of the frozen RTL.
+0.432 um in x and 2.16 um in y.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen, and the outline with it. The frozen RTL synthesizes to 49,758 cells (12,251 flops) and
+20,421.2 um2 with the macros, which fill 52.2% of the core. The outline is derived from the first synthesis
+at full size (20,177.7 um2) at 52% utilization and 1.6:1:
+
+=========  ===========  ============  ===========  ==========================================
+outline    width (um)   height (um)   area (um2)   derivation
+=========  ===========  ============  ===========  ==========================================
+core       251.424      155.520       39,101.5     20,177.7 / 0.52 = 38,803 um2, at 1.6:1 about
+                                                   249.2 x 155.7 um, rounded to 582 x 0.432 um
+                                                   and 72 x 2.16 um
+die        255.744      159.840       40,878.1     the core with 2.16 um on each side, 1.6:1
+=========  ===========  ============  ===========  ==========================================
+
+After freeze an RTL change needs a reason from a report, a review or a failing test.
 
 Placement
 ~~~~~~~~~

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Slacks are at SS, in ps; hold is the worst hold
-slack of the same timing, with ideal clocks before the clock tree. Overflow is global routing's, and DRC
+slack of the same timing, with ideal clocks before the clock tree and at FF after it. Overflow is global routing's, and DRC
 the router's count. Area is the placer's design area, cells and macros.
 
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
@@ -11,6 +11,7 @@ run                        commit    stage         WNS        TNS       hold    
 `first_synthesis`_         295edbe   synthesis     -65 (est)  n/a       n/a     n/a       n/a    20,524
 `first_placement`_         (copy)    detail place  -32.9      -203.1    +14.1   n/a       n/a    22,482
 `placement_43_entries`_    5e9c383   detail place  -29.6      -76.9     +18.8   n/a       n/a    22,193
+`first_signoff`_           a98ef89   sign-off      +54.1      0         +5.9    0         0      22,959
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48
@@ -19,3 +20,4 @@ entries. The synthesis row gives the 43-entry area; the first run's estimate of 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _placement_43_entries: placement_43_entries.rst
+.. _first_signoff: first_signoff.rst
