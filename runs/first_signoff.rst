@@ -52,3 +52,21 @@ checks passed on the final netlist, DEF and GDS:
   PASS gds_layers: no shape above M7 in build/crummock_cc/final.gds: M8 0, M9 0, V7 0, V8 0, V9 0
 
 Hold at FF is only 5.9 ps. No ECO was needed for this run, since nothing failed timing.
+
+Gate-level simulation, power and IR were then run again on the same layout with the corrected testbench
+(commit ``d386425``, ``signoff run --only gatesim,power,ir``). Gate-level simulation passed every run on
+the synthesized and the final netlist from all four starts, and power passed at 133.2 mW. IR drop failed:
+
+::
+
+  OPEN  ir           0 of 2 items passed, 1008 s
+          fail drop/VDD: 5.0233 % (at most 3), 35.2 mV at u_core.u_tag_pipe.g_tag_macro[1].u_tag.u_macro
+          fail drop/VSS: 7.0301 % (at most 3), 49.2 mV at u_core.u_write_back.g_buffer[0].u_buffer.u_macro
+  figures: power_mw=133.17 (macro 113.87, internal 89.87, switching 7.32, leakage 3.18)
+
+Of the 133.2 mW, 113.9 mW is macro power. The sign-off command adds the specification's 1.6 and 0.9 mW a
+macro (32.8 mW) to the power that the macros' Liberty views give for the workload, about 81 mW, although
+those views carry placeholder energies and the specification takes 1.6 and 0.9 mW as each macro's whole
+draw. The flow's own estimate, at 52 mW, had read 1.6% on VDD and 1.9% on VSS. The worst VSS point lies at
+the write-back macro of slice 0 by the west edge, where the grid has not been examined yet. The drop stays
+open in signoff/pending until both causes are worked through.
