@@ -1,4 +1,5 @@
 read_db $::env(RESULTS_DIR)/macros.odb
+set block [ord::get_db_block]
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -6,18 +7,30 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M2 and M6 both run east-west, so the rails reach M6 only through the M5 straps, which cover the rows
-# and the macros alike. M6 runs at 5.6 um (about 16% of its tracks) because it carries the macros'
-# current sideways to the M7 straps.
+# and the macros alike. M6 is the only layer that carries current sideways from the M7 feed columns to
+# the macros, so its straps are 0.416 um wide at 5.6 um (about 21% of its tracks).
 define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 2.484 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.512 -pitch 5.6 -offset 2.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 2.384 -pitch 5.6 -offset 2.0 -snap_to_grid
 
-# Each net's M7 straps repeat every 8 um, VSS half a pitch after VDD, so that the package's 40 um array
-# of feed points lands on a strap of its net at every point. They are not snapped to the tracks, which
-# would stretch the pitch to 126 tracks of 64 nm (8.064 um) and walk the straps off the array.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.456 -pitch 8.0 -offset 2.0
+# The package feeds each net on a 40 um array, VSS moved half a pitch from VDD in x and y, centred on
+# the die. M7 is gathered into one column of six straps under each line of feed points, the third strap
+# on the line, because the drop is set by how far current runs from a feed point. The widest M7 strap
+# is 0.544 um. Straps 0.64 or 0.70 um apart were not all placed by the grid generator, and at 1.28 um
+# they are.
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
+set feed_west [expr {($die_width - 20.0 * floor($die_width / 20.0)) / 2}]
+set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+foreach {net_name first} [list VDD $feed_west VSS [expr {$feed_west + 20.0}]] {
+    foreach strap {-2 -1 0 1 2 3} {
+        add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 40.0 -nets $net_name \
+            -offset [expr {$first + 1.28 * $strap - $core_west}]
+    }
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -12,6 +12,11 @@ def read_straps(path):
     with open(path) as handle:
         text = handle.read()
     units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    corners = re.search(r"^DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    if corners is None:
+        raise ValueError("%s has no DIEAREA rectangle" % path)
+    die = ((int(corners.group(1)) / units, int(corners.group(2)) / units),
+           (int(corners.group(3)) / units, int(corners.group(4)) / units))
     body = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
     if body is None:
         raise ValueError("%s has no special nets" % path)
@@ -29,41 +34,32 @@ def read_straps(path):
                 continue
             x, low, high = (int(value) / units for value in (x0, min(int(y0), int(y1)), max(int(y0), int(y1))))
             straps[words[1]].append((x, low, high, int(width) / units))
-    return straps
+    return straps, die
 
 
 def on_strap(wires, x, y):
     return any(abs(x - centre) <= width / 2 - 0.001 and low <= y <= high for centre, low, high, width in wires)
 
 
-# VDD sits on a 40 um array, and VSS on the same array moved by half a pitch in x and y.
-def feed_points(straps):
+# VDD sits on a 40 um array centred on the die, and VSS on the same array moved by half a pitch in x
+# and y. The grid puts a column of M7 straps under each line of points.
+def feed_points(straps, die):
     for net, wires in straps.items():
         if not wires:
             raise ValueError("%s has no %s straps" % (net, LAYER))
-    every = straps["VDD"] + straps["VSS"]
-    west = min(x for x, _, _, _ in every)
-    east = max(x for x, _, _, _ in every)
-    south = max(low for _, low, _, _ in every)
-    north = min(high for _, _, high, _ in every)
-
     half = PITCH / 2
-    columns = int(math.floor((east - west) / half)) + 1
-    wanted = west + (east - west - half * (columns - 1)) / 2
-    start = min((x for x, _, _, _ in straps["VDD"]), key=lambda x: abs(x - wanted))
-    while start - half >= west:
-        start -= half
-    rows = int(math.floor((north - south) / half)) + 1
-    bottom = south + (north - south - half * (rows - 1)) / 2
+    (die_west, die_south), (die_east, die_north) = die
+    columns = int(math.floor((die_east - die_west) / half)) + 1
+    rows = int(math.floor((die_north - die_south) / half)) + 1
+    west = die_west + (die_east - die_west - half * (columns - 1)) / 2
+    south = die_south + (die_north - die_south - half * (rows - 1)) / 2
 
     points = {"VDD": [], "VSS": []}
     faults = []
     for column in range(columns):
-        x = round(start + half * column, 3)
-        if x > east:
-            break
+        x = round(west + half * column, 3)
         for row in range(rows):
-            y = round(bottom + half * row, 3)
+            y = round(south + half * row, 3)
             if (column + row) % 2:
                 continue
             net = "VDD" if column % 2 == 0 else "VSS"
@@ -82,7 +78,7 @@ def main():
     parser.add_argument("output")
     args = parser.parse_args()
     try:
-        points = feed_points(read_straps(args.grid_def))
+        points = feed_points(*read_straps(args.grid_def))
     except (OSError, ValueError, AttributeError) as error:
         print("power_sources: %s" % error, file=sys.stderr)
         return 1
