@@ -174,7 +174,7 @@ FORCE:
 
 .PHONY: signoff
 
-signoff: $(RESULTS)/final.gds
+signoff: $(RESULTS)/final.gds views
 	@mkdir -p $(LOGS)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) 2>&1 | tee $(LOGS)/signoff.log || status=1; \

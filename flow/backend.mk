@@ -1,24 +1,30 @@
 BACKEND_SCRIPTS := $(FLOW)/backend_setup.tcl $(FLOW)/backend_sdc.tcl $(FLOW)/backend_timing.tcl
 BACKEND_SDC := $(SDC) $(subst .func.,.shift.,$(SDC))
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds views
 
 cts: $(RESULTS)/cts.odb
 route: $(RESULTS)/route.odb
+eco: $(RESULTS)/eco.odb
 final: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
+views: $(RESULTS)/views/$(DESIGN)_slow.lib $(RESULTS)/views/$(DESIGN).lef $(RESULTS)/views/$(DESIGN)_fast.lib
 
-# clock tree and its repair, global and detailed routing, fill
+# clock tree and its repair, global and detailed routing, the eco on the routed design, fill
 
 cts_inputs := $(RESULTS)/detail.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/cts.tcl
 route_inputs := $(RESULTS)/cts.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/route.tcl
-final_inputs := $(RESULTS)/route.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/trace_chains.tcl $(FLOW)/fill.tcl
+eco_inputs := $(RESULTS)/route.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/eco.tcl
+final_inputs := $(RESULTS)/eco.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/trace_chains.tcl $(FLOW)/fill.tcl
 
 $(RESULTS)/cts.inputs: $(cts_inputs) FORCE
 	$(call stamp,$(cts_inputs),DESIGN MACROS CTS_ARGS)
 
 $(RESULTS)/route.inputs: $(route_inputs) FORCE
 	$(call stamp,$(route_inputs),DESIGN MACROS)
+
+$(RESULTS)/eco.inputs: $(eco_inputs) FORCE
+	$(call stamp,$(eco_inputs),DESIGN MACROS)
 
 $(RESULTS)/final.inputs: $(final_inputs) FORCE
 	$(call stamp,$(final_inputs),DESIGN MACROS)
@@ -30,6 +36,10 @@ $(RESULTS)/cts.odb: $(RESULTS)/cts.inputs
 $(RESULTS)/route.odb: $(RESULTS)/route.inputs
 	@mkdir -p $(LOGS) $(RESULTS)/reports
 	$(TIME) -o $(LOGS)/route.time $(call run_layout,$(FLOW)/route.tcl) 2>&1 | tee $(LOGS)/route.log
+
+$(RESULTS)/eco.odb: $(RESULTS)/eco.inputs
+	@mkdir -p $(LOGS) $(RESULTS)/reports
+	$(TIME) -o $(LOGS)/eco.time $(call run_layout,$(FLOW)/eco.tcl) 2>&1 | tee $(LOGS)/eco.log
 
 $(RESULTS)/final.odb: $(RESULTS)/final.inputs
 	@mkdir -p $(LOGS) $(RESULTS)/reports
@@ -46,3 +56,18 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def $(FLOW)/gds.py $(KIT)/kit.done
 	$(TIME) -o $(LOGS)/gds.time python3 $(FLOW)/gds.py --def $(RESULTS)/final.def --tech $(KIT)/asap7.lyt \
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --no-layout 'fake(ram|regfile)_.*' \
 		--out $@ 2>&1 | tee $(LOGS)/gds.log
+
+# hand-off views: the abstract with the slow model, and the fast model, each corner in a session of its own
+
+views_inputs := $(RESULTS)/final.odb $(RESULTS)/final.spef $(SDC) $(FLOW)/views.tcl
+
+$(RESULTS)/views.inputs: $(views_inputs) FORCE
+	$(call stamp,$(views_inputs),DESIGN MACROS)
+
+$(RESULTS)/views/$(DESIGN)_slow.lib $(RESULTS)/views/$(DESIGN).lef &: $(RESULTS)/views.inputs
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=slow $(call run_layout,$(FLOW)/views.tcl) 2>&1 | tee $(LOGS)/views_slow.log
+
+$(RESULTS)/views/$(DESIGN)_fast.lib: $(RESULTS)/views.inputs
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=fast $(call run_layout,$(FLOW)/views.tcl) 2>&1 | tee $(LOGS)/views_fast.log

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/backend_setup.tcl
-read_db $::env(RESULTS_DIR)/route.odb
+read_db $::env(RESULTS_DIR)/eco.odb
 set ::clock_tree_built 1
 set modes {func shift}
 source $::env(FLOW_DIR)/backend_sdc.tcl
