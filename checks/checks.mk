@@ -24,9 +24,12 @@ CHECK_CHAINS ?= $(RESULTS)/reports/scan_chains.rpt
 CHECK_DEF ?= $(firstword $(wildcard $(RESULTS)/final.def) $(RESULTS)/detail.def)
 CHECK_GRID_DEF ?= $(firstword $(wildcard $(RESULTS)/final.def) $(RESULTS)/grid.def)
 CHECK_GDS ?= $(RESULTS)/final.gds
+CHECK_DB ?= $(RESULTS)/final.odb
+CHECK_POWER ?= $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
+CHECK_SOURCES ?= signoff/$(DESIGN).sources.toml
 KIT_LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-OWN_CHECKS := check-scan check-fourstate check-slvt check-grid-share check-gds-layers
+OWN_CHECKS := check-scan check-fourstate check-slvt check-grid-share check-gds-layers check-ir
 
 .PHONY: check-own $(OWN_CHECKS)
 
@@ -72,19 +75,27 @@ check-grid-share:
 check-gds-layers:
 	$(call run_check,gds_layers,$(PYTHON_EXE) checks/gds_layers.py $(CHECK_GDS) --layer-map $(KIT_LAYER_MAP),$(CHECKS)/gds_layers.log)
 
-# all five; a missing gds only skips its own check, since the flow does not stream one yet
+# static drop at the specification's macro power (1.6 mW a 256x64 macro, 0.9 mW a two-port macro), with
+# the cells' power from the sign-off run's workload
+
+IR_MACRO_MW := fakeram_256x64 1.6 fakeregfile_64x64 0.9 fakeregfile_128x64 0.9
+
+check-ir:
+	@mkdir -p $(CHECKS)/ir
+	$(call run_check,ir_drop,env IR_DB=$(CHECK_DB) IR_POWER=$(CHECK_POWER) IR_SOURCES=$(CHECK_SOURCES) \
+		IR_OUT=$(CHECKS)/ir IR_LIMIT_PCT=3 IR_MACRO_MW="$(IR_MACRO_MW)" IR_MACRO_COUNT=24 KIT_DIR=$(KIT) \
+		$(call run_layout,checks/ir_drop.tcl),$(CHECKS)/ir/ir.log)
+
+# all six, each run even when one before it fails
 
 check-own:
-	@passed=; failed=; skipped=; \
+	@passed=; failed=; \
 	for check in $(OWN_CHECKS); do \
-		if [ $$check = check-gds-layers ] && [ ! -f $(CHECK_GDS) ]; then \
-			echo "check-gds-layers: not run, there is no GDS at $(CHECK_GDS) yet"; \
-			skipped="$$skipped $$check"; \
-		elif $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
 			passed="$$passed $$check"; \
 		else \
 			failed="$$failed $$check"; \
 		fi; \
 	done; \
-	echo "check-own: passed:$${passed:- none}; failed:$${failed:- none}; not run:$${skipped:- none}"; \
+	echo "check-own: passed:$${passed:- none}; failed:$${failed:- none}"; \
 	[ -z "$$failed" ]

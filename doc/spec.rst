@@ -670,27 +670,43 @@ way select and merge of B and the tag compare, bypass and order check of T. The 
 Power grid
 ----------
 
-The grid uses:
+The package feeds VDD and VSS at M7 feed points on a 40 um pitch. The VDD points lie on a 40 um array
+centred on the die, from (7.872, 9.920) um, and the VSS points on the same array moved by 20 um in x and
+in y, which gives 28 VDD and 24 VSS points. The grid uses:
 
-- M1 and M2 rails along the cell rows,
-- M5 straps over the cell rows and over the macros,
-- M6 and M7 straps that take at most 25% of the tracks on each layer,
-- M7 feed points for VDD and VSS on a 40 um pitch.
+=====  ==================================================================  ===============
+layer  straps of each net                                                  track share
+=====  ==================================================================  ===============
+M1/M2  0.018 um rails along the cell rows                                  (rails)
+M5     0.216 um every 5.4 um, over the cell rows and the macros            13.8%
+M6     0.416 um every 5.6 um                                               20.4%
+M7     a column of six 0.544 um straps at 1.28 um under each line of       21.8%
+       feed points, the third strap on the line, every 40 um
+=====  ==================================================================  ===============
 
 M2 and M6 are both horizontal, so the rails reach M6 only through M5, and M5 straps must cover the cell rows
 as well as the macros. The supply pins of the macros are horizontal M4 bars, which the M5 straps above them
-reach. The feed points are given to the IR analysis as the power sources. Over a core of 251 x 156 um the 40
-um pitch gives about 6 x 4 = 24 feed points for each net, and each feed point must lie on an M7 strap of its
-net.
+reach. M7 has 251.424 / 0.064 = 3,929 vertical tracks over the core and M6 has 155.52 / 0.064 = 2,430
+horizontal ones, so the straps may block at most 982 tracks of M7 and 607 of M6. A track counts as taken
+where a strap, with the spacing that its width needs, covers it anywhere over the core. The shares above are
+those that the flow reports after the grid is built.
 
-M7 has 251.424 / 0.064 = 3,929 vertical tracks over the core and M6 has 155.52 / 0.064 = 2,430 horizontal
-ones, so the straps may block at most 982 tracks of M7 and 607 of M6, counted with their spacing. The track
-share of M5, M6 and M7 is reported after the grid is built.
+Current reaches a load from a feed point down its M7 column, sideways along M6, and down through M5. M6 is
+the only horizontal layer of the grid above the rails, so the drop is set mainly by how far a load lies
+from the nearest column of its net, at most 20 um. The columns therefore sit under the feed points, and
+M6 takes most of its share of the tracks. The macros draw the most current per area, and the 64x64
+two-port macros most of all.
 
 For IR analysis each ``fakeram_256x64`` draws 1.6 mW and each two-port macro 0.9 mW, 16 x 1.6 + 8 x 0.9 =
 32.8 mW in all. The cells draw what the workload run gives them. The static drop is limited to 3% of the
 supply on each rail, which is 21 mV at the typical 0.7 V. The block is flat, so the whole of this limit
 belongs to this level, and flat timing across a hierarchy does not apply since there is only one level.
+
+The sign-off command adds each macro's figure to the power that the macro's own Liberty view gives, and the
+placeholder views of these macros give 2.6 mW for a ``fakeram_256x64`` and 5.0 mW for a two-port macro on
+the workload. Its analysis therefore takes the macros at 114 mW instead of 32.8 mW. The project's own check
+(``make check-ir``) runs the same static analysis with the macros at the figures above, the cells at the
+sign-off run's workload power, and the same feed points.
 
 Verification
 ------------

@@ -7,6 +7,9 @@ netlist=${CHECK_NETLIST:-$results/detail.v}
 chains=${CHECK_CHAINS:-$results/reports/scan_chains.rpt}
 placed=${CHECK_DEF:-$results/detail.def}
 grid=${CHECK_GRID_DEF:-$results/grid.def}
+database=${CHECK_DB:-$results/final.odb}
+power=${CHECK_POWER:-build/signoff/crummock_cc/power/instances.tsv}
+sources=${CHECK_SOURCES:-signoff/crummock_cc.sources.toml}
 threads=${THREADS:-3}
 work=build/checks/bad
 rm -rf "$work"
@@ -20,7 +23,8 @@ check() {
     local target=$1
     shift
     make --no-print-directory -f checks/checks.mk THREADS="$threads" CHECK_NETLIST="$netlist" CHECK_CHAINS="$chains" \
-        CHECK_DEF="$placed" CHECK_GRID_DEF="$grid" "$target" "$@"
+        CHECK_DEF="$placed" CHECK_GRID_DEF="$grid" CHECK_DB="$database" CHECK_POWER="$power" CHECK_SOURCES="$sources" \
+        "$target" "$@"
 }
 
 # a case is shown only where its check passes on the good inputs and fails with the expected words
@@ -106,8 +110,8 @@ expect slvt_third check-slvt "limit 25%" CHECK_DEF="$work/slvt.def"
 awk '/^COMPONENTS/ {inside = 1} inside && /_ASAP7_75t_L / && !dropped {dropped = 1; next} {print}' "$placed" > "$work/lost.def"
 expect lost_component check-slvt "lists" CHECK_DEF="$work/lost.def"
 
-# grid: M6 straps four times as wide
-sed 's/ M6 288 + SHAPE STRIPE/ M6 1152 + SHAPE STRIPE/' "$grid" > "$work/wide_m6.def"
+# grid: M6 straps twice as wide
+sed 's/ M6 416 + SHAPE STRIPE/ M6 832 + SHAPE STRIPE/' "$grid" > "$work/wide_m6.def"
 expect wide_m6_straps check-grid-share "over 25% of the tracks on M6" CHECK_GRID_DEF="$work/wide_m6.def"
 
 # the same straps where the flow's own measure would allow half the tracks
@@ -152,6 +156,18 @@ expect m8_in_subcell check-gds-layers "M8 1" CHECK_GDS="$work/m8_in_subcell.gds"
 expect v7_label check-gds-layers "V7 1" CHECK_GDS="$work/v7_label.gds"
 expect m9_pin check-gds-layers "M9 1" CHECK_GDS="$work/m9_pin.gds"
 expect missing_gds check-gds-layers "no file" CHECK_GDS="$work/missing.gds"
+
+# ir: one feed point a net, a power file with a line that is not a row, no power file
+awk '/^\[power.sources\]/ {print; next} /^(VDD|VSS) = \[/ {print; keep = 1; next}
+     keep == 1 && /\["M7"/ {print; keep = 2; next} /^\]/ {print; keep = 0; next} keep != 2 {print}' \
+    "$sources" > "$work/sparse_sources.toml"
+expect sparse_feed check-ir "over 3%" CHECK_SOURCES="$work/sparse_sources.toml"
+
+if [ -f "$power" ]; then
+    { cat "$power"; echo "u_core.u_fill.stray row"; } > "$work/stray_power.tsv"
+fi
+expect stray_power_line check-ir "unparsed power line" CHECK_POWER="$work/stray_power.tsv"
+expect missing_power check-ir "exit status" CHECK_POWER="$work/missing.tsv"
 
 echo "checks_bad: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
