@@ -73,7 +73,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=review"
     ]
   },
   "spec": "doc/spec.rst",

@@ -72,6 +72,14 @@ module crummock_cc_l2_slice (
     int          miss_entries = 64;
     bit [31:0]   random_state = 32'h0BAD_CAFE;
 
+    // directed holds, each up to the cycle given
+    longint      aw_hold_until = 0;
+    longint      w_hold_until = 0;
+    longint      b_hold_until = 0;
+    longint      r_pause_until = 0;
+    int          latency_of [bit [32:0]];
+    int          pause_of [bit [32:0]];
+
     bit [1023:0] memory [bit [32:0]];
     int          read_error_beat [bit [32:0]];
     bit          write_error [bit [32:0]];
@@ -165,6 +173,27 @@ module crummock_cc_l2_slice (
 
     function automatic void arm_write_error(bit [32:0] line);
         write_error[line] = 1;
+    endfunction
+
+    function automatic void arm_latency(bit [32:0] line, int cycles);
+        latency_of[line] = cycles;
+    endfunction
+
+    // the burst of the line stops after its first beat
+    function automatic void arm_pause(bit [32:0] line, int cycles);
+        pause_of[line] = cycles;
+    endfunction
+
+    function automatic void hold_aw(int cycles);
+        aw_hold_until = cycle + cycles;
+    endfunction
+
+    function automatic void hold_w(int cycles);
+        w_hold_until = cycle + cycles;
+    endfunction
+
+    function automatic void hold_b(int cycles);
+        b_hold_until = cycle + cycles;
     endfunction
 
     function automatic void set_stalls(int percent);
@@ -324,6 +353,10 @@ module crummock_cc_l2_slice (
                 fill.line = line;
                 fill.critical = axi_araddr[6:5];
                 fill.start = cycle + latency;
+                if (latency_of.exists(line)) begin
+                    fill.start = cycle + latency_of[line];
+                    latency_of.delete(line);
+                end
                 fill.error_beat = -1;
                 if (read_error_beat.exists(line)) begin
                     fill.error_beat = read_error_beat[line];
@@ -347,6 +380,10 @@ module crummock_cc_l2_slice (
                     read_errors_sent++;
                 end
                 beat++;
+                if (beat == 1 && pause_of.exists(active.line)) begin
+                    r_pause_until = cycle + pause_of[active.line];
+                    pause_of.delete(active.line);
+                end
                 if (beat == 4) begin
                     fills_done++;
                     fill_done_cycles.push_back(cycle);
@@ -362,7 +399,7 @@ module crummock_cc_l2_slice (
                     active_valid = 1;
                     beat = 0;
                 end
-                if (active_valid && !chance(r_gap_percent)) begin
+                if (active_valid && cycle >= r_pause_until && !chance(r_gap_percent)) begin
                     bit [1:0] row;
                     row = active.critical + 2'(beat);
                     axi_rvalid <= 1;
@@ -383,6 +420,8 @@ module crummock_cc_l2_slice (
                 address.id = axi_awid;
                 address.line = axi_awaddr[39:7];
                 address.cycle = cycle;
+                if (line_filling.exists(address.line) && line_filling[address.line] > 0)
+                    fail($sformatf("write-back of line %h while a fill of it is outstanding", address.line));
                 write_addresses.push_back(address);
                 if (awaiting_b.exists(address.line))
                     awaiting_b[address.line]++;
@@ -413,7 +452,7 @@ module crummock_cc_l2_slice (
                 void'(responses.pop_front());
             end
             if (!axi_bvalid || b_taken) begin
-                if (responses.size() != 0 && responses[0].due <= cycle + 1) begin
+                if (responses.size() != 0 && responses[0].due <= cycle + 1 && cycle >= b_hold_until) begin
                     axi_bvalid <= 1;
                     axi_bid <= responses[0].id;
                     axi_bresp <= responses[0].resp;
@@ -424,8 +463,8 @@ module crummock_cc_l2_slice (
             end
 
             axi_arready <= !chance(ar_stall_percent);
-            axi_awready <= !chance(aw_stall_percent);
-            axi_wready <= !chance(w_stall_percent);
+            axi_awready <= !chance(aw_stall_percent) && cycle >= aw_hold_until;
+            axi_wready <= !chance(w_stall_percent) && cycle >= w_hold_until;
         end
     end
 

@@ -1326,6 +1326,401 @@ module crummock_cc_tb;
         flush_and_compare("random");
     endtask
 
+    // directed cases at the ports, each in sets of its own
+
+    function automatic void expect_l2(bit [32:0] line, string what);
+        string problem;
+        problem = model.compare_memory(line, u_l2.peek(line));
+        if (problem != "")
+            fail($sformatf("%s: %s", what, problem));
+    endfunction
+
+    // the fill of an evicted line waits for the B response of its write-back
+    function automatic void expect_written_back(bit [32:0] line, string what);
+        if (u_l2.write_back_pending(line))
+            fail($sformatf("%s: line %h returned before the B response of its write-back", what, line));
+        expect_l2(line, what);
+    endfunction
+
+    // lines tag to tag + ways - 1 fill the empty ways of a set in order, so the pointer comes back to way 0
+    task automatic warm_set(int set, int tag, int ways, bit [3:0] coverage, string what);
+        for (int t = 0; t < ways; t++)
+            void'(send(make_line(set, tag + t), 0, 1, coverage, new_prim()));
+        wait_quiet(3000, what);
+    endtask
+
+    task automatic make_dirty_sets(int sets [$], int tag, string what);
+        foreach (sets[s])
+            for (int t = 0; t < 4; t++)
+                void'(send(make_line(sets[s], tag + t), t, 1, 4'hF, new_prim()));
+        wait_quiet(4000, what);
+    endtask
+
+    // helper reads of four new lines a set evict the four dirty lines of each set
+    task automatic evict_sets(int sets [$], int tag);
+        foreach (sets[s])
+            for (int t = 0; t < 4; t++)
+                void'(send(make_line(sets[s], tag + 4 + t), 0, 1, 4'h0, new_prim()));
+    endtask
+
+    // W is held while the dirty lines of the spill sets are evicted, until every write-back slot is busy
+    task automatic fill_write_back_slots(int spill [$], int tag, string what);
+        int waited;
+        u_l2.hold_w(2500);
+        evict_sets(spill, tag);
+        waited = 0;
+        while (u_l2.write_addresses.size() < 16 && waited < 2000) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (u_l2.write_addresses.size() < 16)
+            fail($sformatf("%s: %0d write-backs wait for W, expected 16", what, u_l2.write_addresses.size()));
+    endtask
+
+    task automatic wait_busy_clear(int polls, string what);
+        bit [31:0] status;
+        int        count;
+        status = 32'd1;
+        count = 0;
+        while (status[0] && count < polls) begin
+            wait_cycles(20);
+            reg_read(STATUS, status);
+            count++;
+        end
+        if (status[0])
+            fail($sformatf("%s: STATUS.BUSY is still 1 after %0d polls", what, polls));
+    endtask
+
+    task automatic expect_busy(string what);
+        bit [31:0] status;
+        reg_read(STATUS, status);
+        if (!status[0])
+            fail($sformatf("%s: STATUS.BUSY is 0", what));
+    endtask
+
+    // a fifth line of a set whose four ways one primitive pins, with the other quads of the four lines
+    // behind it and their writes waiting for its return
+    task automatic case_five_lines(int set, int gap, string what);
+        bit [11:0] prim;
+        int        ids [$];
+        int        fifth;
+        prim = new_prim();
+        for (int t = 0; t < 4; t++)
+            ids.push_back(send(make_line(set, 100 + t), 0, 1, 4'hF, prim));
+        fifth = send(make_line(set, 104), 0, 1, 4'hF, prim);
+        ids.push_back(fifth);
+        for (int t = 0; t < 4; t++)
+            ids.push_back(send(make_line(set, 100 + t), 1, 1, 4'hF, prim, 0, cycle + gap, fifth, 32'hFFFF_FFFF,
+                               fifth));
+        foreach (ids[i])
+            wait_returned(ids[i], 3000, what);
+        wait_quiet(3000, what);
+        $display("INFO %s: the fifth line returned %0d cycles after the first, the last quad %0d cycles after it", what,
+                 u_shader.reads[fifth].return_cycle - u_shader.reads[ids[0]].return_cycle,
+                 u_shader.reads[ids[8]].return_cycle - u_shader.reads[fifth].return_cycle);
+    endtask
+
+    // the critical beat of a fill waits for the copy of its dirty victim while W is held and every
+    // write-back slot is busy, and reads of the same bank compete with the beats once W moves
+    task automatic case_blocked_beat(int set, int spill [$], bit [31:0] head_mask, string what);
+        bit [32:0] victim;
+        bit [32:0] fresh;
+        bit [32:0] neighbour;
+        bit [11:0] prim;
+        int        head;
+        int        id;
+        longint    released;
+        victim = make_line(set, 200);
+        fresh = make_line(set, 204);
+        neighbour = make_line(set + 4, 200);
+        warm_set(set, 200, 4, 4'hF, what);
+        warm_set(set + 4, 200, 1, 4'hF, what);
+        make_dirty_sets(spill, 200, what);
+        fill_write_back_slots(spill, 200, what);
+
+        head = send(fresh, 2, 1, 4'hF, new_prim(), 0, 0, -1, head_mask);
+        wait_fill_requested(fresh, 400, what);
+        wait_cycles(u_l2.latency + 60);
+        if (u_shader.returned(head))
+            fail($sformatf("%s: the head waiter returned while its victim row was still to be copied", what));
+
+        // hits in every second cycle leave the copy engine room and still meet the beats
+        prim = new_prim();
+        released = cycle + 6;
+        for (int j = 0; j < 40; j++)
+            void'(send(neighbour, j % 4, 1, (j == 13 || j == 19) ? 4'hF : 4'h0, prim, 0, released + 2 * j,
+                       -1, 32'h0F0F_F0F0));
+        wait_cycles(6);
+        u_l2.w_hold_until = 0;
+        wait_returned(head, 2000, what);
+        $display("INFO %s: the head waiter returned %0d cycles after W was released", what,
+                 u_shader.reads[head].return_cycle - released);
+        wait_quiet(4000, what);
+        expect_l2(victim, what);
+
+        id = send(fresh, 2, 1, 4'hF, new_prim());
+        void'(send(fresh, 0, 1, 4'h0, new_prim()));
+        wait_returned(id, 400, what);
+        wait_quiet(2000, what);
+    endtask
+
+    // a waiter on a pinned line, INVALIDATE, and then the write that takes the count to zero
+    task automatic case_invalidate_waiting_line(int set, string what);
+        bit [32:0] line;
+        int        pin;
+        int        waiter;
+        int        id;
+        int        fills_before;
+        line = make_line(set, 300);
+        warm_set(set, 300, 1, 4'hF, what);
+        pin = send(line, 1, 1, 4'hF, new_prim(), 1);
+        wait_returned(pin, 400, what);
+        waiter = send(line, 1, 1, 4'hF, new_prim());
+        wait_cycles(20);
+        model.command_active = 1;
+        reg_write(CMD, 32'd2);
+        wait_cycles(400);
+        expect_busy($sformatf("%s, with the line pinned", what));
+        if (u_shader.returned(waiter))
+            fail($sformatf("%s: the waiter returned before the pinning write", what));
+        u_shader.release_write(pin);
+        wait_returned(waiter, 400, what);
+        wait_busy_clear(60, what);
+        model.command_active = 0;
+
+        fills_before = u_l2.reads_requested;
+        id = send(line, 1, 1, 4'hF, new_prim());
+        void'(send(line, 3, 1, 4'h0, new_prim()));
+        wait_returned(id, 400, what);
+        wait_quiet(2000, what);
+        if (u_l2.reads_requested == fills_before)
+            fail($sformatf("%s: the line still hit after INVALIDATE", what));
+    endtask
+
+    // the write that takes the count to zero, and right behind it a miss to the same set whose only
+    // way with count 0 still has a waiter
+    task automatic case_victim_with_waiter(int set, int offset, string what);
+        bit [32:0] line;
+        int        pins [$];
+        int        waiter;
+        int        miss;
+        line = make_line(set, 310);
+        warm_set(set, 310, 4, 4'hF, what);
+        for (int t = 0; t < 4; t++)
+            pins.push_back(send(make_line(set, 310 + t), 0, 1, 4'hF, new_prim(), 1));
+        foreach (pins[i])
+            wait_returned(pins[i], 400, what);
+        waiter = send(line, 0, 1, 4'hF, new_prim());
+        wait_cycles(30);
+        if (u_shader.returned(waiter))
+            fail($sformatf("%s: the waiter returned before the pinning write", what));
+        u_shader.release_write(pins[0]);
+        miss = send(make_line(set, 314), 0, 1, 4'hF, new_prim(), 0, cycle + offset);
+        wait_returned(waiter, 400, what);
+        wait_cycles(30);
+        for (int t = 1; t < 4; t++)
+            u_shader.release_write(pins[t]);
+        wait_returned(miss, 1000, what);
+        wait_quiet(2000, what);
+    endtask
+
+    // a dirty line is read again right after its eviction, while its write-back waits at AW
+    task automatic case_reread_aw_held(int set, int offset, string what);
+        bit [32:0] line;
+        bit [11:0] owner;
+        longint    start;
+        longint    hold_end;
+        int        reread;
+        owner = new_prim();
+        void'(send(make_line(set, 500), 0, 1, 4'hF, new_prim()));
+        void'(send(make_line(set, 501), 0, 1, 4'hF, owner));
+        void'(send(make_line(set, 502), 0, 1, 4'h0, new_prim()));
+        void'(send(make_line(set, 503), 0, 1, 4'h0, new_prim()));
+        wait_quiet(3000, what);
+
+        // the first eviction takes the AW register, so the second one waits in its slot
+        line = make_line(set, 501);
+        u_l2.hold_aw(600);
+        hold_end = cycle + 600;
+        start = cycle + 2;
+        void'(send(make_line(set, 504), 0, 1, 4'h0, new_prim(), 0, start));
+        void'(send(make_line(set, 505), 0, 1, 4'h0, new_prim(), 0, start + 1));
+        reread = send(line, 0, 1, 4'hF, offset % 2 == 0 ? owner : new_prim(), 0, start + 1 + offset, -1, 32'd0);
+        wait_returned(reread, 2000, what);
+        if (u_shader.reads[reread].return_cycle < hold_end)
+            fail($sformatf("%s: the read of the evicted line returned while AW was held", what));
+        expect_written_back(line, what);
+        wait_quiet(3000, what);
+        expect_l2(line, what);
+    endtask
+
+    // the same with W held and every write-back slot busy, so the victim waits in the copy queue or, with
+    // the copy queue full too, in the request register
+    task automatic case_reread_w_held(int set, int spill [$], int offset, string what);
+        bit [32:0] line;
+        bit [11:0] owner;
+        int        reread;
+        owner = new_prim();
+        line = make_line(set, 600);
+        void'(send(line, 0, 1, 4'hF, owner));
+        for (int t = 1; t < 4; t++)
+            void'(send(make_line(set, 600 + t), 0, 1, 4'h0, new_prim()));
+        make_dirty_sets(spill, 400, what);
+        fill_write_back_slots(spill, 400, what);
+        wait_cycles(40);
+        void'(send(make_line(set, 604), 0, 1, 4'h0, new_prim(), 0, cycle + 1));
+        reread = send(line, 0, 1, 4'hF, owner, 0, cycle + 2 + offset, -1, 32'd0);
+        wait_cycles(300);
+        if (u_shader.returned(reread))
+            fail($sformatf("%s: the read of the evicted line returned before its write-back", what));
+        u_l2.w_hold_until = 0;
+        wait_returned(reread, 2000, what);
+        expect_written_back(line, what);
+        wait_quiet(4000, what);
+        expect_l2(line, what);
+    endtask
+
+    // the same with B held until 48 write-backs await it, so the victim waits in its slot with no AW
+    task automatic case_reread_b_held(int sets [2], int spill [$], string what);
+        bit [32:0] lines [2];
+        int        rereads [2];
+        int        waited;
+        longint    start;
+        foreach (sets[i]) begin
+            lines[i] = make_line(sets[i], 800);
+            void'(send(lines[i], 0, 1, 4'hF, new_prim()));
+            for (int t = 1; t < 4; t++)
+                void'(send(make_line(sets[i], 800 + t), 0, 1, 4'h0, new_prim()));
+        end
+        make_dirty_sets(spill, 700, what);
+
+        u_l2.hold_b(2800);
+        evict_sets(spill, 700);
+        waited = 0;
+        while (u_l2.responses.size() < 48 && waited < 2000) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (u_l2.responses.size() < 48)
+            fail($sformatf("%s: %0d write-backs await B, expected 48", what, u_l2.responses.size()));
+        start = cycle + 2;
+        foreach (sets[i]) begin
+            void'(send(make_line(sets[i], 804), 0, 1, 4'h0, new_prim(), 0, start + 8 * i));
+            rereads[i] = send(lines[i], 0, 1, 4'hF, new_prim(), 0, start + 8 * i + 1 + 5 * i, -1, 32'd0);
+        end
+        wait_cycles(400);
+        foreach (rereads[i])
+            if (u_shader.returned(rereads[i]))
+                fail($sformatf("%s: the read of an evicted line returned before its write-back", what));
+        u_l2.b_hold_until = 0;
+        foreach (rereads[i]) begin
+            wait_returned(rereads[i], 2000, what);
+            expect_written_back(lines[i], what);
+        end
+        wait_quiet(4000, what);
+        foreach (lines[i])
+            expect_l2(lines[i], what);
+    endtask
+
+    // INVALIDATE while a helper quad, alone or with a waiter of another primitive, fills its line
+    task automatic case_invalidate_helper_fill(int set, bit waiter, string what);
+        bit [32:0] line;
+        int        helper;
+        int        id;
+        int        fills_before;
+        line = make_line(set, 900);
+        u_l2.arm_latency(line, 800);
+        helper = send(line, 1, 1, 4'h0, new_prim());
+        if (waiter)
+            id = send(line, 3, 1, 4'hF, new_prim());
+        wait_fill_requested(line, 400, what);
+        model.command_active = 1;
+        reg_write(CMD, 32'd2);
+        wait_cycles(400);
+        expect_busy($sformatf("%s, with the line filling", what));
+        wait_returned(helper, 1000, what);
+        wait_busy_clear(60, what);
+        model.command_active = 0;
+
+        fills_before = u_l2.reads_requested;
+        id = send(line, 1, 1, 4'hF, new_prim());
+        void'(send(line, 2, 1, 4'hF, new_prim()));
+        wait_returned(id, 400, what);
+        wait_quiet(2000, what);
+        if (u_l2.reads_requested == fills_before)
+            fail($sformatf("%s: the line still hit after INVALIDATE", what));
+    endtask
+
+    // the head waiter's write lands while the fill pauses after its critical beat and INVALIDATE has
+    // dropped the line, over a way whose previous line was dirty
+    task automatic case_drop_during_fill(int set, bit [31:0] head_mask, string what);
+        bit [32:0] line;
+        int        head;
+        line = make_line(set, 954);
+        warm_set(set, 950, 1, 4'hF, what);
+        warm_set(set, 951, 3, 4'h0, what);
+        u_l2.arm_pause(line, 1500);
+        head = send(line, 2, 1, 4'hF, new_prim(), 1, 0, -1, head_mask);
+        wait_returned(head, 600, what);
+        model.command_active = 1;
+        reg_write(CMD, 32'd2);
+        wait_cycles(400);
+        expect_busy($sformatf("%s, with the line filling", what));
+        u_shader.release_write(head);
+        wait_cycles(60);
+        if (!u_shader.written(head) || u_l2.r_pause_until <= u_l2.cycle)
+            fail($sformatf("%s: the write did not land while the fill was paused", what));
+        u_l2.r_pause_until = 0;
+        wait_busy_clear(60, what);
+        model.command_active = 0;
+        wait_quiet(2000, what);
+        expect_l2(line, what);
+        expect_l2(make_line(set, 950), what);
+    endtask
+
+    task automatic test_review();
+        $display("COVERS five lines of one set, blocked critical beat, waiters and INVALIDATE, rereads, drops during fills");
+        u_shader.write_delay_min = 0;
+        u_shader.write_delay_max = 0;
+        u_shader.discard_percent = 0;
+        u_shader.full_enables = 1;
+
+        // case 1
+        $display("INFO case five_lines_one_set");
+        case_five_lines(1, 0, "five lines of one set");
+        case_five_lines(2, 30, "five lines of one set, later quads sent after the fifth is held");
+
+        // case 2
+        $display("INFO case critical_beat_behind_victim_copy");
+        case_blocked_beat(8, '{16, 17, 18, 19}, 32'hFFFF_FFFF, "critical beat behind its victim, full enables");
+        case_blocked_beat(9, '{20, 21, 22, 23}, 32'h00FF_0F0F, "critical beat behind its victim, mixed enables");
+
+        // case 3
+        $display("INFO case invalidate_waiting_line");
+        case_invalidate_waiting_line(3, "INVALIDATE of a line with a waiter");
+        $display("INFO case victim_with_waiter");
+        for (int offset = 0; offset < 3; offset++)
+            case_victim_with_waiter(4 + offset, offset, $sformatf("miss %0d cycles behind the last write", offset));
+
+        // case 4
+        $display("INFO case reread_of_evicted_line");
+        for (int offset = 0; offset < 8; offset++)
+            case_reread_aw_held(24 + offset, offset, $sformatf("read %0d cycles after the eviction, AW held", offset));
+        case_reread_w_held(10, '{16, 17, 18, 19}, 8, "read 8 cycles after the eviction, W held, copy queue");
+        case_reread_w_held(11, '{20, 21, 22, 23, 7}, 0, "read right after the eviction, W held, request register");
+        case_reread_b_held('{14, 15}, '{32, 33, 34, 35, 36, 37, 38, 39, 40, 41, 42, 43},
+                           "read after the eviction, 48 write-backs awaiting B");
+
+        // case 5
+        $display("INFO case invalidate_during_fill");
+        case_invalidate_helper_fill(48, 0, "INVALIDATE while a helper quad fills its line");
+        case_invalidate_helper_fill(49, 1, "INVALIDATE while a helper quad and a waiter fill their line");
+        case_drop_during_fill(50, 32'hFFFF_FFFF, "head write and drop during a paused fill, full enables");
+        case_drop_during_fill(51, 32'h0F0F_00FF, "head write and drop during a paused fill, mixed enables");
+
+        flush_and_compare("review");
+    endtask
+
     initial begin
         int value;
         void'($value$plusargs("test=%s", test));
@@ -1350,6 +1745,7 @@ module crummock_cc_tb;
             "core_reset":   test_core_reset();
             "fabric_reset": test_fabric_reset();
             "random":       test_random();
+            "review":       test_review();
             default:        fail($sformatf("unknown test %s", test));
         endcase
 
