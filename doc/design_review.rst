@@ -137,5 +137,53 @@ and the specification carries its fix. Runs named ``+test=NAME`` are runs of the
      - ``order_pipeline``, and the assertion ``append_to_valid_entry`` in the miss table, which fired when
        the fix was removed from a copy of the RTL. No directed run at the ports exists yet, because the case
        needs a release and a read of one line exactly one cycle apart
+   * - 14
+     - One primitive reads lines A to D of one set, which pins all four ways, then line E of that set,
+       then other quads of A to D. Under the plan E waits in its entry for a way, the later quads hit their
+       own primitive's lines and raise the counts, and their writes may wait for E. No way frees.
+     - high
+     - As for finding 12. E is not taken, and the read queue is not popped behind it, so the later quads
+       of A to D wait at the port until the writes for A0 to D0 free a way for E.
+     - ``+test=review`` (``five_lines_one_set``), and ``order_messages``
+   * - 15
+     - Dirty line V is the victim of N, and W is held with every write-back slot busy, so V's rows are still
+       in the bank. The plan forwards N's critical beat to the head waiter before the beat is in its bank.
+       The waiter's write lands in V's uncopied row, V is written back with N's data, and the waiting beat
+       then overwrites the write with the L2's old data.
+     - high
+     - The critical beat is forwarded in the cycle in which it is written into its bank, and never before,
+       and a beat waits until its victim row is copied.
+     - ``+test=review`` (``critical_beat_behind_victim_copy``) with full and mixed byte enables and hits to
+       the same bank
+   * - 16
+     - Line L is pinned by P and has a waiter of Q. INVALIDATE sets ``drop``, and P's write takes the count
+       to zero, so the plan invalidates L while Q still waits, and no later event releases Q. In ordinary
+       traffic a miss right behind P's write can likewise take L, which has count 0, as its victim.
+     - high
+     - A way with a miss-table entry is never a victim, and a dropped line is written back and invalidated
+       only once its count is zero and it has no entry. The release of Q runs first.
+     - ``+test=review`` (``invalidate_waiting_line``, ``victim_with_waiter`` with the miss 0 to 2 cycles
+       behind the write)
+   * - 17
+     - Dirty line V is replaced by N in D, and its write-back waits for a slot or for AW. The plan enters V
+       in the awaiting-B list only later, so a read of V in that gap misses, finds V in no list, and fetches
+       the L2's stale copy.
+     - high
+     - A fill is compared with the awaiting-B list, the write-back slots, the copy queue and the write-back
+       request register, which together hold V from its D to its B response.
+     - ``+test=review`` (``reread_of_evicted_line`` with AW held at offsets 0 to 7, W held with every slot
+       busy, and B held with 48 write-backs awaiting B)
+   * - 18
+     - A helper quad misses line L, and INVALIDATE sets ``drop`` during the fill. The count never reaches
+       zero, so under the plan the flag stays set and the command never ends. If the head waiter has
+       coverage, its write can take the count to zero while L is still filling, and the plan writes back
+       all four rows, three of them still the old line's.
+     - high
+     - A dropped line leaves only once its count is zero and it has no entry. The fill keeps its entry until
+       fill-done, and a fill-done with an empty list also retires a dropped line.
+     - ``+test=review`` (``invalidate_during_fill``, a helper alone, a helper with a waiter, and a head
+       waiter whose write lands during a paused burst)
 
 Findings made later, by review or by the protocol models, are added to the table with the next number.
+Findings 14 to 18 came from a second reading of the plan. Each was already handled by the specification,
+and each directed case fails when the rule that handles it is removed from a copy of the RTL.

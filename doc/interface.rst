@@ -70,6 +70,11 @@ holds the requested quad. ``axi_arid`` is the miss-table entry number. Write-bac
 ``axi_awlen`` 3, ``axi_awsize`` 5, ``axi_awburst`` INCR from the line's first byte, all 32 strobes set, and
 ``axi_awid`` equal to the write-back buffer slot.
 
+The L2 slice must accept AW and W, and send B, without waiting for an R handshake. A fill beat that
+replaces a dirty line waits in the block until that line's row has been copied out, and the copy can wait
+for a write-back slot, which frees only at a W handshake. ``axi_rready`` can therefore stay 0 until AW
+and W move.
+
 =====================  =====  =====  ===================================================================
 port                   dir    width  function
 =====================  =====  =====  ===================================================================
@@ -266,7 +271,10 @@ A flush or invalidate against traffic
   that lands before the sweep reaches its set is written back unless its line is still being filled then.
   Whether a write accepted shortly before or during the command is in the L2 at the end is therefore
   free. After INVALIDATE, every line that was valid when the sweep reached its set is invalid, except a
-  line brought in again by a later miss.
+  line brought in again by a later miss. A line that is still being filled when the sweep reaches its set,
+  or that has reads waiting for it or pinned, is invalidated once its fill is done, its count is zero and
+  no read waits for it, and STATUS.BUSY stays 1 until then. Every write that reached such a line is in the
+  L2 when STATUS.BUSY returns to 0.
 
 A command against a reset
   A CMD written while STATUS.CORE_RESET reads 1 is held with STATUS.BUSY at 1, and is run once after the

@@ -733,6 +733,11 @@ run                       contents                                              
                           access in the first cycle after the reset
 ``+test=random``          random waves with back-pressure on all AXI channels and a
                           command in traffic, run with ``+seed=1`` to ``+seed=4``
+``+test=review``          five lines of one set in one wave, a critical beat behind its
+                          dirty victim's copy with W held, INVALIDATE of a line with a
+                          waiter, a miss whose only unpinned way has a waiter, reads of a
+                          dirty line right after its eviction with AW, W or B held,
+                          INVALIDATE during a fill
 ========================  ==============================================================  ==========================
 
 Protocol models
