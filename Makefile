@@ -177,6 +177,6 @@ FORCE:
 signoff: $(RESULTS)/final.gds views
 	@mkdir -p $(LOGS)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) check-own || status=1; \
 	exit $$status
