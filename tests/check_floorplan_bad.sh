@@ -97,8 +97,8 @@ cp "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef" "
 expect nine_layer_kit routing_layers "still has" check "$floorplan" "$macros" "$placed" "$work/kit" "$sources"
 
 # feed points
-edit "$sources" "$work/sources.toml" '(\["M7", )\d+\.\d+' '\g<1>7.777'
-expect feed_off_pitch feed_points "7.777" check "$floorplan" "$macros" "$placed" "$kit" "$work/sources.toml"
+edit "$sources" "$work/sources.toml" '(\["M7", )\d+\.\d+' '\g<1>17.777'
+expect feed_off_pitch feed_points "17.777" check "$floorplan" "$macros" "$placed" "$kit" "$work/sources.toml"
 
 # an input that is missing
 if check "$floorplan" "$macros" "$work/missing.def" "$kit" "$sources" > "$work/missing.txt" 2>&1; then
