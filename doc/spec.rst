@@ -735,8 +735,8 @@ run                       contents                                              
                           command in traffic, run with ``+seed=1`` to ``+seed=4``
 ``+test=review``          five lines of one set in one wave, a critical beat behind its
                           dirty victim's copy with W held, INVALIDATE of a line with a
-                          waiter, a miss whose only unpinned way has a waiter, reads of a
-                          dirty line right after its eviction with AW, W or B held,
+                          waiter, a miss whose only unpinned way has a waiter, reads of
+                          a dirty line right after its eviction with AW, W or B held,
                           INVALIDATE during a fill
 ========================  ==============================================================  ==========================
 

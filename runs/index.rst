@@ -12,6 +12,7 @@ run                        commit    stage         WNS        TNS       hold    
 `first_placement`_         (copy)    detail place  -32.9      -203.1    +14.1   n/a       n/a    22,482
 `placement_43_entries`_    5e9c383   detail place  -29.6      -76.9     +18.8   n/a       n/a    22,193
 `first_signoff`_           a98ef89   sign-off      +54.1      0         +5.9    0         0      22,959
+`second_signoff`_          287a1da   sign-off      +47.1      0         +8.4    0         0      22,988
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48
@@ -21,3 +22,4 @@ entries. The synthesis row gives the 43-entry area; the first run's estimate of 
 .. _first_placement: first_placement.rst
 .. _placement_43_entries: placement_43_entries.rst
 .. _first_signoff: first_signoff.rst
+.. _second_signoff: second_signoff.rst
