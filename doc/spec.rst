@@ -730,14 +730,16 @@ run                       contents                                              
 ``+test=core_reset``      ``rst_n`` alone in traffic, an access in the first cycle after
                           the core is ready, a command written during the reset
 ``+test=fabric_reset``    ``hresetn`` alone in traffic and after an error, a register
-                          access in the first cycle after the reset
+                          access in the first cycle after the reset, a fabric reset with
+                          ``scan_mode`` at 1 that the pin alone must apply
 ``+test=random``          random waves with back-pressure on all AXI channels and a
                           command in traffic, run with ``+seed=1`` to ``+seed=4``
 ``+test=review``          five lines of one set in one wave, a critical beat behind its
                           dirty victim's copy with W held, INVALIDATE of a line with a
                           waiter, a miss whose only unpinned way has a waiter, reads of
                           a dirty line right after its eviction with AW, W or B held,
-                          INVALIDATE during a fill
+                          INVALIDATE during a fill, a fill-done operation while all 128
+                          wait-list slots are in use
 ========================  ==============================================================  ==========================
 
 Protocol models

@@ -1246,7 +1246,7 @@ module crummock_cc_tb;
 
     task automatic test_fabric_reset();
         bit [31:0] status;
-        $display("COVERS design review finding 8");
+        $display("COVERS design review finding 8, fabric reset in scan mode");
         u_l2.set_stalls(10);
         make_pool(6, 6, 17, 3000, 4);
 
@@ -1295,6 +1295,25 @@ module crummock_cc_tb;
         wait_quiet(2000, "FLUSH after a fabric reset");
         compare_memory("fabric reset");
         reg_expect(ERR_STATUS, 32'd0, "ERR_STATUS at the end");
+
+        // a fabric reset in scan mode, where hresetn reaches the registers without the synchronizer
+        u_shader.queue_stray_write(quad_address(make_line(60, 3102), 0, 1), 12'hF02, 32'hFFFF_FFFF);
+        wait_quiet(1000, "error before the scan-mode reset");
+        reg_expect(ERR_STATUS, 32'd4, "WRITE_DROPPED before the scan-mode reset");
+        reg_expect(CTRL, 32'd1, "CTRL before the scan-mode reset");
+        @(negedge hclk);
+        scan_mode = 1;
+        fabric_reset_pulse(8, 0, 0);
+
+        // scan_mode falls only after the synchronizer has released, so the pin alone can have reset the registers
+        repeat (4) @(negedge hclk);
+        scan_mode = 0;
+        reg_expect(CTRL, 32'd0, "CTRL after a fabric reset in scan mode");
+        reg_expect(ERR_STATUS, 32'd0, "ERR_STATUS after a fabric reset in scan mode");
+        reg_write(CTRL, 32'd1);
+        wait_cycles(30);
+        if (!sh_rd_ready)
+            fail("sh_rd_ready is 0 after CTRL.ENABLE was set again after the scan-mode reset");
     endtask
 
     // random waves with back-pressure on every channel
@@ -1678,8 +1697,61 @@ module crummock_cc_tb;
         expect_l2(make_line(set, 950), what);
     endtask
 
+    // waiters of two pinned lines take all 128 wait-list slots, and a fill-done operation of an entry with
+    // no list passes D before either list is released
+    task automatic case_full_wait_lists(int set, string what);
+        bit [32:0] first;
+        bit [32:0] second;
+        bit [32:0] missing;
+        bit [11:0] owner;
+        bit [11:0] prim;
+        int        pins [2];
+        int        helper;
+        int        ids [$];
+        longint    last_accept;
+        first = make_line(set, 970);
+        second = make_line(set + 1, 970);
+        missing = make_line(set + 2, 970);
+        warm_set(set, 970, 1, 4'hF, what);
+        warm_set(set + 1, 970, 1, 4'hF, what);
+
+        owner = new_prim();
+        pins[0] = send(first, 0, 1, 4'hF, owner, 1);
+        pins[1] = send(second, 0, 1, 4'hF, owner, 1);
+        foreach (pins[i])
+            wait_returned(pins[i], 400, what);
+
+        // the helper quad's entry keeps no list, and its fill-done operation comes once the store is full
+        u_l2.arm_latency(missing, 900);
+        helper = send(missing, 0, 1, 4'h0, new_prim());
+        wait_fill_requested(missing, 400, what);
+
+        // 125 waiters of the first line take 126 slots, and the first waiter of the second line the last two
+        prim = new_prim();
+        ids.push_back(send(first, 1, 1, 4'hF, prim));
+        for (int j = 0; j < 124; j++)
+            ids.push_back(send(first, j % 4, 1, 4'h0, prim));
+        ids.push_back(send(second, 1, 1, 4'hF, prim));
+
+        wait_returned(helper, 2000, what);
+        last_accept = u_shader.reads[ids[ids.size() - 1]].accept_cycle;
+        if (last_accept == 0 || last_accept + 10 > u_shader.reads[helper].return_cycle)
+            fail($sformatf("%s: the wait-list store was not full well before the fill-done operation", what));
+        foreach (ids[i])
+            if (u_shader.returned(ids[i]))
+                fail($sformatf("%s: waiter %0d returned while its line was pinned", what, i));
+
+        wait_cycles(20);
+        u_shader.release_write(pins[0]);
+        for (int i = 0; i < ids.size() - 1; i++)
+            wait_returned(ids[i], 1000, what);
+        u_shader.release_write(pins[1]);
+        wait_returned(ids[ids.size() - 1], 1000, what);
+        wait_quiet(3000, what);
+    endtask
+
     task automatic test_review();
-        $display("COVERS five lines of one set, blocked critical beat, waiters and INVALIDATE, rereads, drops during fills");
+        $display("COVERS five lines of one set, blocked critical beat, waiters and INVALIDATE, rereads, drops during fills, full wait-list store");
         u_shader.write_delay_min = 0;
         u_shader.write_delay_max = 0;
         u_shader.discard_percent = 0;
@@ -1717,6 +1789,10 @@ module crummock_cc_tb;
         case_invalidate_helper_fill(49, 1, "INVALIDATE while a helper quad and a waiter fill their line");
         case_drop_during_fill(50, 32'hFFFF_FFFF, "head write and drop during a paused fill, full enables");
         case_drop_during_fill(51, 32'h0F0F_00FF, "head write and drop during a paused fill, mixed enables");
+
+        // case 6
+        $display("INFO case full_wait_lists");
+        case_full_wait_lists(56, "every wait-list slot in use");
 
         flush_and_compare("review");
     endtask
