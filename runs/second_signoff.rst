@@ -76,5 +76,9 @@ their placeholder Liberty views. The project's own check takes them at the speci
 On the first run's layout with the sign-off command's macro power, the own check read 5.73% and 7.91%,
 against the command's 5.02% and 7.03%, so its solver reads about 13% higher and errs on the safe side.
 
-The mutant check met its bars (96.7% of all mutants and 90% of the control mutants caught), but the three
-survivors above still have no test that catches them.
+The mutant check met its bars (96.7% of all mutants and 90% of the control mutants caught). After the run,
+commit ``1ced584`` added a fabric reset in scan mode to the ``fabric_reset`` run and a fill-done operation
+with every wait-list slot in use to the ``review`` run. Each fails with survivor 96 or 102 put into a copy of
+the RTL by hand, and passes on the RTL. Survivor 22 changes only which free write-back slot a copy takes,
+and so only the number on ``axi_awid``, which the specification leaves open. It has no test. No whole run
+has been made with these cases.
