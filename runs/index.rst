@@ -13,6 +13,7 @@ run                        commit    stage         WNS        TNS       hold    
 `placement_43_entries`_    5e9c383   detail place  -29.6      -76.9     +18.8   n/a       n/a    22,193
 `first_signoff`_           a98ef89   sign-off      +54.1      0         +5.9    0         0      22,959
 `second_signoff`_          287a1da   sign-off      +47.1      0         +8.4    0         0      22,988
+(repeat, same record)      4ea6fb4   sign-off      +47.1      0         +8.4    0         0      22,988
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48

@@ -80,5 +80,23 @@ The mutant check met its bars (96.7% of all mutants and 90% of the control mutan
 commit ``1ced584`` added a fabric reset in scan mode to the ``fabric_reset`` run and a fill-done operation
 with every wait-list slot in use to the ``review`` run. Each fails with survivor 96 or 102 put into a copy of
 the RTL by hand, and passes on the RTL. Survivor 22 changes only which free write-back slot a copy takes,
-and so only the number on ``axi_awid``, which the specification leaves open. It has no test. No whole run
-has been made with these cases.
+and so only the number on ``axi_awid``, which the specification leaves open. It has no test.
+
+Repeat with the new cases
+-------------------------
+
+``make signoff`` ran again from an empty build folder on a fresh checkout of commit ``4ea6fb4``, which has
+the new cases, without ``--record``. It took 47 minutes and at most 11.2 GB. The layout came out the same,
+with every figure above unchanged, and the record check compared the run with ``runs/signoff.csv``:
+
+::
+
+  PASS  gatesim      24 of 24 items passed, 1304 s
+  OPEN  ir           0 of 2 items passed, 1418 s
+  PASS  mutants      2 of 2 items passed, 1971 s
+          note: survivor 22 (all): rtl/crummock_cc_pick.sv:21: u_core.u_write_back.u_slot_pick.prefix[0] stuck at 0
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF OPEN crummock_cc (not signed off): 28 passed; open: ir
+
+The mutant check caught 96.7% of all mutants and all of the control mutants. The project's own checks
+passed again, with the same figures.
