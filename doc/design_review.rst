@@ -134,9 +134,10 @@ and the specification carries its fix. Runs named ``+test=NAME`` are runs of the
      - high
      - The compare of the quad in T with the quad in D covers an entry that D frees as well as one that it
        allocates.
-     - ``order_pipeline``, and the assertion ``append_to_valid_entry`` in the miss table, which fired when
-       the fix was removed from a copy of the RTL. No directed run at the ports exists yet, because the case
-       needs a release and a read of one line exactly one cycle apart
+     - ``order_pipeline``, the assertion ``append_to_valid_entry`` in the miss table, and ``+test=review``
+       (``release_beside_read``), which sends the read 0 to 8 cycles after the write that starts the
+       release and meets the freeing D at 5 and 6 cycles. With the fix removed from a copy of the RTL the
+       assertion fires, and without assertions the read never returns
    * - 14
      - One primitive reads lines A to D of one set, which pins all four ways, then line E of that set,
        then other quads of A to D. Under the plan E waits in its entry for a way, the later quads hit their

@@ -728,7 +728,8 @@ run                       contents                                              
 ``+test=errors``          RRESP error on the second beat with waiters of two primitives,
                           BRESP error, dropped write, error registers
 ``+test=core_reset``      ``rst_n`` alone in traffic, an access in the first cycle after
-                          the core is ready, a command written during the reset
+                          the core is ready, a command written during the reset, a core
+                          reset with ``scan_mode`` at 1 that the pin alone must apply
 ``+test=fabric_reset``    ``hresetn`` alone in traffic and after an error, a register
                           access in the first cycle after the reset, a fabric reset with
                           ``scan_mode`` at 1 that the pin alone must apply
@@ -739,7 +740,8 @@ run                       contents                                              
                           waiter, a miss whose only unpinned way has a waiter, reads of
                           a dirty line right after its eviction with AW, W or B held,
                           INVALIDATE during a fill, a fill-done operation while all 128
-                          wait-list slots are in use
+                          wait-list slots are in use, a read of a line 0 to 8 cycles
+                          behind the release that frees the line's entry
 ========================  ==============================================================  ==========================
 
 Protocol models

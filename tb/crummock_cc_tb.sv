@@ -107,6 +107,7 @@ module crummock_cc_tb;
     longint       enable_change_cycle = 0;
     bit           write_ready_before = 0;
     bit           write_valid_before = 0;
+    bit           scan_reset_checked = 0;
 
     // traffic
     bit [32:0]    pool [$];
@@ -186,8 +187,15 @@ module crummock_cc_tb;
             read_open_seen = 0;
 
             // rst_n passes a two-flop synchronizer, so an open write port stays open for two more edges
-            if (core_reset_edges == 1 && write_ready_before && !write_valid_before && !sh_wr_ready)
+            if (core_reset_edges == 1 && write_ready_before && !write_valid_before && !sh_wr_ready && !scan_mode)
                 fail("sh_wr_ready fell at the first edge after rst_n, before the reset synchronizer");
+
+            // in scan mode the pin bypasses the synchronizer, so the port closes before the first edge
+            if (core_reset_edges == 1 && write_ready_before && scan_mode) begin
+                scan_reset_checked = 1;
+                if (sh_wr_ready)
+                    fail("sh_wr_ready is still 1 at the first edge after rst_n in scan mode");
+            end
         end
         else begin
             core_reset_edges = 0;
@@ -1095,7 +1103,8 @@ module crummock_cc_tb;
         int        ar_before;
         int        aw_before;
         bit [32:0] line;
-        $display("COVERS design review findings 7 8");
+        longint    ready_latency;
+        $display("COVERS design review findings 7 8, core reset in scan mode");
         u_l2.set_stalls(30);
         u_shader.write_delay_min = 1;
         u_shader.write_delay_max = 10;
@@ -1210,9 +1219,44 @@ module crummock_cc_tb;
         wait_cycles(24);
         release_core_reset();
         wait_core_ready(2000, "third core reset");
+        wait_cycles(1);
+        ready_latency = core_ready_cycle - core_release_cycle;
         start_traffic(60);
         wait_traffic_done(40000);
         flush_and_compare("core reset");
+
+        // a core reset in scan mode, where rst_n reaches the registers without the synchronizer
+        for (int i = 0; i < 4; i++)
+            void'(send(make_line(44 + i, 2300), i, 1, 4'hF, new_prim()));
+        wait_quiet(2000, "before the scan-mode core reset");
+        if (!sh_wr_ready)
+            fail("sh_wr_ready is 0 before the scan-mode core reset");
+        @(negedge clk);
+        scan_mode = 1;
+        scan_reset_checked = 0;
+        assert_core_reset();
+        wait_cycles(24);
+        release_core_reset();
+        wait_core_ready(2000, "core reset in scan mode");
+        wait_cycles(1);
+        if (!scan_reset_checked)
+            fail("the write port was not open when rst_n fell in scan mode");
+        if (core_ready_cycle - core_release_cycle != ready_latency - 2)
+            fail($sformatf("the core was ready %0d cycles after rst_n rose in scan mode, expected %0d",
+                           core_ready_cycle - core_release_cycle, ready_latency - 2));
+
+        // scan_mode falls only after the synchronizer has released
+        wait_cycles(4);
+        @(negedge clk);
+        scan_mode = 0;
+        ar_before = u_l2.reads_requested;
+        for (int i = 0; i < 4; i++)
+            void'(send(make_line(44 + i, 2300), i, 1, 4'hF, new_prim()));
+        wait_quiet(2000, "after the scan-mode core reset");
+        if (u_l2.reads_requested - ar_before != 4)
+            fail($sformatf("%0d of 4 lines cached before the scan-mode core reset were fetched again",
+                           u_l2.reads_requested - ar_before));
+        flush_and_compare("core reset in scan mode");
     endtask
 
     // fabric reset alone in mid-traffic
@@ -1750,8 +1794,43 @@ module crummock_cc_tb;
         wait_quiet(3000, what);
     endtask
 
+    // the release of the last waiter frees its entry in D while a new read of the same line is in T
+    task automatic case_release_beside_read(int set, int offset, bit same_prim, string what);
+        bit [32:0] line;
+        bit [11:0] waiter_prim;
+        int        pin;
+        int        waiter;
+        int        reread;
+        longint    distance;
+        line = make_line(set, 600);
+        pin = send(line, 0, 1, 4'hF, new_prim(), 1);
+        wait_returned(pin, 400, what);
+        waiter_prim = new_prim();
+        waiter = send(line, 1, 1, 4'hF, waiter_prim);
+        wait_cycles(30);
+        if (u_shader.returned(waiter))
+            fail($sformatf("%s: the waiter returned before the pinning write", what));
+
+        // with no write delay the pinning write is taken two cycles after its release, and a read one cycle
+        // after the cycle it may start
+        u_shader.release_write(pin);
+        reread = send(line, same_prim ? 2 : 1, 1, 4'hF, same_prim ? waiter_prim : new_prim(), 0,
+                      cycle + 1 + offset);
+        wait_returned(waiter, 400, what);
+        wait_returned(reread, 400, what);
+        distance = u_shader.reads[reread].accept_cycle - u_shader.reads[pin].write_cycle;
+        if (distance != offset)
+            fail($sformatf("%s: the read was taken %0d cycles after the pinning write, not %0d", what, distance,
+                           offset));
+        if (u_shader.returned(reread)
+            && u_shader.reads[reread].return_cycle <= u_shader.reads[waiter].return_cycle)
+            fail($sformatf("%s: the new read returned in cycle %0d, not after the waiter in cycle %0d", what,
+                           u_shader.reads[reread].return_cycle, u_shader.reads[waiter].return_cycle));
+        wait_quiet(2000, what);
+    endtask
+
     task automatic test_review();
-        $display("COVERS five lines of one set, blocked critical beat, waiters and INVALIDATE, rereads, drops during fills, full wait-list store");
+        $display("COVERS five lines of one set, blocked critical beat, waiters and INVALIDATE, rereads, drops during fills, full wait-list store, release beside a read");
         u_shader.write_delay_min = 0;
         u_shader.write_delay_max = 0;
         u_shader.discard_percent = 0;
@@ -1793,6 +1872,16 @@ module crummock_cc_tb;
         // case 6
         $display("INFO case full_wait_lists");
         case_full_wait_lists(56, "every wait-list slot in use");
+
+        // case 7
+        $display("INFO case release_beside_read");
+        warm_set(60, 600, 1, 4'hF, "release beside a read");
+        for (int offset = 0; offset <= 8; offset++) begin
+            case_release_beside_read(60, offset, 0,
+                                     $sformatf("read of another primitive %0d cycles after the last write", offset));
+            case_release_beside_read(60, offset, 1,
+                                     $sformatf("read of the waiter's primitive %0d cycles after the last write", offset));
+        end
 
         flush_and_compare("review");
     endtask
