@@ -100,3 +100,8 @@ with every figure above unchanged, and the record check compared the run with ``
 
 The mutant check caught 96.7% of all mutants and all of the control mutants. The project's own checks
 passed again, with the same figures.
+
+Commit ``b5948ca`` then added a directed run of review finding 13 to the ``review`` run and a core reset
+in scan mode to the ``core_reset`` run. The workload run is unchanged. These cases passed gate-level
+simulation on the same layout (``signoff run --only gatesim``, 24 of 24 items), but no whole run has been
+made with them.
