@@ -103,3 +103,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze: 1.6:1 at 52% starting utilization, 255.744 x 159.840 um
+[[goal]]
+figure = "die_area_um2"
+min = 40870
+max = 40880
