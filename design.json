@@ -72,9 +72,9 @@
       "+test=fabric_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4",
-      "+test=review"
+      "+test=random +seed=3 +rounds=2",
+      "+test=review",
+      "+test=review2"
     ]
   },
   "spec": "doc/spec.rst",

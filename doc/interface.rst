@@ -70,6 +70,13 @@ holds the requested quad. ``axi_arid`` is the miss-table entry number. Write-bac
 ``axi_awlen`` 3, ``axi_awsize`` 5, ``axi_awburst`` INCR from the line's first byte, all 32 strobes set, and
 ``axi_awid`` equal to the write-back buffer slot.
 
+A write-back takes the lowest-numbered slot of the write-back buffer that is free when the copy of its line
+into the buffer starts. The slot is taken from that cycle to the last W handshake of its burst, and is free
+again from the next cycle. A copy starts at least 7 cycles before ``axi_awvalid`` of its burst rises, at
+most two copies run at a time, and bursts are sent in the order in which their copies end. A copy waits
+only for a slot and for the banks, so while no other access needs the banks it ends within 16 cycles of its
+start, and its AW follows unless AW is held or 48 write-backs await B.
+
 The L2 slice must accept AW and W, and send B, without waiting for an R handshake. A fill beat that
 replaces a dirty line waits in the block until that line's row has been copied out, and the copy can wait
 for a write-back slot, which frees only at a W handshake. ``axi_rready`` can therefore stay 0 until AW
@@ -274,7 +281,7 @@ A flush or invalidate against traffic
   line brought in again by a later miss. A line that is still being filled when the sweep reaches its set,
   or that has reads waiting for it or pinned, is invalidated once its fill is done, its count is zero and
   no read waits for it, and STATUS.BUSY stays 1 until then. Every write that reached such a line is in the
-  L2 when STATUS.BUSY returns to 0.
+  L2 when STATUS.BUSY returns to 0, unless the line's fill ended with an error (see AXI errors).
 
 A command against a reset
   A CMD written while STATUS.CORE_RESET reads 1 is held with STATUS.BUSY at 1, and is run once after the
@@ -289,9 +296,12 @@ AXI errors
   answering those reads have been accepted and no read waits for it. The quad that missed first is
   returned from the critical beat, with ``sh_ret_error`` at 1 only if that beat had the error. The data of
   a return with ``sh_ret_error`` at 1 is not defined. The writes answering every read of the line,
-  including the first, are discarded without a WRITE_DROPPED event. ERR_STATUS.READ_ERROR is set once for
-  the fill. An error response on B sets ERR_STATUS.WRITE_ERROR, and the data of that write-back is lost.
-  ERR_ADDR holds the line address of the first error recorded while ERR_STATUS was 0.
+  including the first, are discarded without a WRITE_DROPPED event. This holds also when INVALIDATE
+  reached the line during the fill and the head waiter's write landed before the failing beat. A failed
+  line is never written back, so the L2 keeps the data that the line had before the fill, and STATUS.BUSY
+  returns to 0 once the line is invalidated. ERR_STATUS.READ_ERROR is set once for the fill. An error
+  response on B sets ERR_STATUS.WRITE_ERROR, and the data of that write-back is lost. ERR_ADDR holds the
+  line address of the first error recorded while ERR_STATUS was 0.
 
 A read while the cache is disabled
   While CTRL.ENABLE is 0 a read waits at the port, since ``sh_rd_ready`` is 0. Reads accepted before the

@@ -234,6 +234,8 @@ package crummock_cc_model_pkg;
       int oldest;
       touch(line);
       write_backs_checked++;
+      if (fill_error.exists(line))
+        return $sformatf("write-back of line %h, whose fill failed", line);
       newest = version_base[line] + versions[line].size() - 1;
       if (!command_active) begin
         if (data != image(line))

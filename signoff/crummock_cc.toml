@@ -103,3 +103,24 @@ reason = "levels and toggle phases, each through a two-flop synchronizer"
 # power
 [power]
 workload = "test=workload"
+
+# deliberate bugs that the bench must catch
+[[fault]]
+patch = "tests/faults/helper_quad_data.patch"
+fails = "bench:run/test=order"
+
+[[fault]]
+patch = "tests/faults/axi_id_reuse.patch"
+fails = "bench:run/test=order"
+
+[[fault]]
+patch = "tests/faults/second_fill.patch"
+fails = "bench:run/test=order"
+
+[[fault]]
+patch = "tests/faults/aw_payload_stability.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+patch = "tests/faults/fill_before_b.patch"
+fails = "bench:run/test=order"

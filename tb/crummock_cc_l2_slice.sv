@@ -54,10 +54,11 @@ module crummock_cc_l2_slice (
     } write_burst_t;
 
     typedef struct {
-        bit [5:0]  id;
-        bit [32:0] line;
-        longint    due;
-        bit [1:0]  resp;
+        bit [5:0]    id;
+        bit [32:0]   line;
+        longint      due;
+        bit [1:0]    resp;
+        bit [1023:0] data;
     } response_t;
 
     crummock_cc_model model;
@@ -70,17 +71,21 @@ module crummock_cc_l2_slice (
     int          r_gap_percent = 0;
     int          b_extra_max = 0;
     int          miss_entries = 64;
+    bit          r_by_start = 0;
     bit [31:0]   random_state = 32'h0BAD_CAFE;
 
     // directed holds, each up to the cycle given
     longint      aw_hold_until = 0;
     longint      w_hold_until = 0;
+    int          w_bursts_let = 0;
     longint      b_hold_until = 0;
     longint      r_pause_until = 0;
+    longint      b_hold_line_until [bit [32:0]];
     int          latency_of [bit [32:0]];
     int          pause_of [bit [32:0]];
 
     bit [1023:0] memory [bit [32:0]];
+    bit [1023:0] answered [bit [32:0]];
     int          read_error_beat [bit [32:0]];
     bit          write_error [bit [32:0]];
 
@@ -114,6 +119,20 @@ module crummock_cc_l2_slice (
     bit [32:0]   last_aw_line = 0;
     longint      last_aw_cycle = 0;
     int          ar_cycles [bit [32:0]];
+    longint      beat_cycles [bit [32:0]][$];
+    longint      aw_cycles [bit [32:0]][$];
+    bit [32:0]   aw_lines [$];
+    bit [5:0]    aw_slots [$];
+    longint      rready_low_cycles [$];
+
+    // write-back slots as the ports show them
+    bit          slot_busy [16];
+    longint      slot_free_from [16];
+    bit [3:0]    slot_order [$];
+    int          slot_unexplained [16];
+    int          slot_min_reuse = 1000000;
+    longint      slot_drained = 0;
+    bit          aw_new = 1;
 
     // previous cycle, for the stability rules
     bit          ar_waiting = 0;
@@ -140,6 +159,11 @@ module crummock_cc_l2_slice (
         axi_bresp = 0;
         foreach (id_busy[i])
             id_busy[i] = 0;
+        foreach (slot_busy[i]) begin
+            slot_busy[i] = 0;
+            slot_free_from[i] = 0;
+            slot_unexplained[i] = -1;
+        end
     end
 
     function automatic bit [31:0] random32();
@@ -196,6 +220,18 @@ module crummock_cc_l2_slice (
         b_hold_until = cycle + cycles;
     endfunction
 
+    // the responses behind the held one wait too
+    function automatic void hold_b_line(bit [32:0] line, int cycles);
+        b_hold_line_until[line] = cycle + cycles;
+    endfunction
+
+    // the line as the B responses so far have confirmed it
+    function automatic bit [1023:0] peek_answered(bit [32:0] line);
+        if (answered.exists(line))
+            return answered[line];
+        return model.initial_line(line);
+    endfunction
+
     function automatic void set_stalls(int percent);
         ar_stall_percent = percent;
         aw_stall_percent = percent;
@@ -229,6 +265,77 @@ module crummock_cc_l2_slice (
         ar_waiting = 0;
         aw_waiting = 0;
         w_waiting = 0;
+        aw_new = 1;
+        slot_drained = cycle;
+        slot_order.delete();
+        foreach (slot_busy[i]) begin
+            slot_busy[i] = 0;
+            slot_free_from[i] = cycle;
+            slot_unexplained[i] = -1;
+        end
+    endfunction
+
+    // The copy of a burst started at least 7 cycles before its AW, and not before its own slot was freed or
+    // the block last drained. A lower slot free all that time is a fault, unless a copy that started earlier
+    // and ends later holds it. Only one copy runs beside another, so two such slots are a fault at once, and
+    // one is a fault if the block drains before an AW uses it.
+    function automatic void slot_taken(bit [3:0] slot);
+        int     candidates [$];
+        longint earliest;
+        if (slot_busy[slot])
+            fail($sformatf("AW uses write-back slot %0d before the last W beat of its previous burst", slot));
+        else if (cycle < slot_free_from[slot] + 7)
+            fail($sformatf("AW uses write-back slot %0d %0d cycles after it was freed, at least 7 needed", slot,
+                           cycle - slot_free_from[slot]));
+        if (!slot_busy[slot] && cycle - slot_free_from[slot] < slot_min_reuse)
+            slot_min_reuse = int'(cycle - slot_free_from[slot]);
+        earliest = slot_free_from[slot] > slot_drained ? slot_free_from[slot] : slot_drained;
+        for (int lower = 0; lower < int'(slot); lower++)
+            if (!slot_busy[lower] && slot_free_from[lower] <= earliest)
+                candidates.push_back(lower);
+        if (candidates.size() > 1)
+            fail($sformatf("AW uses write-back slot %0d while slots %0d and %0d were free throughout", slot,
+                           candidates[0], candidates[1]));
+        else if (candidates.size() == 1 && slot_unexplained[candidates[0]] < 0)
+            slot_unexplained[candidates[0]] = int'(slot);
+        slot_unexplained[slot] = -1;
+        slot_busy[slot] = 1;
+        slot_order.push_back(slot);
+    endfunction
+
+    function automatic void slot_freed();
+        bit [3:0] slot;
+        if (slot_order.size() == 0)
+            return;
+        slot = slot_order.pop_front();
+        slot_busy[slot] = 0;
+        slot_free_from[slot] = cycle + 1;
+    endfunction
+
+    // Nothing moved for 64 cycles, with no AW waiting, a slot free and room in the awaiting-B list. A copy
+    // ends within 16 cycles of its start when no access needs the banks, so no copy waits for a slot, and any
+    // that is still running started after the last W handshake. The shader ports must be quiet too.
+    function automatic bit slots_idle();
+        int busy;
+        busy = 0;
+        foreach (slot_busy[i])
+            busy += int'(slot_busy[i]);
+        return cycle - last_progress >= 64 && !axi_arvalid && !axi_awvalid && busy < 16 && responses.size() < 48;
+    endfunction
+
+    function automatic void slots_drained();
+        check_slots_settled("drained");
+        slot_drained = cycle;
+    endfunction
+
+    // called once every write-back has ended
+    function automatic void check_slots_settled(string what);
+        foreach (slot_unexplained[i])
+            if (slot_unexplained[i] >= 0) begin
+                fail($sformatf("%s: AW used write-back slot %0d while slot %0d was free, and no later AW used it",
+                               what, slot_unexplained[i], i));
+                slot_unexplained[i] = -1;
+            end
     endfunction
 
     function automatic void commit_write_back();
@@ -251,6 +358,7 @@ module crummock_cc_l2_slice (
         if (responses.size() != 0 && response.due < responses[responses.size() - 1].due)
             response.due = responses[responses.size() - 1].due;
         response.resp = 2'b00;
+        response.data = burst.data;
         if (write_error.exists(address.line)) begin
             response.resp = 2'b11;
             write_error.delete(address.line);
@@ -374,7 +482,10 @@ module crummock_cc_l2_slice (
                 r_stall_cycles.push_back(cycle);
             if (!axi_rvalid)
                 r_empty_cycles.push_back(cycle);
+            if (!axi_rready)
+                rready_low_cycles.push_back(cycle);
             if (r_taken) begin
+                beat_cycles[active.line].push_back(cycle);
                 if (axi_rresp != 2'b00) begin
                     model.fill_failed(active.line);
                     read_errors_sent++;
@@ -399,6 +510,15 @@ module crummock_cc_l2_slice (
                     active_valid = 1;
                     beat = 0;
                 end
+
+                // bursts of different IDs may also leave in the order their data is ready
+                for (int i = 0; i < fills.size() && r_by_start && !active_valid; i++)
+                    if (fills[i].start <= cycle + 1) begin
+                        active = fills[i];
+                        fills.delete(i);
+                        active_valid = 1;
+                        beat = 0;
+                    end
                 if (active_valid && cycle >= r_pause_until && !chance(r_gap_percent)) begin
                     bit [1:0] row;
                     row = active.critical + 2'(beat);
@@ -415,6 +535,9 @@ module crummock_cc_l2_slice (
             end
 
             // write address and data, in either order
+            if (axi_awvalid && aw_new)
+                slot_taken(axi_awid[3:0]);
+            aw_new = aw_taken || !axi_awvalid;
             if (aw_taken) begin
                 write_address_t address;
                 address.id = axi_awid;
@@ -429,6 +552,9 @@ module crummock_cc_l2_slice (
                     awaiting_b[address.line] = 1;
                 last_aw_line = address.line;
                 last_aw_cycle = cycle;
+                aw_cycles[address.line].push_back(cycle);
+                aw_lines.push_back(address.line);
+                aw_slots.push_back(address.id);
             end
             if (w_taken) begin
                 burst_data[256*burst_beats +: 256] = axi_wdata;
@@ -437,6 +563,9 @@ module crummock_cc_l2_slice (
                     fail($sformatf("axi_wlast is %0d on beat %0d of a burst", axi_wlast, burst_beats));
                 if (burst_beats == 4) begin
                     write_burst_t burst;
+                    slot_freed();
+                    if (w_bursts_let > 0)
+                        w_bursts_let--;
                     burst.data = burst_data;
                     burst.last = cycle;
                     write_bursts.push_back(burst);
@@ -449,10 +578,12 @@ module crummock_cc_l2_slice (
             // write response, in order
             if (b_taken) begin
                 awaiting_b[responses[0].line]--;
+                answered[responses[0].line] = responses[0].data;
                 void'(responses.pop_front());
             end
             if (!axi_bvalid || b_taken) begin
-                if (responses.size() != 0 && responses[0].due <= cycle + 1 && cycle >= b_hold_until) begin
+                if (responses.size() != 0 && responses[0].due <= cycle + 1 && cycle >= b_hold_until
+                    && !(b_hold_line_until.exists(responses[0].line) && cycle < b_hold_line_until[responses[0].line])) begin
                     axi_bvalid <= 1;
                     axi_bid <= responses[0].id;
                     axi_bresp <= responses[0].resp;
@@ -464,7 +595,7 @@ module crummock_cc_l2_slice (
 
             axi_arready <= !chance(ar_stall_percent);
             axi_awready <= !chance(aw_stall_percent) && cycle >= aw_hold_until;
-            axi_wready <= !chance(w_stall_percent) && cycle >= w_hold_until;
+            axi_wready <= !chance(w_stall_percent) && (cycle >= w_hold_until || w_bursts_let > 0);
         end
     end
 

@@ -90,6 +90,7 @@ module crummock_cc_tb;
     real          period_ns = 1.111;
     string        test = "workload";
     int           seed = 1;
+    int           rounds = 1;
     bit [31:0]    random_state = 32'h2545_F491;
     int           errors = 0;
     longint       cycle = 0;
@@ -108,6 +109,7 @@ module crummock_cc_tb;
     bit           write_ready_before = 0;
     bit           write_valid_before = 0;
     bit           scan_reset_checked = 0;
+    longint       read_stall_cycles = 0;
 
     // traffic
     bit [32:0]    pool [$];
@@ -167,6 +169,12 @@ module crummock_cc_tb;
         return int'(random32() % 100) < percent;
     endfunction
 
+    function automatic void seed_all(int value);
+        random_state = 32'h2545_F491 ^ (32'(value) * 32'h9E37_79B9);
+        u_shader.random_state = 32'h1234_5678 ^ (32'(value) * 32'h85EB_CA77);
+        u_l2.random_state = 32'h0BAD_CAFE ^ (32'(value) * 32'hC2B2_AE3D);
+    endfunction
+
     function automatic void fail(string message);
         errors++;
         if (errors <= 20)
@@ -220,6 +228,10 @@ module crummock_cc_tb;
             fail("sh_rd_ready is 1 while CTRL.ENABLE is 0");
         write_ready_before = rst_n && sh_wr_ready;
         write_valid_before = sh_wr_valid;
+        if (rst_n && sh_rd_valid && !sh_rd_ready)
+            read_stall_cycles = read_stall_cycles + 1;
+        if (rst_n && u_l2.slots_idle() && u_shader.cycle - u_shader.last_progress >= 64)
+            u_l2.slots_drained();
 
         watchdog_busy <= !(u_shader.idle() && u_l2.idle());
         watchdog_progress <= (u_shader.last_progress > u_l2.last_progress) ? u_shader.last_progress
@@ -341,6 +353,7 @@ module crummock_cc_tb;
         foreach (u_l2.memory[line])
             if (!model.versions.exists(line))
                 fail($sformatf("%s: line %h was written back but never read", what, line));
+        u_l2.check_slots_settled(what);
         $display("INFO %s: %0d lines of the L2 compared with the model", what, count);
     endtask
 
@@ -1467,6 +1480,7 @@ module crummock_cc_tb;
         bit [11:0] prim;
         int        ids [$];
         int        fifth;
+        longint    first_write;
         prim = new_prim();
         for (int t = 0; t < 4; t++)
             ids.push_back(send(make_line(set, 100 + t), 0, 1, 4'hF, prim));
@@ -1478,6 +1492,15 @@ module crummock_cc_tb;
         foreach (ids[i])
             wait_returned(ids[i], 3000, what);
         wait_quiet(3000, what);
+
+        // the fifth line found no way, so it was fetched only after a write had freed one
+        first_write = u_shader.reads[ids[0]].write_cycle;
+        for (int t = 1; t < 4; t++)
+            if (u_shader.reads[ids[t]].write_cycle < first_write)
+                first_write = u_shader.reads[ids[t]].write_cycle;
+        if (!u_l2.ar_cycles.exists(make_line(set, 104)) || u_l2.ar_cycles[make_line(set, 104)] <= first_write
+            || u_l2.ar_cycles[make_line(set, 104)] < u_shader.reads[fifth].accept_cycle + 10)
+            fail($sformatf("%s: the fifth line did not wait for a way of its set", what));
         $display("INFO %s: the fifth line returned %0d cycles after the first, the last quad %0d cycles after it", what,
                  u_shader.reads[fifth].return_cycle - u_shader.reads[ids[0]].return_cycle,
                  u_shader.reads[ids[8]].return_cycle - u_shader.reads[fifth].return_cycle);
@@ -1514,6 +1537,10 @@ module crummock_cc_tb;
             void'(send(neighbour, j % 4, 1, (j == 13 || j == 19) ? 4'hF : 4'h0, prim, 0, released + 2 * j,
                        -1, 32'h0F0F_F0F0));
         wait_cycles(6);
+
+        // the critical beat waits in the full fill buffer
+        if (!u_l2.beat_cycles.exists(fresh) || axi_rready)
+            fail($sformatf("%s: the critical beat was not held in the fill buffer while W was held", what));
         u_l2.w_hold_until = 0;
         wait_returned(head, 2000, what);
         $display("INFO %s: the head waiter returned %0d cycles after W was released", what,
@@ -1534,6 +1561,7 @@ module crummock_cc_tb;
         int        waiter;
         int        id;
         int        fills_before;
+        longint    written;
         line = make_line(set, 300);
         warm_set(set, 300, 1, 4'hF, what);
         pin = send(line, 1, 1, 4'hF, new_prim(), 1);
@@ -1541,6 +1569,7 @@ module crummock_cc_tb;
         waiter = send(line, 1, 1, 4'hF, new_prim());
         wait_cycles(20);
         model.command_active = 1;
+        written = cycle;
         reg_write(CMD, 32'd2);
         wait_cycles(400);
         expect_busy($sformatf("%s, with the line pinned", what));
@@ -1548,6 +1577,9 @@ module crummock_cc_tb;
             fail($sformatf("%s: the waiter returned before the pinning write", what));
         u_shader.release_write(pin);
         wait_returned(waiter, 400, what);
+        if (u_shader.reads[waiter].accept_cycle == 0 || u_shader.reads[waiter].accept_cycle >= written
+            || u_shader.reads[waiter].return_cycle <= u_shader.reads[pin].write_cycle)
+            fail($sformatf("%s: the read did not wait on the pinned line through the command", what));
         wait_busy_clear(60, what);
         model.command_active = 0;
 
@@ -1578,13 +1610,17 @@ module crummock_cc_tb;
         if (u_shader.returned(waiter))
             fail($sformatf("%s: the waiter returned before the pinning write", what));
         u_shader.release_write(pins[0]);
-        miss = send(make_line(set, 314), 0, 1, 4'hF, new_prim(), 0, cycle + offset);
+        miss = send(make_line(set, 314), 0, 1, 4'hF, new_prim(), 0, cycle + 1 + offset);
         wait_returned(waiter, 400, what);
         wait_cycles(30);
         for (int t = 1; t < 4; t++)
             u_shader.release_write(pins[t]);
         wait_returned(miss, 1000, what);
         wait_quiet(2000, what);
+        if (u_shader.reads[miss].accept_cycle - u_shader.reads[pins[0]].write_cycle != offset
+            || u_shader.reads[waiter].return_cycle <= u_shader.reads[pins[0]].write_cycle)
+            fail($sformatf("%s: the miss was taken %0d cycles after the write that freed the waiter, not %0d", what,
+                           u_shader.reads[miss].accept_cycle - u_shader.reads[pins[0]].write_cycle, offset));
     endtask
 
     // a dirty line is read again right after its eviction, while its write-back waits at AW
@@ -1594,6 +1630,7 @@ module crummock_cc_tb;
         longint    start;
         longint    hold_end;
         int        reread;
+        int        evictor;
         owner = new_prim();
         void'(send(make_line(set, 500), 0, 1, 4'hF, new_prim()));
         void'(send(make_line(set, 501), 0, 1, 4'hF, owner));
@@ -1607,11 +1644,19 @@ module crummock_cc_tb;
         hold_end = cycle + 600;
         start = cycle + 2;
         void'(send(make_line(set, 504), 0, 1, 4'h0, new_prim(), 0, start));
-        void'(send(make_line(set, 505), 0, 1, 4'h0, new_prim(), 0, start + 1));
-        reread = send(line, 0, 1, 4'hF, offset % 2 == 0 ? owner : new_prim(), 0, start + 1 + offset, -1, 32'd0);
+        evictor = send(make_line(set, 505), 0, 1, 4'h0, new_prim(), 0, start + 1);
+        reread = send(line, 0, 1, 4'hF, offset % 2 == 0 ? owner : new_prim(), 0, start + 2 + offset, -1, 32'd0);
         wait_returned(reread, 2000, what);
         if (u_shader.reads[reread].return_cycle < hold_end)
             fail($sformatf("%s: the read of the evicted line returned while AW was held", what));
+
+        // the first victim waited in the AW register and this one behind it
+        if (u_shader.reads[reread].accept_cycle - u_shader.reads[evictor].accept_cycle != offset + 1
+            || !u_l2.aw_cycles.exists(make_line(set, 500)) || !u_l2.aw_cycles.exists(line)
+            || u_l2.aw_cycles[make_line(set, 500)][0] < hold_end
+            || u_l2.aw_cycles[line][0] <= u_l2.aw_cycles[make_line(set, 500)][0])
+            fail($sformatf("%s: the read was not taken %0d cycles after the eviction with both write-backs at AW",
+                           what, offset + 1));
         expect_written_back(line, what);
         wait_quiet(3000, what);
         expect_l2(line, what);
@@ -1623,6 +1668,7 @@ module crummock_cc_tb;
         bit [32:0] line;
         bit [11:0] owner;
         int        reread;
+        longint    released;
         owner = new_prim();
         line = make_line(set, 600);
         void'(send(line, 0, 1, 4'hF, owner));
@@ -1636,8 +1682,13 @@ module crummock_cc_tb;
         wait_cycles(300);
         if (u_shader.returned(reread))
             fail($sformatf("%s: the read of the evicted line returned before its write-back", what));
+        released = cycle;
         u_l2.w_hold_until = 0;
         wait_returned(reread, 2000, what);
+
+        // the victim found no free slot, so its AW came only once W moved
+        if (!u_l2.aw_cycles.exists(line) || u_l2.aw_cycles[line][u_l2.aw_cycles[line].size() - 1] <= released)
+            fail($sformatf("%s: the victim's write-back did not wait for a slot", what));
         expect_written_back(line, what);
         wait_quiet(4000, what);
         expect_l2(line, what);
@@ -1649,6 +1700,7 @@ module crummock_cc_tb;
         int        rereads [2];
         int        waited;
         longint    start;
+        longint    released;
         foreach (sets[i]) begin
             lines[i] = make_line(sets[i], 800);
             void'(send(lines[i], 0, 1, 4'hF, new_prim()));
@@ -1675,10 +1727,18 @@ module crummock_cc_tb;
         foreach (rereads[i])
             if (u_shader.returned(rereads[i]))
                 fail($sformatf("%s: the read of an evicted line returned before its write-back", what));
+        released = cycle;
         u_l2.b_hold_until = 0;
         foreach (rereads[i]) begin
             wait_returned(rereads[i], 2000, what);
             expect_written_back(lines[i], what);
+
+            // with the awaiting-B list full, the victim's AW came only after B moved
+            if (!u_l2.aw_cycles.exists(lines[i])
+                || u_l2.aw_cycles[lines[i]][u_l2.aw_cycles[lines[i]].size() - 1] <= released
+                || u_shader.reads[rereads[i]].accept_cycle >= released)
+                fail($sformatf("%s: the read of line %h was not taken while its write-back waited for the list", what,
+                               lines[i]));
         end
         wait_quiet(4000, what);
         foreach (lines[i])
@@ -1691,6 +1751,7 @@ module crummock_cc_tb;
         int        helper;
         int        id;
         int        fills_before;
+        longint    checked;
         line = make_line(set, 900);
         u_l2.arm_latency(line, 800);
         helper = send(line, 1, 1, 4'h0, new_prim());
@@ -1701,9 +1762,14 @@ module crummock_cc_tb;
         reg_write(CMD, 32'd2);
         wait_cycles(400);
         expect_busy($sformatf("%s, with the line filling", what));
+        checked = cycle;
         wait_returned(helper, 1000, what);
         wait_busy_clear(60, what);
         model.command_active = 0;
+
+        // the line was still filling when BUSY was read as 1
+        if (!u_l2.beat_cycles.exists(line) || u_l2.beat_cycles[line][u_l2.beat_cycles[line].size() - 4] <= checked)
+            fail($sformatf("%s: the fill ended before the command had run for 400 cycles", what));
 
         fills_before = u_l2.reads_requested;
         id = send(line, 1, 1, 4'hF, new_prim());
@@ -1719,6 +1785,7 @@ module crummock_cc_tb;
     task automatic case_drop_during_fill(int set, bit [31:0] head_mask, string what);
         bit [32:0] line;
         int        head;
+        longint    written;
         line = make_line(set, 954);
         warm_set(set, 950, 1, 4'hF, what);
         warm_set(set, 951, 3, 4'h0, what);
@@ -1726,6 +1793,7 @@ module crummock_cc_tb;
         head = send(line, 2, 1, 4'hF, new_prim(), 1, 0, -1, head_mask);
         wait_returned(head, 600, what);
         model.command_active = 1;
+        written = cycle;
         reg_write(CMD, 32'd2);
         wait_cycles(400);
         expect_busy($sformatf("%s, with the line filling", what));
@@ -1737,6 +1805,12 @@ module crummock_cc_tb;
         wait_busy_clear(60, what);
         model.command_active = 0;
         wait_quiet(2000, what);
+
+        // the CMD came after the first beat, and the write before the second
+        if (!u_l2.beat_cycles.exists(line) || u_l2.beat_cycles[line].size() < 4
+            || u_l2.beat_cycles[line][u_l2.beat_cycles[line].size() - 4] >= written
+            || u_l2.beat_cycles[line][u_l2.beat_cycles[line].size() - 3] <= u_shader.reads[head].write_cycle)
+            fail($sformatf("%s: INVALIDATE and the head write did not both meet the paused fill", what));
         expect_l2(line, what);
         expect_l2(make_line(set, 950), what);
     endtask
@@ -1795,13 +1869,15 @@ module crummock_cc_tb;
     endtask
 
     // the release of the last waiter frees its entry in D while a new read of the same line is in T
-    task automatic case_release_beside_read(int set, int offset, bit same_prim, string what);
+    task automatic case_release_beside_read(int set, int offset, bit same_prim, string what, output bit met);
         bit [32:0] line;
         bit [11:0] waiter_prim;
         int        pin;
         int        waiter;
         int        reread;
         longint    distance;
+        longint    freeing;
+        longint    read_s;
         line = make_line(set, 600);
         pin = send(line, 0, 1, 4'hF, new_prim(), 1);
         wait_returned(pin, 400, what);
@@ -1826,10 +1902,23 @@ module crummock_cc_tb;
             && u_shader.reads[reread].return_cycle <= u_shader.reads[waiter].return_cycle)
             fail($sformatf("%s: the new read returned in cycle %0d, not after the waiter in cycle %0d", what,
                            u_shader.reads[reread].return_cycle, u_shader.reads[waiter].return_cycle));
+
+        // by the stage table the waiter's D is 3 cycles before its return and its S 2 before that, and the read
+        // reaches S the cycle after it is taken, or one later if the waiter has S then
+        freeing = u_shader.reads[waiter].return_cycle - 3;
+        read_s = u_shader.reads[reread].accept_cycle + 1;
+        if (read_s == freeing - 2)
+            read_s++;
+        met = read_s + 1 == freeing;
+        if (met && same_prim && u_shader.reads[reread].return_cycle != u_shader.reads[waiter].return_cycle + 1)
+            fail($sformatf("%s: the read met the freeing D but did not take the line behind the waiter", what));
         wait_quiet(2000, what);
     endtask
 
     task automatic test_review();
+        bit met;
+        int met_other;
+        int met_own;
         $display("COVERS five lines of one set, blocked critical beat, waiters and INVALIDATE, rereads, drops during fills, full wait-list store, release beside a read");
         u_shader.write_delay_min = 0;
         u_shader.write_delay_max = 0;
@@ -1876,14 +1965,393 @@ module crummock_cc_tb;
         // case 7
         $display("INFO case release_beside_read");
         warm_set(60, 600, 1, 4'hF, "release beside a read");
+        met_other = 0;
+        met_own = 0;
         for (int offset = 0; offset <= 8; offset++) begin
             case_release_beside_read(60, offset, 0,
-                                     $sformatf("read of another primitive %0d cycles after the last write", offset));
+                                     $sformatf("read of another primitive %0d cycles after the last write", offset), met);
+            met_other += int'(met);
             case_release_beside_read(60, offset, 1,
-                                     $sformatf("read of the waiter's primitive %0d cycles after the last write", offset));
+                                     $sformatf("read of the waiter's primitive %0d cycles after the last write", offset),
+                                     met);
+            met_own += int'(met);
         end
+        $display("INFO release_beside_read: %0d reads of another primitive and %0d of the waiter's met the freeing D",
+                 met_other, met_own);
+        if (met_other == 0 || met_own == 0)
+            fail("release beside a read: no read met the D that frees its line's entry");
 
         flush_and_compare("review");
+    endtask
+
+    // second review
+
+    // every read returned and no AXI burst outstanding, while held writes wait
+    task automatic wait_returns(int limit, string what);
+        int waited;
+        waited = 0;
+        while (!(u_shader.requests.size() == 0 && u_shader.outstanding() == 0 && !sh_rd_valid && u_l2.idle())
+               && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (u_shader.outstanding() != 0 || !u_l2.idle())
+            fail($sformatf("%s: reads or bursts still outstanding after %0d cycles", what, limit));
+    endtask
+
+    task automatic wait_written_back(bit [32:0] line, int limit, string what);
+        int waited;
+        waited = 0;
+        while (!u_l2.aw_cycles.exists(line) && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!u_l2.aw_cycles.exists(line))
+            fail($sformatf("%s: line %h was not written back within %0d cycles", what, line, limit));
+    endtask
+
+    // FLUSH from idle, and once the sweep has started a miss in set 63 evicts the old dirty line V there,
+    // whose B is held. The other three ways are pinned and clean, so V is the only victim.
+    task automatic case_flush_behind_eviction(string what);
+        bit [32:0] victim;
+        bit [32:0] marker;
+        bit [32:0] fresh;
+        int        pins [$];
+        int        since [bit [32:0]];
+        longint    written;
+        longint    started;
+        bit [31:0] status;
+        int        polls;
+        string     problem;
+        victim = make_line(63, 1000);
+        marker = make_line(0, 1000);
+        fresh = make_line(63, 1004);
+        void'(send(victim, 0, 1, 4'hF, new_prim()));
+        void'(send(marker, 0, 1, 4'hF, new_prim()));
+        wait_quiet(3000, what);
+        for (int t = 1; t < 4; t++)
+            pins.push_back(send(make_line(63, 1000 + t), 0, 1, 4'hF, new_prim(), 1));
+        wait_returns(3000, what);
+        wait_cycles(40);
+
+        foreach (model.versions[line])
+            since[line] = model.newest_version(line);
+        u_l2.hold_b_line(victim, 1500);
+        model.command_active = 1;
+        written = cycle;
+        reg_write(CMD, 32'd1);
+
+        // the write-back of the marker in set 0 shows that the sweep has started
+        wait_written_back(marker, 300, what);
+        started = cycle;
+        void'(send(fresh, 0, 1, 4'h0, new_prim()));
+        wait_written_back(victim, 300, what);
+
+        // S takes one operation a cycle, so the sweep reaches set 63 no sooner than 63 cycles after the CMD
+        if (!u_l2.aw_cycles.exists(victim) || u_l2.aw_cycles[victim][0] <= started
+            || u_l2.aw_cycles[victim][0] >= written + 63)
+            fail($sformatf("%s: the miss did not evict line %h between the start of the sweep and set 63", what,
+                           victim));
+        else
+            $display("INFO %s: V written back %0d cycles after the CMD write, the sweep seen %0d cycles after it",
+                     what, u_l2.aw_cycles[victim][0] - written, started - written);
+
+        status = 32'd1;
+        polls = 0;
+        while (status[0] && polls < 200) begin
+            wait_cycles(20);
+            reg_read(STATUS, status);
+            polls++;
+        end
+        if (status[0])
+            fail($sformatf("%s: the command has not ended after %0d polls", what, polls));
+        model.command_active = 0;
+        if (u_l2.write_back_pending(victim))
+            fail($sformatf("%s: STATUS.BUSY reads 0 while the write-back of line %h awaits B", what, victim));
+        foreach (since[line]) begin
+            problem = model.check_flushed(line, u_l2.peek_answered(line), since[line]);
+            if (problem != "")
+                fail($sformatf("%s: %s", what, problem));
+        end
+
+        u_l2.b_hold_line_until.delete(victim);
+        foreach (pins[i])
+            u_shader.release_write(pins[i]);
+        wait_quiet(3000, what);
+        expect_l2(victim, what);
+    endtask
+
+    // a strip two pixels wide down a 1024-pixel surface at 32 bpp, with quads 8 KB apart in one set and hits
+    // to eight other lines in between, or the same reads spread over sets
+    task automatic narrow_pass(int quads, bit spread, bit [32:0] hot [$], output longint span, output longint finish,
+                               output longint stalled, output longint fifth_ar, output longint first_write);
+        bit [11:0] prim;
+        int        strip [$];
+        int        ids [$];
+        longint    stalls_before;
+        bit [32:0] line;
+        prim = new_prim();
+        stalls_before = read_stall_cycles;
+        for (int k = 0; k < quads; k++) begin
+            line = spread ? make_line(28 + k, 1400) : make_line(5, 1300 + k);
+            strip.push_back(send(line, 0, 0, 4'hF, prim));
+            ids.push_back(strip[k]);
+            ids.push_back(send(hot[k % hot.size()], (k / hot.size()) % 8, 0, 4'hF, prim));
+        end
+        foreach (ids[i])
+            wait_returned(ids[i], 6000, "narrow strip");
+        wait_quiet(3000, "narrow strip");
+        span = u_shader.reads[ids[ids.size() - 1]].accept_cycle - u_shader.reads[ids[0]].accept_cycle + 1;
+        finish = 0;
+        foreach (ids[i])
+            if (u_shader.reads[ids[i]].return_cycle - u_shader.reads[ids[0]].accept_cycle > finish)
+                finish = u_shader.reads[ids[i]].return_cycle - u_shader.reads[ids[0]].accept_cycle;
+        stalled = read_stall_cycles - stalls_before;
+        line = u_shader.reads[strip[4]].addr[39:7];
+        fifth_ar = u_l2.ar_cycles.exists(line) ? u_l2.ar_cycles[line] : -1;
+        first_write = u_shader.reads[strip[0]].write_cycle;
+        for (int k = 1; k < 4; k++)
+            if (u_shader.reads[strip[k]].write_cycle < first_write)
+                first_write = u_shader.reads[strip[k]].write_cycle;
+    endtask
+
+    task automatic case_narrow_strip(int quads, int round_trip, string what);
+        bit [32:0] hot [$];
+        longint    span [2];
+        longint    finish [2];
+        longint    stalled [2];
+        longint    fifth_ar [2];
+        longint    first_write [2];
+        real       rate [2];
+        u_shader.write_delay_min = round_trip;
+        u_shader.write_delay_max = round_trip;
+        for (int i = 0; i < 8; i++) begin
+            hot.push_back(make_line(20 + i, 1300));
+            void'(send(hot[i], 0, 0, 4'hF, new_prim()));
+        end
+        wait_quiet(3000, what);
+        for (int spread = 0; spread < 2; spread++) begin
+            narrow_pass(quads, spread, hot, span[spread], finish[spread], stalled[spread], fifth_ar[spread],
+                        first_write[spread]);
+            rate[spread] = real'(2 * quads) / real'(span[spread]);
+        end
+
+        // the strip must have met a full set, which the spread reads never do
+        if (stalled[0] == 0 || fifth_ar[0] <= first_write[0])
+            fail($sformatf("%s: the fifth line of the strip was fetched before a way of its set was written", what));
+        if (fifth_ar[1] < 0 || fifth_ar[1] > first_write[1])
+            fail($sformatf("%s: the spread reads waited for a write", what));
+        $display("INFO %s: %0d reads taken in %0d cycles with sh_rd_ready low in %0d and returned after %0d, spread over sets in %0d, %0d and %0d",
+                 what, 2 * quads, span[0], stalled[0], finish[0], span[1], stalled[1], finish[1]);
+        $display("INFO %s: a fill takes %0d cycles at the L2 and the shading round trip is %0d", what, u_l2.latency,
+                 round_trip);
+        $display("FIGURE narrow_strip_ready_low_cycles %0d", stalled[0]);
+        $display("FIGURE narrow_spread_ready_low_cycles %0d", stalled[1]);
+        $display("FIGURE narrow_strip_reads_per_cycle %0.4f", rate[0]);
+        $display("FIGURE narrow_spread_reads_per_cycle %0.4f", rate[1]);
+        $display("FIGURE narrow_strip_cycles_per_4_lines %0.1f", real'(finish[0]) * 4.0 / real'(quads));
+        u_shader.write_delay_min = 0;
+        u_shader.write_delay_max = 0;
+    endtask
+
+    // W held with every write-back slot busy, three dirty victims in the copy queue and V of bank 3 behind
+    // them, so the critical beat of V's replacement waits at the head of the fill buffer
+    task automatic case_copy_steering(string what);
+        bit [32:0] victim;
+        bit [32:0] fresh;
+        bit [32:0] queued [$];
+        int        head;
+        int        waited;
+        longint    released;
+        longint    last_beat;
+        int        low;
+        victim = make_line(11, 1100);
+        fresh = make_line(11, 1104);
+        warm_set(11, 1100, 4, 4'hF, what);
+        for (int s = 12; s < 15; s++) begin
+            warm_set(s, 1100, 4, 4'hF, what);
+            queued.push_back(make_line(s, 1100));
+        end
+        make_dirty_sets('{16, 17, 18, 19}, 1150, what);
+        fill_write_back_slots('{16, 17, 18, 19}, 1150, what);
+
+        // the queued victims' own fills come late, so V's replacement has the R channel
+        u_l2.r_by_start = 1;
+        for (int s = 12; s < 15; s++) begin
+            u_l2.arm_latency(make_line(s, 1104), 1000);
+            void'(send(make_line(s, 1104), 0, 1, 4'h0, new_prim()));
+        end
+        wait_cycles(20);
+        head = send(fresh, 2, 1, 4'hF, new_prim());
+        waited = 0;
+        while (!(u_l2.beat_cycles.exists(fresh) && !axi_rready) && waited < 600) begin
+            @(posedge clk);
+            waited++;
+        end
+        wait_cycles(20);
+        if (!u_l2.beat_cycles.exists(fresh) || axi_rready || !axi_rvalid || u_l2.active.line != fresh
+            || u_shader.returned(head))
+            fail($sformatf("%s: the critical beat is not held at the head of the fill buffer", what));
+
+        released = cycle;
+        u_l2.w_hold_until = 0;
+        wait_returned(head, 2000, what);
+        waited = 0;
+        while (u_l2.beat_cycles[fresh].size() < 4 && waited < 2000) begin
+            @(posedge clk);
+            waited++;
+        end
+        last_beat = u_l2.beat_cycles[fresh][u_l2.beat_cycles[fresh].size() - 1];
+        low = count_between(u_l2.rready_low_cycles, released, last_beat);
+        $display("INFO %s: the head waiter returned %0d cycles after W moved, the last beat was taken after %0d",
+                 what, u_shader.reads[head].return_cycle - released, last_beat - released);
+        $display("FIGURE copy_steering_rready_low_cycles %0d", low);
+
+        // the copy jobs ahead of V went first
+        wait_written_back(victim, 400, what);
+        foreach (queued[i])
+            if (!u_l2.aw_cycles.exists(queued[i]) || !u_l2.aw_cycles.exists(victim)
+                || u_l2.aw_cycles[queued[i]][0] > u_l2.aw_cycles[victim][0])
+                fail($sformatf("%s: line %h was not written back ahead of line %h", what, queued[i], victim));
+        wait_quiet(6000, what);
+        u_l2.r_by_start = 0;
+        expect_l2(victim, what);
+        foreach (queued[i])
+            expect_l2(queued[i], what);
+    endtask
+
+    // INVALIDATE drops a filling line, the head waiter's write lands during a pause in the burst, and a later
+    // beat returns SLVERR, so the write is lost with the fill
+    task automatic case_invalidate_failed_fill(int set, string what);
+        bit [32:0] line;
+        bit [32:0] previous;
+        int        head;
+        int        id;
+        int        fills_before;
+        longint    written;
+        line = make_line(set, 1204);
+        previous = make_line(set, 1200);
+        warm_set(set, 1200, 1, 4'hF, what);
+        warm_set(set, 1201, 3, 4'h0, what);
+        u_l2.arm_pause(line, 1500);
+        u_l2.arm_read_error(line, 2);
+        head = send(line, 2, 1, 4'hF, new_prim(), 1);
+        wait_returned(head, 600, what);
+        model.command_active = 1;
+        written = cycle;
+        reg_write(CMD, 32'd2);
+        wait_cycles(400);
+        expect_busy($sformatf("%s, with the line filling", what));
+        u_shader.release_write(head);
+        wait_cycles(60);
+        if (!u_shader.written(head) || u_l2.r_pause_until <= u_l2.cycle)
+            fail($sformatf("%s: the write did not land while the fill was paused", what));
+        u_l2.r_pause_until = 0;
+        wait_busy_clear(60, what);
+        model.command_active = 0;
+        wait_quiet(2000, what);
+
+        // the CMD came after the first beat, and the write before the failing one
+        if (!u_l2.beat_cycles.exists(line) || u_l2.beat_cycles[line].size() != 4
+            || u_l2.beat_cycles[line][0] >= written || u_l2.beat_cycles[line][1] <= written
+            || u_l2.beat_cycles[line][2] <= u_shader.reads[head].write_cycle)
+            fail($sformatf("%s: INVALIDATE and the head write did not both meet the fill before its error", what));
+        if (u_shader.reads[head].error)
+            fail($sformatf("%s: the head waiter returned the error flag of a later beat", what));
+        reg_expect(ERR_STATUS, 32'd1, $sformatf("%s, READ_ERROR", what));
+        reg_expect(ERR_ADDR, error_address_low(line), $sformatf("%s, ERR_ADDR", what));
+        reg_write(ERR_STATUS, 32'd1);
+        if (u_l2.aw_cycles.exists(line))
+            fail($sformatf("%s: line %h was written back after its fill failed", what, line));
+        expect_l2(line, what);
+        expect_l2(previous, what);
+
+        // the line was invalidated, so it is fetched again
+        fills_before = u_l2.reads_requested;
+        id = send(line, 2, 1, 4'hF, new_prim());
+        wait_returned(id, 600, what);
+        wait_quiet(2000, what);
+        if (u_l2.reads_requested == fills_before)
+            fail($sformatf("%s: the failed line still hit after INVALIDATE", what));
+    endtask
+
+    // one dirty line of a set of four is evicted by a helper miss, and its write-back started
+    task automatic evict_one(bit [32:0] victim, bit [32:0] fresh, string what);
+        void'(send(fresh, 0, 1, 4'h0, new_prim()));
+        wait_written_back(victim, 400, what);
+    endtask
+
+    task automatic let_bursts(int count, string what);
+        int done;
+        int waited;
+        done = u_l2.write_backs + count;
+        u_l2.w_bursts_let = count;
+        waited = 0;
+        while (u_l2.write_backs < done && waited < 400) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (u_l2.write_backs < done)
+            fail($sformatf("%s: %0d of %0d write bursts let through", what, count - (done - u_l2.write_backs), count));
+    endtask
+
+    // W let through a burst at a time, so that slot 0 is free, slot 1 busy and slot 2 free when the block
+    // drains and one more line is evicted
+    task automatic case_slot_pick(string what);
+        bit [32:0] lines [$];
+        longint    waited;
+        make_dirty_sets('{1, 2}, 1500, what);
+        for (int i = 0; i < 6; i++)
+            lines.push_back(make_line(1 + i / 4, 1500 + i % 4));
+        u_l2.hold_w(3000);
+        for (int i = 0; i < 3; i++)
+            evict_one(lines[i], make_line(1, 1504 + i), what);
+        let_bursts(1, what);
+        evict_one(lines[3], make_line(1, 1507), what);
+        let_bursts(1, what);
+        evict_one(lines[4], make_line(2, 1504), what);
+        let_bursts(2, what);
+        waited = 0;
+        while (u_l2.slot_drained < u_l2.last_progress && waited < 400) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (u_l2.slot_drained < u_l2.last_progress || u_l2.slot_busy[0] || !u_l2.slot_busy[1] || u_l2.slot_busy[2])
+            fail($sformatf("%s: the block did not drain with slot 1 alone of the lowest three busy", what));
+        evict_one(lines[5], make_line(2, 1505), what);
+        u_l2.w_hold_until = 0;
+        wait_quiet(3000, what);
+        $display("INFO %s: slots %p", what, u_l2.aw_slots[u_l2.aw_slots.size() - 6:u_l2.aw_slots.size() - 1]);
+        if (u_l2.aw_slots[u_l2.aw_slots.size() - 1] != 0)
+            fail($sformatf("%s: the last copy took slot %0d with slot 0 free", what,
+                           u_l2.aw_slots[u_l2.aw_slots.size() - 1]));
+        foreach (lines[i])
+            expect_l2(lines[i], what);
+    endtask
+
+    task automatic test_review2();
+        $display("COVERS flush behind an eviction, tall narrow primitive, copy steering, INVALIDATE during a failing fill");
+        u_shader.write_delay_min = 0;
+        u_shader.write_delay_max = 0;
+        u_shader.discard_percent = 0;
+        u_shader.full_enables = 1;
+
+        $display("INFO case flush_behind_eviction");
+        case_flush_behind_eviction("FLUSH with an old write evicted ahead of the sweep");
+
+        $display("INFO case narrow_strip");
+        case_narrow_strip(32, 20, "tall, narrow primitive");
+
+        $display("INFO case copy_steering");
+        case_copy_steering("critical beat in bank 3 behind queued copies");
+
+        $display("INFO case slot_pick");
+        case_slot_pick("lowest free write-back slot");
+
+        $display("INFO case invalidate_failed_fill");
+        case_invalidate_failed_fill(60, "INVALIDATE and a head write during a fill that fails");
+
+        flush_and_compare("review2");
     endtask
 
     initial begin
@@ -1891,9 +2359,9 @@ module crummock_cc_tb;
         void'($value$plusargs("test=%s", test));
         if ($value$plusargs("seed=%d", value))
             seed = value;
-        random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
-        u_shader.random_state = 32'h1234_5678 ^ (32'(seed) * 32'h85EB_CA77);
-        u_l2.random_state = 32'h0BAD_CAFE ^ (32'(seed) * 32'hC2B2_AE3D);
+        if ($value$plusargs("rounds=%d", value))
+            rounds = value;
+        seed_all(seed);
         $timeformat(-9, 1, " ns", 0);
         model = new();
         u_shader.model = model;
@@ -1909,8 +2377,17 @@ module crummock_cc_tb;
             "errors":       test_errors();
             "core_reset":   test_core_reset();
             "fabric_reset": test_fabric_reset();
-            "random":       test_random();
+            "random":
+                for (int round = 0; round < rounds; round++) begin
+                    if (round > 0) begin
+                        seed++;
+                        seed_all(seed);
+                        $display("INFO seed %0d", seed);
+                    end
+                    test_random();
+                end
             "review":       test_review();
+            "review2":      test_review2();
             default:        fail($sformatf("unknown test %s", test));
         endcase
 
@@ -1918,6 +2395,11 @@ module crummock_cc_tb;
                  model.reads_accepted, model.reads_returned, model.error_returns, model.writes_applied,
                  model.writes_discarded, model.write_backs_checked);
         $display("INFO fills %0d, write-backs %0d", u_l2.reads_requested, u_l2.write_backs);
+        if (u_l2.idle())
+            u_l2.check_slots_settled("end of run");
+        if (u_l2.write_backs != 0)
+            $display("INFO a write-back slot was taken again %0d cycles after it was freed, at the soonest",
+                     u_l2.slot_min_reuse);
         $display("FIGURE cycles %0d", cycle);
         if (total_errors() == 0)
             $display("BENCH PASS");
