@@ -307,11 +307,13 @@ Eviction and write-back
 D sends the ways to be written back, up to four of one set, to a write-back request register, and holds
 while that register is still full. The register passes one way a cycle into a copy queue of four. A copy
 engine works on two victims at a time, each with its own slot of the write-back buffer, and copies one row a
-cycle into the buffer at address {slot, row}. It prefers a victim whose bank is not wanted by the operation
-in D or by a waiting beat. A slot holds its line address from the start of its copy to its last W beat. A
-write-back is a burst of four beats (see the *Interface of crummock-cc* for its AW fields), sent in the
-order in which copies finish. The W beats of a burst begin only after its AW handshake, and the slot is free
-again at the last W handshake.
+cycle into the buffer at address {slot, row}. When the beat at the head of the fill buffer waits for a row
+of one of the two victims, the copy engine takes that victim, unless its bank is taken by the operation in D
+or by a merge. Otherwise it prefers a victim whose bank is not wanted by the operation in D or by the head
+beat, where a head beat that waits for its victim row wants no bank. A slot holds its line address from the
+start of its copy to its last W beat. A write-back is a burst of four beats (see the *Interface of
+crummock-cc* for its AW fields), sent in the order in which copies finish. The W beats of a burst begin only
+after its AW handshake, and the slot is free again at the last W handshake.
 
 An entry of the awaiting-B list is made when the AW register is loaded, and is freed by the B response. An
 AW waits while the list is full. ``axi_bid`` names the slot, and the response belongs to the oldest
@@ -356,9 +358,13 @@ the normal order rule. Once its ``count`` is zero and it has no entry, it is wri
 invalidated. The write that takes the count to zero, the fill-done operation of a line with an empty list,
 or the D that takes the last record of its list, does this.
 
-A command ends when its sweep is done, no ``drop`` flag is set, and every write-back that was awaiting B
-when the command started, or that the command caused, has its B response. The core then pulses ``cmd_done``.
-A miss stream beside the command keeps adding write-backs of its own, so the command does not wait for the
+A command ends when its sweep is done, no ``drop`` flag is set, and two groups of write-backs have their B
+response. The first holds every write-back that has not been answered by B in the cycle after the sweep
+operation of set 63 leaves D, whatever caused it. The second holds the write-backs of dropped lines that are
+made after that. The core then pulses ``cmd_done``. The first group includes the evictions that misses make
+while the sweep runs, because a miss can evict a dirty line before the sweep reaches its set, and the line's
+data is in the L2 only once its B has come. A miss stream beside the command keeps adding write-backs of its
+own, so the evictions made after the sweep are not waited for, and the command does not wait for the
 awaiting-B list to empty.
 
 Errors

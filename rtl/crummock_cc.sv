@@ -76,6 +76,7 @@ module crummock_cc #(
 
     logic         core_rst;
     logic         fabric_rst;
+    logic         assertions_off;
 
     logic         rdq_valid;
     logic [39:0]  rdq_addr;
@@ -130,6 +131,10 @@ module crummock_cc #(
         .rst_sync    (fabric_rst)
     );
 
+    // the core's assertions also stop on the pin, because after power-up the synchronizer can show no reset
+    // for two edges while the registers still hold their start values
+    assign assertions_off = core_rst | ~rst_n;
+
     // shader port queues
     crummock_cc_rd_queue u_rd_queue (
         .clk            (clk),
@@ -175,6 +180,7 @@ module crummock_cc #(
     ) u_core (
         .clk            (clk),
         .rst            (core_rst),
+        .assertions_off (assertions_off),
         .scan_en        (scan_en),
         .rdq_valid      (rdq_valid),
         .rdq_addr       (rdq_addr),

@@ -3,6 +3,7 @@ module crummock_cc_core #(
 ) (
     input  logic           clk,
     input  logic           rst,
+    input  logic           assertions_off,
     input  logic           scan_en,
 
     // read queue head
@@ -178,8 +179,9 @@ module crummock_cc_core #(
     logic [3:0]     beat_way;
     logic [3:0]     beat_row;
     logic [1:0]     beat_blocked;
+    logic           beat_head;
     logic           writeback_ready;
-    logic           command_start;
+    logic           command_swept;
     logic           command_pending;
     logic           b_error_valid;
     logic [32:0]    b_error_line;
@@ -188,6 +190,7 @@ module crummock_cc_core #(
     crummock_cc_tag_pipe u_tag_pipe (
         .clk              (clk),
         .rst              (rst),
+        .assertions_off   (assertions_off),
         .scan_en          (scan_en),
         .rdq_valid        (rdq_valid),
         .rdq_addr         (rdq_addr),
@@ -280,6 +283,7 @@ module crummock_cc_core #(
     ) u_miss_table (
         .clk             (clk),
         .rst             (rst),
+        .assertions_off  (assertions_off),
         .scan_en         (scan_en),
         .t_line          (t_line),
         .t_entry         (t_entry),
@@ -389,6 +393,7 @@ module crummock_cc_core #(
     ) u_fill (
         .clk           (clk),
         .rst           (rst),
+        .assertions_off (assertions_off),
         .scan_en       (scan_en),
         .ports_open    (core_ready),
         .fill_valid    (d_valid & d_fill_start),
@@ -409,6 +414,7 @@ module crummock_cc_core #(
         .beat_blocked  (beat_blocked),
         .beat_request  (beat_request),
         .beat_pending  (beat_pending),
+        .beat_head     (beat_head),
         .beat_bank     (beat_bank),
         .beat_addr     (beat_addr),
         .beat_data     (beat_data),
@@ -455,10 +461,11 @@ module crummock_cc_core #(
         end
     end
 
-    // evictions do not belong to a command, while sweeps and dropped lines do
+    // evictions made after a command's sweep do not belong to it, while sweeps and dropped lines do
     crummock_cc_write_back u_write_back (
         .clk             (clk),
         .rst             (rst),
+        .assertions_off  (assertions_off),
         .scan_en         (scan_en),
         .ports_open      (core_ready),
         .request_valid   (d_fire & (|d_writeback_mask)),
@@ -467,7 +474,7 @@ module crummock_cc_core #(
         .request_tags    (d_writeback_tags),
         .request_mark    (~d_fill_start),
         .request_ready   (writeback_ready),
-        .command_start   (command_start),
+        .command_swept   (command_swept),
         .command_pending (command_pending),
         .evict_request   (evict_request),
         .evict_bank      (evict_bank),
@@ -481,6 +488,8 @@ module crummock_cc_core #(
         .beat_set        (beat_set),
         .beat_way        (beat_way),
         .beat_row        (beat_row),
+        .beat_pending    (beat_pending),
+        .beat_head       (beat_head),
         .beat_blocked    (beat_blocked),
         .axi_awvalid     (axi_awvalid),
         .axi_awready     (axi_awready),
@@ -510,7 +519,7 @@ module crummock_cc_core #(
         .cmd_valid       (cmd_valid),
         .cmd_invalidate  (cmd_invalidate),
         .cmd_done        (cmd_done),
-        .command_start   (command_start),
+        .command_swept   (command_swept),
         .command_pending (command_pending),
         .sweep_valid     (sweep_valid),
         .sweep_set       (sweep_set),

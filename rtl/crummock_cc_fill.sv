@@ -3,6 +3,7 @@ module crummock_cc_fill #(
 ) (
     input  logic                       clk,
     input  logic                       rst,
+    input  logic                       assertions_off,
     input  logic                       scan_en,
     input  logic                       ports_open,
 
@@ -29,6 +30,7 @@ module crummock_cc_fill #(
     input  logic [1:0]                 beat_blocked,
     output logic                       beat_request,
     output logic                       beat_pending,
+    output logic                       beat_head,
     output logic [1:0]                 beat_bank,
     output logic [7:0]                 beat_addr,
     output logic [255:0]               beat_data,
@@ -249,6 +251,7 @@ module crummock_cc_fill #(
     assign beat_addr    = {beat_set[6*read_pointer +: 6], beat_row[2*read_pointer +: 2]};
     assign beat_data    = buffer_data[read_pointer];
     assign beat_pending = buffer_valid[read_pointer];
+    assign beat_head    = read_pointer;
 
     // forward register
     assign beat_request = buffer_valid[read_pointer] & ~beat_blocked[read_pointer] & ~(head_critical & forward_valid);
@@ -398,7 +401,7 @@ module crummock_cc_fill #(
     end
 
     // invariants
-    buffer_never_overflows: assert property (@(posedge clk) disable iff (rst)
+    buffer_never_overflows: assert property (@(posedge clk) disable iff (assertions_off)
         ~capture | ~buffer_valid[write_pointer]);
 
 endmodule

@@ -3,6 +3,7 @@ module crummock_cc_miss_table #(
 ) (
     input  logic                       clk,
     input  logic                       rst,
+    input  logic                       assertions_off,
     input  logic                       scan_en,
 
     // op in T
@@ -386,16 +387,16 @@ module crummock_cc_miss_table #(
     assign release_next   = candidate_next;
 
     // invariants
-    append_to_valid_entry: assert property (@(posedge clk) disable iff (rst)
+    append_to_valid_entry: assert property (@(posedge clk) disable iff (assertions_off)
         ~(d_fire & d_record & ~d_new_entry) | entry_valid[d_entry]);
 
-    new_entry_was_free: assert property (@(posedge clk) disable iff (rst)
+    new_entry_was_free: assert property (@(posedge clk) disable iff (assertions_off)
         ~(d_fire & d_new_entry) | ~entry_valid[d_entry]);
 
-    record_slots_free: assert property (@(posedge clk) disable iff (rst)
+    record_slots_free: assert property (@(posedge clk) disable iff (assertions_off)
         ~(d_fire & d_record) | (slot_free[d_slot_first] & (~record_first | slot_free[d_slot_second])));
 
-    consume_from_list: assert property (@(posedge clk) disable iff (rst)
+    consume_from_list: assert property (@(posedge clk) disable iff (assertions_off)
         ~(d_fire & d_consume) | (entry_valid[d_entry] & has_list[d_entry]));
 
 endmodule

@@ -5,7 +5,7 @@ module crummock_cc_sweep (
     input  logic        cmd_valid,
     input  logic        cmd_invalidate,
     output logic        cmd_done,
-    output logic        command_start,
+    output logic        command_swept,
     input  logic        command_pending,
 
     output logic        sweep_valid,
@@ -28,6 +28,7 @@ module crummock_cc_sweep (
     logic       active;
     logic       issued;
     logic       command_active;
+    logic       command_start;
     logic [8:0] drop_count;
     logic       swept;
 
@@ -44,9 +45,14 @@ module crummock_cc_sweep (
             sweep_mode     <= SWEEP_RESET;
             core_ready     <= 1'b0;
             command_active <= 1'b0;
+            command_swept  <= 1'b0;
             cmd_done       <= 1'b0;
         end else begin
             cmd_done <= 1'b0;
+
+            // every write-back still open once the sweep has passed set 63 is marked, evictions included,
+            // because a miss can evict a dirty line before the sweep reaches its set
+            command_swept <= swept & command_active;
 
             if (sweep_take) begin
                 issued <= 1'b1;
@@ -64,8 +70,8 @@ module crummock_cc_sweep (
                 end
             end
 
-            // command end
-            if (command_active & ~active & (drop_count == 9'd0) & ~command_pending) begin
+            // command end, once the marks of command_swept are in
+            if (command_active & ~active & ~command_swept & (drop_count == 9'd0) & ~command_pending) begin
                 command_active <= 1'b0;
                 cmd_done       <= 1'b1;
             end

@@ -1,6 +1,7 @@
 module crummock_cc_tag_pipe (
     input  logic           clk,
     input  logic           rst,
+    input  logic           assertions_off,
     input  logic           scan_en,
 
     // read queue head
@@ -876,16 +877,16 @@ module crummock_cc_tag_pipe (
     end
 
     // invariants
-    hit_in_one_way: assert property (@(posedge clk) disable iff (rst)
+    hit_in_one_way: assert property (@(posedge clk) disable iff (assertions_off)
         ~(t_valid & ~reset_op) | ((hit & (hit - 4'd1)) == 4'd0));
 
-    filling_line_has_entry: assert property (@(posedge clk) disable iff (rst)
+    filling_line_has_entry: assert property (@(posedge clk) disable iff (assertions_off)
         ~(queue_read & present & ~hit_valid) | match_hit);
 
-    released_line_present: assert property (@(posedge clk) disable iff (rst)
+    released_line_present: assert property (@(posedge clk) disable iff (assertions_off)
         ~released_read | present);
 
-    replay_count_in_range: assert property (@(posedge clk) disable iff (rst)
+    replay_count_in_range: assert property (@(posedge clk) disable iff (assertions_off)
         (replay_sent <= replay_count) & (replay_count <= 2'd2));
 
 endmodule

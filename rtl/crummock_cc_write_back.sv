@@ -1,6 +1,7 @@
 module crummock_cc_write_back (
     input  logic            clk,
     input  logic            rst,
+    input  logic            assertions_off,
     input  logic            scan_en,
     input  logic            ports_open,
 
@@ -13,7 +14,7 @@ module crummock_cc_write_back (
     output logic            request_ready,
 
     // command bookkeeping
-    input  logic            command_start,
+    input  logic            command_swept,
     output logic            command_pending,
 
     // eviction reads
@@ -33,6 +34,8 @@ module crummock_cc_write_back (
     input  logic [11:0]     beat_set,
     input  logic [3:0]      beat_way,
     input  logic [3:0]      beat_row,
+    input  logic            beat_pending,
+    input  logic            beat_head,
     output logic [1:0]      beat_blocked,
 
     // AXI write channels
@@ -132,11 +135,11 @@ module crummock_cc_write_back (
     always_ff @(posedge clk) begin
         if (request_valid) begin
             pending_set  <= request_set;
-            pending_mark <= request_mark | command_start;
+            pending_mark <= request_mark | command_swept;
             for (int w = 0; w < 4; w++) begin
                 pending_tag[w] <= request_tags[27*w +: 27];
             end
-        end else if (command_start) begin
+        end else if (command_swept) begin
             pending_mark <= 1'b1;
         end
     end
@@ -159,14 +162,14 @@ module crummock_cc_write_back (
     end
 
     always_ff @(posedge clk) begin
-        if (command_start) begin
+        if (command_swept) begin
             fifo_mark <= '1;
         end
         if (drain) begin
             fifo_set[fifo_tail]  <= pending_set;
             fifo_way[fifo_tail]  <= drain_way;
             fifo_tag[fifo_tail]  <= pending_tag[drain_way];
-            fifo_mark[fifo_tail] <= pending_mark | command_start;
+            fifo_mark[fifo_tail] <= pending_mark | command_swept;
         end
     end
 
@@ -191,9 +194,14 @@ module crummock_cc_write_back (
     logic [1:0]     job_row  [2];
     logic [1:0]     job_free_bank;
     logic [1:0]     job_clear;
+    logic [1:0]     job_urgent;
+    logic [1:0]     beat_job [2];
+    logic [1:0]     head_job;
+    logic           head_waits;
     logic [1:0]     job_done;
     logic           job_older;
     logic           job_pick;
+    logic           free_pick;
     logic           job_start;
     logic           start_into;
 
@@ -204,18 +212,26 @@ module crummock_cc_write_back (
             job_row[j]       = job_rows[j][0] ? 2'd0 : job_rows[j][1] ? 2'd1 : job_rows[j][2] ? 2'd2 : 2'd3;
             job_free_bank[j] = job_valid[j] & ~bank_taken[job_bank[j]];
             job_clear[j]     = job_free_bank[j] & ~beat_wanted[job_bank[j]];
+            job_urgent[j]    = job_free_bank[j] & head_job[j];
         end
         // the hints only steer the choice and the banks decide, so a job always asks
-        if (job_clear[job_older]) begin
+        if (job_free_bank[job_older]) begin
+            free_pick = job_older;
+        end else if (job_free_bank[~job_older]) begin
+            free_pick = ~job_older;
+        end else begin
+            free_pick = job_valid[job_older] ? job_older : ~job_older;
+        end
+        // a head beat that waits for its victim row wants no bank, and the row that it waits for goes first.
+        // at most one job holds that row. the victim-row check selects last, to keep it off the bank address.
+        if (head_waits) begin
+            job_pick = (|job_urgent) ? job_urgent[1] : free_pick;
+        end else if (job_clear[job_older]) begin
             job_pick = job_older;
         end else if (job_clear[~job_older]) begin
             job_pick = ~job_older;
-        end else if (job_free_bank[job_older]) begin
-            job_pick = job_older;
-        end else if (job_free_bank[~job_older]) begin
-            job_pick = ~job_older;
         end else begin
-            job_pick = job_valid[job_older] ? job_older : ~job_older;
+            job_pick = free_pick;
         end
     end
 
@@ -320,12 +336,12 @@ module crummock_cc_write_back (
     end
 
     always_ff @(posedge clk) begin
-        if (command_start) begin
+        if (command_swept) begin
             slot_mark <= '1;
         end
         if (job_start) begin
             slot_line[slot_pick] <= {fifo_tag[fifo_head], fifo_set[fifo_head]};
-            slot_mark[slot_pick] <= fifo_mark[fifo_head] | command_start;
+            slot_mark[slot_pick] <= fifo_mark[fifo_head] | command_swept;
         end
         if (copy_write & copy_last) begin
             ring_slot[ring_tail[3:0]] <= copy_slot;
@@ -501,7 +517,7 @@ module crummock_cc_write_back (
             list_mark  <= '0;
         end else begin
             list_valid <= (list_valid | list_added) & ~list_removed;
-            list_mark  <= ((command_start ? list_valid : list_mark) | ((slot_mark[aw_slot] | command_start) ? list_added : '0))
+            list_mark  <= ((command_swept ? list_valid : list_mark) | ((slot_mark[aw_slot] | command_swept) ? list_added : '0))
                         & ~list_removed;
         end
     end
@@ -566,16 +582,21 @@ module crummock_cc_write_back (
                 beat_blocked[b] = beat_blocked[b] | (fifo_valid[j] & (fifo_set[j] == set) & (fifo_way[j] == way));
             end
             for (int j = 0; j < 2; j++) begin
-                beat_blocked[b] = beat_blocked[b] | ((job_set[j] == set) & (job_way[j] == way) & job_rows[j][row]);
+                beat_job[b][j]  = (job_set[j] == set) & (job_way[j] == way) & job_rows[j][row];
+                beat_blocked[b] = beat_blocked[b] | beat_job[b][j];
             end
         end
     end
 
+    // the head is chosen last, as in the fill engine
+    assign head_waits = beat_pending & beat_blocked[beat_head];
+    assign head_job   = beat_pending ? beat_job[beat_head] : 2'b00;
+
     // invariants
-    b_matches_one_entry: assert property (@(posedge clk) disable iff (rst)
+    b_matches_one_entry: assert property (@(posedge clk) disable iff (assertions_off)
         ~b_consume | ((b_match != '0) & ((b_match & (b_match - LIST_ENTRIES'(1))) == '0)));
 
-    ring_never_overflows: assert property (@(posedge clk) disable iff (rst)
+    ring_never_overflows: assert property (@(posedge clk) disable iff (assertions_off)
         (ring_tail - ring_w) <= 5'd16);
 
 endmodule
