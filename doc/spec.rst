@@ -551,6 +551,27 @@ binding. A line address stays in the awaiting-B list from its AW through four W 
 B, about 1 + 4 + 160 = 165 cycles, so 0.25 x 165 = 41 addresses await B in steady state. The list of 48
 leaves 7 entries of margin.
 
+Tall, narrow primitives
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The set index is the line address modulo 64, so lines 8 KB apart share a set. A primitive two pixels wide
+on a surface of 1024 pixels at 32 bpp has its quads 8 KB apart, and five or more of its lines then fall
+in one set. The fifth read finds no way that it can replace until the writes of the first four release
+them, and it holds the read queue in the replay buffer, hits to other sets included. There is no deadlock,
+but the port takes one quad a cycle only between those waits.
+
+The ``+test=review2`` run measures this pattern: 32 quads of a strip with 32 hits to other sets between
+them, against the same reads spread over the sets. The strip took 1353 cycles from the first to the last
+acceptance, with ``sh_rd_ready`` at 0 for 1289 of them (0.047 reads a cycle), and the spread reads took
+82 cycles (0.78 reads a cycle). Each group of four lines costs about 191 cycles, a fill of 160 cycles and
+a shading round trip of 20 cycles behind the pipeline's own stages.
+
+A hashed set index, with tag bits folded into the index, spreads such a strip over the sets. Carried as
+the set field XOR six tag bits, it costs about 30 XOR gates where addresses enter and leave the block, on
+paths with 94 ps or more of slack in the first routed layout, but it changes the address layout of
+`Addresses and data layout`_ and every model that the testbench builds on it. It is left for a
+derivative of the block.
+
 Floorplan
 ---------
 
@@ -740,14 +761,21 @@ run                       contents                                              
                           access in the first cycle after the reset, a fabric reset with
                           ``scan_mode`` at 1 that the pin alone must apply
 ``+test=random``          random waves with back-pressure on all AXI channels and a
-                          command in traffic, run with ``+seed=1`` to ``+seed=4``
+                          command in traffic, run with ``+seed=1``, ``+seed=2`` and
+                          ``+seed=3 +rounds=2`` (seeds 3 and 4 in one run)
 ``+test=review``          five lines of one set in one wave, a critical beat behind its
                           dirty victim's copy with W held, INVALIDATE of a line with a
                           waiter, a miss whose only unpinned way has a waiter, reads of
                           a dirty line right after its eviction with AW, W or B held,
                           INVALIDATE during a fill, a fill-done operation while all 128
                           wait-list slots are in use, a read of a line 0 to 8 cycles
-                          behind the release that frees the line's entry
+                          behind the release that frees the line's entry, each case
+                          confirming at the ports that it reached its state
+``+test=review2``         FLUSH while a miss evicts an old dirty line ahead of the        ``narrow_*``,
+                          sweep, a tall narrow primitive against spread reads, a fill     ``copy_steering_rready_``
+                          beat waiting for its victim's copy with W held, INVALIDATE      ``low_cycles``
+                          during a fill that fails after the head waiter's write, the
+                          write-back slot that each AW takes
 ========================  ==============================================================  ==========================
 
 Protocol models
