@@ -184,7 +184,48 @@ and the specification carries its fix. Runs named ``+test=NAME`` are runs of the
        fill-done, and a fill-done with an empty list also retires a dropped line.
      - ``+test=review`` (``invalidate_during_fill``, a helper alone, a helper with a waiter, and a head
        waiter whose write lands during a paused burst)
+   * - 19
+     - Dirty line V of set 63 was written while the block was idle. FLUSH starts, and a miss in set 63
+       evicts V before the sweep reaches the set. The sweep finds nothing to write back there, and the
+       command ends about 130 cycles before V's B response, because it waits only for write-backs that
+       were awaiting B at its start or that it caused. STATUS.BUSY reads 0 with V's write outside the L2.
+     - high
+     - In the cycle after the sweep leaves the last set, every write-back not yet answered by B is
+       marked, whatever caused it, and the command ends once those are answered. The case failed on the
+       RTL before the change.
+     - ``+test=review2`` (FLUSH with an old write evicted ahead of the sweep, B held)
+   * - 20
+     - A primitive two pixels wide on a 1024-pixel surface at 32 bpp puts its quads 8 KB apart, so five of
+       its lines fall in one set. The fifth read waits in the replay buffer and holds every read behind it,
+       hits to other sets included, for a fill and a shading round trip per four lines.
+     - medium
+     - No change. The cost is measured (0.047 reads a cycle against 0.78 for the same reads spread over
+       the sets) and stated in the specification. A hashed set index is left for a derivative, since it
+       changes the address layout and every model built on it.
+     - ``+test=review2`` (strip against spread reads, figures ``narrow_*``)
+   * - 21
+     - With W held, the critical beat of a fill to bank 3 waits at the fill buffer's head for its dirty
+       victim's row. The copy engine counts bank 3 as wanted by that beat and copies the other active job
+       first, so the victim's copy and the beat wait up to 12 more cycles with ``axi_rready`` at 0.
+     - medium
+     - A head beat that waits for its victim's row does not count as wanting its bank, and the active
+       copy job that holds the row goes first.
+     - ``+test=review2`` (a fill beat waiting for its victim's copy)
+   * - 22
+     - INVALIDATE reaches line L while it fills, the head waiter's write lands, and a later beat returns
+       SLVERR. The interface promised both that every write that reached such a line is in the L2 when
+       STATUS.BUSY clears and that the writes answering every read of a failed fill are discarded.
+     - medium
+     - The interface excludes lines whose fill failed from the first rule. A failed line is never written
+       back, so the L2 keeps its old data. The RTL already behaved so, and the reference model now checks
+       it.
+     - ``+test=review2`` (INVALIDATE during a fill that fails after the head waiter's write)
 
 Findings made later, by review or by the protocol models, are added to the table with the next number.
 Findings 14 to 18 came from a second reading of the plan. Each was already handled by the specification,
 and each directed case fails when the rule that handles it is removed from a copy of the RTL.
+
+Findings 19 to 22 came from a review of the rules added after the first review (the victim claimed at
+allocation, the replay of refused reads, the head waiter pinned at allocation, fill beats above eviction
+reads and back-to-back release). It found the back-to-back release, the head-waiter pin and both resets
+sound in every case that it tried. Each case was added to the testbench before the design was changed.
