@@ -59,17 +59,20 @@ endef
 # seven-layer kit
 
 KIT_FILES := $(addprefix $(KIT)/,tech.lef rcx_patterns.rules setRC.tcl make_tracks.tcl asap7.lyt asap7.lyp)
+MACRO_VIEWS := $(foreach macro,$(MACROS),$(KIT)/$(macro).lib)
 
 kit: $(KIT)/kit.done
 
-$(KIT)/kit.inputs: $(FLOW)/derive_kit.py FORCE
-	$(call stamp,$(FLOW)/derive_kit.py,PLATFORM_DIR)
+$(KIT)/kit.inputs: $(FLOW)/derive_kit.py $(FLOW)/derive_macro_views.py FORCE
+	$(call stamp,$(FLOW)/derive_kit.py $(FLOW)/derive_macro_views.py,PLATFORM_DIR MACROS)
 
+# the macros' timing views without their power tables, which the specification's macro power replaces
 $(KIT)/kit.done: $(KIT)/kit.inputs
 	python3 $(FLOW)/derive_kit.py --platform $(PLATFORM_DIR) --out $(KIT)
+	python3 $(FLOW)/derive_macro_views.py --platform $(PLATFORM_DIR) --out $(KIT) --macros $(MACROS)
 	touch $@
 
-$(KIT_FILES): $(KIT)/kit.done ;
+$(KIT_FILES) $(MACRO_VIEWS): $(KIT)/kit.done ;
 
 # synthesis
 

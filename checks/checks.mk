@@ -24,12 +24,10 @@ CHECK_CHAINS ?= $(RESULTS)/reports/scan_chains.rpt
 CHECK_DEF ?= $(firstword $(wildcard $(RESULTS)/final.def) $(RESULTS)/detail.def)
 CHECK_GRID_DEF ?= $(firstword $(wildcard $(RESULTS)/final.def) $(RESULTS)/grid.def)
 CHECK_GDS ?= $(RESULTS)/final.gds
-CHECK_DB ?= $(RESULTS)/final.odb
-CHECK_POWER ?= $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
-CHECK_SOURCES ?= signoff/$(DESIGN).sources.toml
+CHECK_MACRO_VIEWS ?= $(KIT)
 KIT_LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-OWN_CHECKS := check-scan check-fourstate check-slvt check-grid-share check-gds-layers check-ir
+OWN_CHECKS := check-scan check-fourstate check-slvt check-grid-share check-gds-layers check-macro-views
 
 .PHONY: check-own $(OWN_CHECKS)
 
@@ -75,18 +73,13 @@ check-grid-share:
 check-gds-layers:
 	$(call run_check,gds_layers,$(PYTHON_EXE) checks/gds_layers.py $(CHECK_GDS) --layer-map $(KIT_LAYER_MAP),$(CHECKS)/gds_layers.log)
 
-# static drop at the specification's macro power (1.6 mW a 256x64 macro, 0.9 mW a two-port macro), with
-# the cells' power from the sign-off run's workload
+# the macros' timing views that sign-off reads, against the kit's
 
-IR_MACRO_MW := fakeram_256x64 1.6 fakeregfile_64x64 0.9 fakeregfile_128x64 0.9
+check-macro-views:
+	$(call run_check,macro_views,python3 flow/derive_macro_views.py --check --platform $(PLATFORM_DIR) \
+		--out $(CHECK_MACRO_VIEWS) --macros $(MACROS),$(CHECKS)/macro_views.log)
 
-check-ir:
-	@mkdir -p $(CHECKS)/ir
-	$(call run_check,ir_drop,env IR_DB=$(CHECK_DB) IR_POWER=$(CHECK_POWER) IR_SOURCES=$(CHECK_SOURCES) \
-		IR_OUT=$(CHECKS)/ir IR_LIMIT_PCT=3 IR_MACRO_MW="$(IR_MACRO_MW)" IR_MACRO_COUNT=24 KIT_DIR=$(KIT) \
-		$(call run_layout,checks/ir_drop.tcl),$(CHECKS)/ir/ir.log)
-
-# all six, each run even when one before it fails
+# all of them, each run even when one before it fails
 
 check-own:
 	@passed=; failed=; \

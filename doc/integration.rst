@@ -24,11 +24,17 @@ crummock-cc*, section Pins. The parent must keep M8 and M9 away from the block, 
 Supply
 ------
 
-VDD and VSS are pins on the M7 straps of the block's grid. Each net is gathered into columns of six straps,
-one column under each line of the package's feed points. The package must feed VDD at (7.872 + 40 i,
-9.920 + 40 j) um and VSS at (27.872 + 40 i, 29.920 + 40 j) um from the die's lower left corner, 28 points
-for VDD and 24 for VSS. The drop inside the block at these points is given in the README. The grid takes
-20.4% of the M6 tracks and 21.8% of the M7 tracks over the core.
+VDD and VSS are pins on the M7 straps of the block's grid. The package must feed both nets from one array
+of sites 40 um apart, at (7.872 + 40 i, 19.920 + 40 j) um from the die's lower left corner for i = 0 to 6
+and j = 0 to 3, 28 sites in all. VDD takes the sites where i + j is even and VSS the others, 14 each.
+Every column of sites carries twelve M7 straps that alternate between the nets, so each feed point lies on
+the strap of its net next to the site, 0.64 um east of the site's centre in rows 0 and 2 and 0.64 um west
+in rows 1 and 3. ``signoff/crummock_cc.sources.toml`` lists the points. Any two of them are at least 40 um
+apart.
+
+The grid takes 20.4% of the M6 tracks and 22.5% of the M7 tracks over the core. At these points the static
+drop inside the block is 2.19% on VDD and 2.79% on VSS, with the macros at the specification's 32.8 mW and
+52.2 mW in all, as the run record *Feed points on one array*, section Rebuilt layout, gives.
 
 Clocks and timing models
 ------------------------

@@ -697,9 +697,10 @@ way select and merge of B and the tag compare, bypass and order check of T. The 
 Power grid
 ----------
 
-The package feeds VDD and VSS at M7 feed points on a 40 um pitch. The VDD points lie on a 40 um array
-centred on the die, from (7.872, 9.920) um, and the VSS points on the same array moved by 20 um in x and
-in y, which gives 28 VDD and 24 VSS points. The grid uses:
+The package feeds VDD and VSS at M7 feed points on one array of sites with a 40 um pitch, which both nets
+share, so any two points are at least 40 um apart. The array is centred on the die, with its sites at
+(7.872 + 40 i, 19.920 + 40 j) um for i = 0 to 6 and j = 0 to 3. VDD takes the sites where i + j is even and
+VSS the others, as the two colours of a chessboard, which gives each net 14 points. The grid uses:
 
 =====  ==================================================================  ===============
 layer  straps of each net                                                  track share
@@ -707,9 +708,16 @@ layer  straps of each net                                                  track
 M1/M2  0.018 um rails along the cell rows                                  (rails)
 M5     0.216 um every 5.4 um, over the cell rows and the macros            13.8%
 M6     0.416 um every 5.6 um                                               20.4%
-M7     a column of six 0.544 um straps at 1.28 um under each line of       21.8%
-       feed points, the third strap on the line, every 40 um
+M7     six 0.544 um straps at 2.56 um in each column of sites, between     22.5%
+       the six of the other net, so the column has twelve at 1.28 um
 =====  ==================================================================  ===============
+
+Every column of sites carries both nets, so a feed point cannot lie on its site's centre. The order of the
+straps flips from one column to the next. In columns with an even i the VDD strap next to the centre lies
+0.64 um east of it, and in columns with an odd i 0.64 um west. Each point then lies on its own net's strap
+0.64 um east of its site in rows 0 and 2 and 0.64 um west of it in rows 1 and 3. Points of one row are
+exactly 40 um apart, and points of one column 40.02 um. Three straps of the outer columns would lie beyond
+the edge of the core and are left out, so VDD has 40 M7 straps and VSS 41.
 
 M2 and M6 are both horizontal, so the rails reach M6 only through M5, and M5 straps must cover the cell rows
 as well as the macros. The supply pins of the macros are horizontal M4 bars, which the M5 straps above them
@@ -718,22 +726,25 @@ horizontal ones, so the straps may block at most 982 tracks of M7 and 607 of M6.
 where a strap, with the spacing that its width needs, covers it anywhere over the core. The shares above are
 those that the flow reports after the grid is built.
 
-Current reaches a load from a feed point down its M7 column, sideways along M6, and down through M5. M6 is
-the only horizontal layer of the grid above the rails, so the drop is set mainly by how far a load lies
-from the nearest column of its net, at most 20 um. The columns therefore sit under the feed points, and
-M6 takes most of its share of the tracks. The macros draw the most current per area, and the 64x64
-two-port macros most of all.
+Current reaches a load from a feed point along the M7 straps of its column, sideways along M6, and down
+through M5. Because every column carries both nets, no load lies more than 20 um from a column of its own
+net, and M6 is the only horizontal layer of the grid above the rails. Along a column each net is fed every
+80 um, and the columns on either side feed it at the rows in between. Columns that each carry one net
+(VDD on even columns, VSS on odd ones) would leave up to 46 um of M6 between a load and its net for the same
+M7 share. The macros draw the most current per area, and the dense logic of the spine between the middle
+columns of macros has the largest drop.
 
 For IR analysis each ``fakeram_256x64`` draws 1.6 mW and each two-port macro 0.9 mW, 16 x 1.6 + 8 x 0.9 =
 32.8 mW in all. The cells draw what the workload run gives them. The static drop is limited to 3% of the
 supply on each rail, which is 21 mV at the typical 0.7 V. The block is flat, so the whole of this limit
 belongs to this level, and flat timing across a hierarchy does not apply since there is only one level.
 
-The sign-off command adds each macro's figure to the power that the macro's own Liberty view gives, and the
-placeholder views of these macros give 2.6 mW for a ``fakeram_256x64`` and 5.0 mW for a two-port macro on
-the workload. Its analysis therefore takes the macros at 114 mW instead of 32.8 mW. The project's own check
-(``make check-ir``) runs the same static analysis with the macros at the figures above, the cells at the
-sign-off run's workload power, and the same feed points.
+The sign-off command adds each macro's figure to the power that the macro's own Liberty view gives. It is
+therefore given copies of the kit's typical views of the three macros with their internal and leakage
+power removed, which ``make kit`` derives into ``build/kit``. Every pin, capacitance, area and timing arc of
+these copies is that of the kit's view, so timing is the same with either. On the rebuilt layout of the
+run record *Feed points on one array*, section Rebuilt layout, the sign-off command reads 2.19% on VDD and
+2.79% on VSS, at 52.2 mW of which 33.2 mW is macro power.
 
 Verification
 ------------

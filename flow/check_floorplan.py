@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import itertools
+import math
 import os
 import re
 import statistics
@@ -13,6 +15,7 @@ UTILIZATION_TOLERANCE = 4.0
 TARGET_ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 FEED_PITCH = 40.0
+FEED_OFFSET = 1.0
 TOP_LAYER = "M7"
 REMOVED_LAYERS = {"M8", "M9", "V7", "V8", "V9", "Pad"}
 CHAINS = 8
@@ -728,6 +731,17 @@ def check_layers(report, placed, kit_lef, flow_dir):
     report.result("routing_layers", faults, "kit and design end at %s, %d routing settings checked" % (TOP_LAYER, len(settings)))
 
 
+# Both nets share the package's one array of sites, 40 um apart and centred on the die. A point may sit
+# off its site's centre by up to FEED_OFFSET, on a strap of its net.
+def feed_sites(die):
+    west, south, east, north = die
+    columns = int(math.floor((east - west) / FEED_PITCH)) + 1
+    rows = int(math.floor((north - south) / FEED_PITCH)) + 1
+    first_x = west + (east - west - FEED_PITCH * (columns - 1)) / 2
+    first_y = south + (north - south - FEED_PITCH * (rows - 1)) / 2
+    return [(first_x + FEED_PITCH * column, first_y + FEED_PITCH * row) for column in range(columns) for row in range(rows)]
+
+
 def check_feeds(report, placed, sources_path):
     faults = []
     try:
@@ -736,7 +750,12 @@ def check_feeds(report, placed, sources_path):
     except (OSError, tomllib.TOMLDecodeError) as error:
         report.result("feed_points", ["can't read %s: %s" % (sources_path, error)], "")
         return
+    if placed.die is None:
+        report.result("feed_points", ["the placed design has no die area"], "")
+        return
+    sites = feed_sites(placed.die)
     counts = []
+    points = []
     for net in ("VDD", "VSS"):
         feeds = sources.get(net, [])
         if not feeds:
@@ -746,20 +765,28 @@ def check_feeds(report, placed, sources_path):
         if not straps:
             faults.append("%s has no %s straps" % (net, TOP_LAYER))
         for layer, x, y in feeds:
+            points.append((net, x, y))
             if layer != TOP_LAYER:
                 faults.append("%s feed at (%.3f, %.3f) is on %s" % (net, x, y, layer))
             elif not any(box[0] - 1e-3 <= x <= box[2] + 1e-3 and box[1] - 1e-3 <= y <= box[3] + 1e-3 for box in straps):
                 faults.append("%s feed at (%.3f, %.3f) is on no %s strap of its net" % (net, x, y, TOP_LAYER))
-        xs = sorted({round(x, 3) for _, x, _ in feeds})
-        ys = sorted({round(y, 3) for _, _, y in feeds})
-        steps = {round(b - a, 3) for a, b in zip(xs, xs[1:])} | {round(b - a, 3) for a, b in zip(ys, ys[1:])}
-        if steps - {FEED_PITCH}:
-            faults.append("%s feed points step by %s um, not %.0f" % (net, ", ".join("%g" % step for step in sorted(steps)), FEED_PITCH))
-        if len(feeds) != len(xs) * len(ys):
-            faults.append("%s feed points do not fill a %d x %d array" % (net, len(xs), len(ys)))
+            offset = min(math.hypot(x - site_x, y - site_y) for site_x, site_y in sites)
+            if offset > FEED_OFFSET + 1e-3:
+                faults.append("%s feed at (%.3f, %.3f) is %.3f um from the nearest site of the %.0f um array" % (
+                    net, x, y, offset, FEED_PITCH))
         counts.append("%s %d" % (net, len(feeds)))
-    report.result("feed_points", faults, "%s feed points on a %.0f um pitch, each on an %s strap" % (
-        ", ".join(counts), FEED_PITCH, TOP_LAYER))
+    close = 0
+    for (net_a, x_a, y_a), (net_b, x_b, y_b) in itertools.combinations(points, 2):
+        distance = math.hypot(x_a - x_b, y_a - y_b)
+        if distance < FEED_PITCH - 1e-3:
+            close += 1
+            if close <= 4:
+                faults.append("%s (%.3f, %.3f) and %s (%.3f, %.3f) are %.3f um apart, under %.0f" % (
+                    net_a, x_a, y_a, net_b, x_b, y_b, distance, FEED_PITCH))
+    if close > 4:
+        faults.append("%d more pairs of feed points under %.0f um apart" % (close - 4, FEED_PITCH))
+    report.result("feed_points", faults, "%s feed points on %d sites of one %.0f um array, at least %.0f um apart, each on "
+                  "an %s strap of its net" % (" and ".join(counts), len(sites), FEED_PITCH, FEED_PITCH, TOP_LAYER))
 
 
 def read_settings(paths):

@@ -15,20 +15,22 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 2.484 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 2.384 -pitch 5.6 -offset 2.0 -snap_to_grid
 
-# The package feeds each net on a 40 um array, VSS moved half a pitch from VDD in x and y, centred on
-# the die. M7 is gathered into one column of six straps under each line of feed points, the third strap
-# on the line, because the drop is set by how far current runs from a feed point. The widest M7 strap
-# is 0.544 um. Straps 0.64 or 0.70 um apart were not all placed by the grid generator, and at 1.28 um
-# they are.
+# The package has one 40 um array of feed sites, centred on the die, and both nets share it in a
+# chessboard. Each site column gets twelve 0.544 um M7 straps at 1.28 um that alternate between the nets,
+# so every column carries both and no load is more than 20 um from its net on M6. The strap order flips
+# from one column to the next. A feed point then sits on the strap next to its site, 0.64 um east of
+# the centre in every second row and 0.64 um west in the rows between, and any two points stay 40 um
+# apart. Straps 0.64 or 0.70 um apart were not all placed by the grid generator, and at 1.28 um they are.
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
-set feed_west [expr {($die_width - 20.0 * floor($die_width / 20.0)) / 2}]
+set feed_west [expr {($die_width - 40.0 * floor($die_width / 40.0)) / 2}]
 set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-foreach {net_name first} [list VDD $feed_west VSS [expr {$feed_west + 20.0}]] {
-    foreach strap {-2 -1 0 1 2 3} {
-        add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 40.0 -nets $net_name \
-            -offset [expr {$first + 1.28 * $strap - $core_west}]
+foreach column {0 1} {
+    for {set strap -6} {$strap < 6} {incr strap} {
+        set net_name [expr {($strap + $column) % 2 == 0 ? "VDD" : "VSS"}]
+        add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 80.0 -nets $net_name \
+            -offset [expr {$feed_west + 40.0 * $column + 1.28 * ($strap + 0.5) - $core_west}]
     }
 }
 

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import math
 import re
 import sys
 
 PITCH = 40.0
 LAYER = "M7"
+# a point may sit this far from its site's centre, on the nearest strap of its net
+SITE_OFFSET = 1.0
 
 
 def read_straps(path):
@@ -37,38 +40,40 @@ def read_straps(path):
     return straps, die
 
 
-def on_strap(wires, x, y):
-    return any(abs(x - centre) <= width / 2 - 0.001 and low <= y <= high for centre, low, high, width in wires)
+def sites(die):
+    (die_west, die_south), (die_east, die_north) = die
+    columns = int(math.floor((die_east - die_west) / PITCH)) + 1
+    rows = int(math.floor((die_north - die_south) / PITCH)) + 1
+    west = die_west + (die_east - die_west - PITCH * (columns - 1)) / 2
+    south = die_south + (die_north - die_south - PITCH * (rows - 1)) / 2
+    return [(column, row, round(west + PITCH * column, 3), round(south + PITCH * row, 3))
+            for column in range(columns) for row in range(rows)]
 
 
-# VDD sits on a 40 um array centred on the die, and VSS on the same array moved by half a pitch in x
-# and y. The grid puts a column of M7 straps under each line of points.
+# Both nets share the package's one array of sites in a chessboard, VDD where column and row add up to an
+# even number. Each point goes onto the strap of its net nearest its site's centre.
 def feed_points(straps, die):
     for net, wires in straps.items():
         if not wires:
             raise ValueError("%s has no %s straps" % (net, LAYER))
-    half = PITCH / 2
-    (die_west, die_south), (die_east, die_north) = die
-    columns = int(math.floor((die_east - die_west) / half)) + 1
-    rows = int(math.floor((die_north - die_south) / half)) + 1
-    west = die_west + (die_east - die_west - half * (columns - 1)) / 2
-    south = die_south + (die_north - die_south - half * (rows - 1)) / 2
-
     points = {"VDD": [], "VSS": []}
     faults = []
-    for column in range(columns):
-        x = round(west + half * column, 3)
-        for row in range(rows):
-            y = round(south + half * row, 3)
-            if (column + row) % 2:
-                continue
-            net = "VDD" if column % 2 == 0 else "VSS"
-            if not on_strap(straps[net], x, y):
-                faults.append("%s (%.3f, %.3f)" % (net, x, y))
-            points[net].append((x, y))
+    for column, row, x, y in sites(die):
+        net = "VDD" if (column + row) % 2 == 0 else "VSS"
+        under = [centre for centre, low, high, _ in straps[net] if low <= y <= high]
+        nearest = min(under, key=lambda centre: abs(centre - x), default=None)
+        if nearest is None or abs(nearest - x) > SITE_OFFSET:
+            faults.append("%s (%.3f, %.3f)" % (net, x, y))
+            continue
+        points[net].append((round(nearest, 3), y))
     if faults:
-        raise ValueError("%d feed points on the %g um array miss a %s strap of their net: %s" % (
-            len(faults), PITCH, LAYER, ", ".join(faults[:6])))
+        raise ValueError("%d sites of the %g um array have no %s strap of their net within %g um: %s" % (
+            len(faults), PITCH, LAYER, SITE_OFFSET, ", ".join(faults[:6])))
+    placed = [(net, x, y) for net in points for x, y in points[net]]
+    for (net_a, x_a, y_a), (net_b, x_b, y_b) in itertools.combinations(placed, 2):
+        if math.hypot(x_a - x_b, y_a - y_b) < PITCH - 0.001:
+            raise ValueError("%s (%.3f, %.3f) and %s (%.3f, %.3f) are closer than %g um" % (
+                net_a, x_a, y_a, net_b, x_b, y_b, PITCH))
     return points
 
 

@@ -14,13 +14,19 @@ run                        commit    stage         WNS        TNS       hold    
 `first_signoff`_           a98ef89   sign-off      +54.1      0         +5.9    0         0      22,959
 `second_signoff`_          287a1da   sign-off      +47.1      0         +8.4    0         0      22,988
 (repeat, same record)      4ea6fb4   sign-off      +47.1      0         +8.4    0         0      22,988
+`grid_feed_points`_        (copy)    sign-off,     +45.6      0         +8.5    0         0      22,978
+                                     part
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48
 entries. The synthesis row gives the 43-entry area; the first run's estimate of the clock was made at 48.
+The feed-point run was made on a working copy on top of commit ``5d87377``, with the power, IR, grid,
+routing and timing checks of the sign-off command only. Its area is summed from the cells of the final DEF,
+without fill and tap cells, and the macros.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _placement_43_entries: placement_43_entries.rst
 .. _first_signoff: first_signoff.rst
 .. _second_signoff: second_signoff.rst
+.. _grid_feed_points: grid_feed_points.rst

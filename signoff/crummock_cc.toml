@@ -23,16 +23,20 @@ modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
-# memories
+# memories, timed by the kit's typical views without their power tables, since [power] macro_mw gives each
+# macro's whole draw
 [[macro]]
 name = "fakeram_256x64"
+lib = { slow = "build/kit/fakeram_256x64.lib", typical = "build/kit/fakeram_256x64.lib", fast = "build/kit/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
+lib = { slow = "build/kit/fakeregfile_64x64.lib", typical = "build/kit/fakeregfile_64x64.lib", fast = "build/kit/fakeregfile_64x64.lib" }
 model = ["views/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { slow = "build/kit/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "build/kit/fakeregfile_128x64.lib" }
 model = ["views/fakeregfile_128x64.v"]
 
 # seven-layer kit

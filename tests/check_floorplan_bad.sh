@@ -96,9 +96,23 @@ mkdir -p "$work/kit"
 cp "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef" "$work/kit/tech.lef"
 expect nine_layer_kit routing_layers "still has" check "$floorplan" "$macros" "$placed" "$work/kit" "$sources"
 
-# feed points
+# feed points: one off the array, one on the other net's strap beside its site, and a VSS point on a
+# site that VDD already has
 edit "$sources" "$work/sources.toml" '(\["M7", )\d+\.\d+' '\g<1>17.777'
 expect feed_off_pitch feed_points "17.777" check "$floorplan" "$macros" "$placed" "$kit" "$work/sources.toml"
+
+python3 - "$sources" "$work" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+first = re.search(r'^VDD = \[\s*\["M7", ([\d.]+), ([\d.]+)\],', text, re.M)
+x, y = float(first.group(1)), float(first.group(2))
+open(sys.argv[2] + "/other_strap.toml", "w").write(text[:first.start(1)] + "%.3f" % (x - 1.28) + text[first.end(1):])
+shared = re.sub(r"^VSS = \[$", 'VSS = [\n    ["M7", %.3f, %.3f],' % (x - 1.28, y), text, count=1, flags=re.M)
+open(sys.argv[2] + "/shared_site.toml", "w").write(shared)
+EOF
+expect feed_on_other_net feed_points "on no M7 strap of its net" check "$floorplan" "$macros" "$placed" "$kit" "$work/other_strap.toml"
+expect shared_site feed_points "um apart, under 40" check "$floorplan" "$macros" "$placed" "$kit" "$work/shared_site.toml"
 
 # an input that is missing
 if check "$floorplan" "$macros" "$work/missing.def" "$kit" "$sources" > "$work/missing.txt" 2>&1; then

@@ -7,9 +7,7 @@ netlist=${CHECK_NETLIST:-$results/detail.v}
 chains=${CHECK_CHAINS:-$results/reports/scan_chains.rpt}
 placed=${CHECK_DEF:-$results/detail.def}
 grid=${CHECK_GRID_DEF:-$results/grid.def}
-database=${CHECK_DB:-$results/final.odb}
-power=${CHECK_POWER:-build/signoff/crummock_cc/power/instances.tsv}
-sources=${CHECK_SOURCES:-signoff/crummock_cc.sources.toml}
+views=${CHECK_MACRO_VIEWS:-build/kit}
 threads=${THREADS:-3}
 work=build/checks/bad
 rm -rf "$work"
@@ -23,7 +21,7 @@ check() {
     local target=$1
     shift
     make --no-print-directory -f checks/checks.mk THREADS="$threads" CHECK_NETLIST="$netlist" CHECK_CHAINS="$chains" \
-        CHECK_DEF="$placed" CHECK_GRID_DEF="$grid" CHECK_DB="$database" CHECK_POWER="$power" CHECK_SOURCES="$sources" \
+        CHECK_DEF="$placed" CHECK_GRID_DEF="$grid" CHECK_MACRO_VIEWS="$views" \
         "$target" "$@"
 }
 
@@ -157,17 +155,14 @@ expect v7_label check-gds-layers "V7 1" CHECK_GDS="$work/v7_label.gds"
 expect m9_pin check-gds-layers "M9 1" CHECK_GDS="$work/m9_pin.gds"
 expect missing_gds check-gds-layers "no file" CHECK_GDS="$work/missing.gds"
 
-# ir: one feed point a net, a power file with a line that is not a row, no power file
-awk '/^\[power.sources\]/ {print; next} /^(VDD|VSS) = \[/ {print; keep = 1; next}
-     keep == 1 && /\["M7"/ {print; keep = 2; next} /^\]/ {print; keep = 0; next} keep != 2 {print}' \
-    "$sources" > "$work/sparse_sources.toml"
-expect sparse_feed check-ir "over 3%" CHECK_SOURCES="$work/sparse_sources.toml"
-
-if [ -f "$power" ]; then
-    { cat "$power"; echo "u_core.u_fill.stray row"; } > "$work/stray_power.tsv"
-fi
-expect stray_power_line check-ir "unparsed power line" CHECK_POWER="$work/stray_power.tsv"
-expect missing_power check-ir "exit status" CHECK_POWER="$work/missing.tsv"
+# macro views: a pin capacitance changed, a power table left in
+mkdir -p "$work/views_capacitance" "$work/views_power"
+cp "$views"/fake*.lib "$work/views_capacitance/"
+cp "$views"/fake*.lib "$work/views_power/"
+sed -i '0,/capacitance : 0.005;/s//capacitance : 0.006;/' "$work/views_capacitance/fakeram_256x64.lib"
+cp "${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/lib/NLDM/fakeregfile_64x64.lib" "$work/views_power/"
+expect view_capacitance check-macro-views "capacitance 0.006" CHECK_MACRO_VIEWS="$work/views_capacitance"
+expect view_with_power check-macro-views "power groups or attributes remain" CHECK_MACRO_VIEWS="$work/views_power"
 
 echo "checks_bad: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
