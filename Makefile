@@ -144,9 +144,13 @@ picture: $(RESULTS)/detail.png
 $(RESULTS)/detail.png: $(RESULTS)/detail.odb $(FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(FLOW)/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
-# the small picture in the readme, drawn from the same stage
-readme-picture: $(RESULTS)/detail.odb $(FLOW)/picture.tcl
-	PICTURE_WIDTH=800 PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(FLOW)/picture.tcl 2>&1 | tee $(LOGS)/readme_picture.log
+# the small picture in the readme: the routed block's cells coloured by unit, the macros outlined
+
+CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+readme-picture: $(RESULTS)/final.def $(RESULTS)/final.v $(FLOW)/readme_picture.py
+	$(PYTHON_EXE) $(FLOW)/readme_picture.py --def $(RESULTS)/final.def --netlist $(RESULTS)/final.v \
+		$(addprefix --lef ,$(CELL_LEFS) $(GDS_LEFS)) --macros $(MACROS) --width 800 --out doc/layout.png 2>&1 | tee $(LOGS)/readme_picture.log
 
 # equivalence of a placed netlist with the rtl, scan held off, by default the last one of the ci flow
 
@@ -182,4 +186,5 @@ signoff: $(RESULTS)/final.gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) check-own || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status

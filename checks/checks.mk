@@ -92,3 +92,46 @@ check-own:
 	done; \
 	echo "check-own: passed:$${passed:- none}; failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
+
+# hand-off read back as chip integration reads it: the abstract placed in a parent on the seven-layer kit
+# with every pin routed to, both timing models in a plain timer, and the netlist, parasitics and standalone
+# constraints timed there against a sign-off run on the same layout
+
+HANDOFF ?= $(RESULTS)/handoff
+HANDOFF_LEF ?= $(HANDOFF)/$(DESIGN).lef
+HANDOFF_SLOW_LIB ?= $(HANDOFF)/$(DESIGN)_slow.lib
+HANDOFF_FAST_LIB ?= $(HANDOFF)/$(DESIGN)_fast.lib
+HANDOFF_NETLIST ?= $(HANDOFF)/$(DESIGN).v
+HANDOFF_SPEF ?= $(HANDOFF)/$(DESIGN).spef
+HANDOFF_SLOW_SDC ?= $(HANDOFF)/$(DESIGN)_slow.sdc
+HANDOFF_FAST_SDC ?= $(HANDOFF)/$(DESIGN)_fast.sdc
+HANDOFF_SHIFT_SDC ?= $(HANDOFF)/$(DESIGN)_shift_slow.sdc $(HANDOFF)/$(DESIGN)_shift_fast.sdc
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)/report.json
+HANDOFF_TOLERANCE_PS ?= 5
+HANDOFF_LAYOUT_DEF ?= $(RESULTS)/final.def
+HANDOFF_CONSTRAINTS ?= constraints/$(DESIGN).func.sdc
+HANDOFF_PARENT := $(CHECKS)/handoff/parent.v
+
+.PHONY: check-handoff-lef check-handoff-models check-handoff-timing
+
+check-handoff-lef:
+	@mkdir -p $(CHECKS)/handoff/lef
+	@python3 checks/handoff_parent.py $(HANDOFF_NETLIST) --top $(DESIGN) --out $(HANDOFF_PARENT)
+	$(call run_check,handoff_lef,env DESIGN=$(DESIGN) HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_PARENT=$(HANDOFF_PARENT) \
+		HANDOFF_OUT=$(CHECKS)/handoff/lef KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) \
+		$(call run_layout,checks/handoff_lef.tcl),$(CHECKS)/handoff/lef.log)
+
+check-handoff-models:
+	@mkdir -p $(CHECKS)/handoff
+	@python3 checks/handoff_parent.py $(HANDOFF_NETLIST) --top $(DESIGN) --out $(HANDOFF_PARENT)
+	$(call run_check,handoff_models,python3 checks/handoff_models.py --slow $(HANDOFF_SLOW_LIB) --fast $(HANDOFF_FAST_LIB) \
+		--parent $(HANDOFF_PARENT) --design $(DESIGN) --flow $(FLOW) --timer "sta -no_splash -exit -threads $(THREADS)" \
+		--log $(CHECKS)/handoff/model,$(CHECKS)/handoff/models.log)
+
+check-handoff-timing:
+	@mkdir -p $(CHECKS)/handoff
+	$(call run_check,handoff_timing,env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" python3 checks/handoff_timing.py \
+		--netlist $(HANDOFF_NETLIST) --spef $(HANDOFF_SPEF) --sdc $(HANDOFF_SLOW_SDC) $(HANDOFF_FAST_SDC) --shift-sdc $(HANDOFF_SHIFT_SDC) \
+		--design $(DESIGN) --signoff $(HANDOFF_SIGNOFF) --layout $(HANDOFF_LAYOUT_DEF) --constraints $(HANDOFF_CONSTRAINTS) \
+		--tolerance $(HANDOFF_TOLERANCE_PS) --flow $(FLOW) --timer "sta -no_splash -exit -threads $(THREADS)" \
+		--log $(CHECKS)/handoff/timing,$(CHECKS)/handoff/timing.log)

@@ -1,25 +1,81 @@
 Integration of crummock-cc
 ==========================
 
-crummock-cc is delivered as one flat hard block on the seven-layer ASAP7 stack (M1 to M7). The views below
-are built by ``make signoff`` (``make gds`` and ``make views`` build them alone) into ``build/crummock_cc``.
+crummock-cc is delivered as one flat hard block on the seven-layer ASAP7 stack (M1 to M7). ``make handoff``
+builds the views below from the committed files, collects them into ``build/crummock_cc/handoff`` and reads
+each of them back as the parent will read it. They are build outputs and are not committed.
 
 ==============================  ===================================================================
-view                            file
+view                            file in ``build/crummock_cc/handoff``
 ==============================  ===================================================================
-layout                          ``final.gds``, with the memory macros as empty cells
-abstract                        ``views/crummock_cc.lef``: pins, supply straps, and every layer from
-                                M1 to M7 blocked over the die
-timing model, SS 0.63 V 100 C   ``views/crummock_cc_slow.lib``
-timing model, FF                ``views/crummock_cc_fast.lib``
-netlist                         ``final.v``, without fill cells
-parasitics                      ``final.spef``
-constraints                     ``constraints/crummock_cc.func.sdc`` and ``crummock_cc.shift.sdc``
+layout                          ``crummock_cc.gds``, with the memory macros as empty cells
+abstract                        ``crummock_cc.lef``: pins, supply straps, and every layer from M1 to
+                                M7 blocked over the die
+timing model, SS 0.63 V 100 C   ``crummock_cc_slow.lib``
+timing model, FF                ``crummock_cc_fast.lib``
+netlist                         ``crummock_cc.v``, without fill cells
+parasitics                      ``crummock_cc.spef``
+constraints, SS                 ``crummock_cc_slow.sdc``
+constraints, FF                 ``crummock_cc_fast.sdc``
 ==============================  ===================================================================
 
 The die is 255.744 x 159.840 um. Signal pins are on M5 on the north (shader ports) and south (AXI4) edges
 and on M4 on the east edge (AHB-Lite, clocks, resets and scan), as given in the *Specification of
 crummock-cc*, section Pins. The parent must keep M8 and M9 away from the block, since the chip has neither.
+
+The read-back figures in this document come from ``make handoff`` on the layout of commit ``5d87377``,
+with the slacks compared against a sign-off timing run on the same layout (``signoff run`` with
+``--only timing``). ``make handoff-bad`` runs each read-back check on inputs that it must refuse, such as
+a pin buried under the obstruction, a model with the placed area and the functional constraints
+themselves, and all 16 were refused.
+
+Layout
+------
+
+The GDS holds the block as the top cell ``crummock_cc``, with its origin at the die's lower left corner and
+a database unit of 0.25 nm. It has shapes on M1 to M7 and V0 to V6 only, and ``make check-gds-layers`` finds
+none on M8, M9, V7 or V8. Pin shapes are on datatype 251 and pin labels on datatype 2 of their metal (M4
+on layer 40, M5 on 50, and the supply pins on M7 on 70).
+
+The memory macros have no layout in the kit. The GDS therefore holds each of them as an empty cell with the
+macro's name, placed and oriented as in the routed DEF, and the block's wires end on the pins that the
+macro's LEF gives. The parent must merge each macro's own layout into these cells by name before the chip
+is streamed out, with the cell's origin at the lower left corner of the macro's LEF outline.
+
+======================  =========  ============================================================
+cell                    instances  orientation
+======================  =========  ============================================================
+``fakeram_256x64``      16         8 as drawn, 8 mirrored about the y axis (FN in the DEF)
+``fakeregfile_64x64``   7          1 as drawn, 6 mirrored about the y axis
+``fakeregfile_128x64``  1          as drawn
+======================  =========  ============================================================
+
+Abstract
+--------
+
+The LEF holds one macro, ``crummock_cc``, of class BLOCK and size 255.744 by 159.84 um, in the layer and
+via names of the seven-layer kit (see `Seven-layer kit`_). Each of the 1,467 signal pins is a rectangle of
+0.024 x 0.084 um that ends on the die's edge, on a track of its layer. 1,363 pins are on M5 on the north
+and south edges and 104 on M4 on the east edge. VDD and VSS are pins of use POWER and GROUND on the M7
+straps, 42 of VDD and 36 of VSS. An obstruction covers the whole die on M1 to M7 and on the LVT implant
+layers, so the parent cannot route across the block.
+
+``make handoff`` reads the abstract into a fresh session of the router on the derived kit
+(``build/kit/tech.lef`` with the standard-cell LEFs of the platform) and places it as a macro in a parent
+netlist that brings each port of the block out to a port of its own. The parent's die leaves 11.52 um
+around the block, a whole number of the M3 to M7 track pitches, so the block's pins stay on the parent's
+tracks. Each parent pin is placed on the nearest parent edge, on the same layer and track as its block pin.
+The router then looks for access points on every pin and routes every net on M2 to M7.
+
+=======================  ====================================================================
+step                     result
+=======================  ====================================================================
+load                     one macro of class BLOCK at the die's size, 1,467 signal pins, VDD
+                         and VSS on M7
+pin access               4,401 access points, none of the 1,467 pins without one
+routing                  1,467 nets routed globally and in detail, 16,908 um of wire and 604
+                         vias, 0 violations, 0 wiring faults
+=======================  ====================================================================
 
 Supply
 ------
@@ -45,15 +101,106 @@ that the fast model has only fast-corner delays. The port budgets of the *Specif
 section Timing budgets, are the budgets that the parent must meet. Inside the block the clock reaches the
 registers of ``clk`` 252 to 291 ps after the pin at SS, and 132 to 155 ps at FF.
 
-Note these limits of the models:
+The cell area in both models is the die's, 40,878.121 um2, since the parent places the block by its
+outline. The views script sets it after the model is written, in place of the 22,720.365 um2 of placed
+cells and macros that the model would otherwise carry.
 
-- They are written from the functional constraints without their driving cells, so an input arc holds no
-  driver delay. The parent's own drivers give that.
-- The path exceptions of the constraints that use ``-through`` or ``-to`` are left out, so the models can
-  be tighter than the block.
-- The memory macros have typical views only, and their paths carry a 10% derate at both corners.
-- The area in the models is that of the placed cells and macros (22,720 um2), not the die area (40,878
-  um2).
+The clock-to-output arcs hold the block's clock tree, whose latency the models give as clock tree paths of
+``clk`` and ``hclk``. The parent must time the models with propagated clocks, because with ideal clocks the
+latency is left out of every arc (at SS ``sh_ret_data[0]`` is then 84 ps after ``clk`` instead of 351 ps).
+
+``make handoff`` reads each model into a plain timer and links it into the parent netlist of `Abstract`_,
+where every port of the block reaches a pin of the model. With both clocks propagated and every data port
+timed against both clocks at a zero budget, the arcs found are:
+
+=============================  ======================  ======================
+figure                         ``crummock_cc_slow``    ``crummock_cc_fast``
+=============================  ======================  ======================
+cell area                      40,878.121 um2          40,878.121 um2
+outputs, inputs on ``clk``     628, 677                628, 677
+outputs, inputs on ``hclk``    33, 20                  33, 20
+``clk`` to output              309.7 to 502.3 ps       186.4 to 293.7 ps
+``hclk`` to output             164.3 to 325.1 ps       90.4 to 179.7 ps
+=============================  ======================  ======================
+
+The other 107 data ports have no arc. They are the inputs that the block does not read and the outputs that
+it holds constant, as the sign-off configuration lists them (45 and 60), and ``scan_en`` and ``scan_mode``.
+
+The models are written from the functional constraints without their driving cells, so an input arc holds
+no driver delay. The parent's own drivers give that. The memory macros have typical views only, and their
+paths carry a 10% derate at both corners.
+
+The functional constraints also hold ``scan_en`` and ``scan_mode`` at 0 by case analysis, bound the path
+from each reset pin to one period of its clock (1111 ps for ``rst_n``, 2500 ps for ``hresetn``) with
+``set_max_delay -ignore_clock_latency`` and no hold check, and bound the paths between ``clk`` and ``hclk``
+to 1111 ps in both directions the same way. They hold no ``-through`` exception. The models carry these
+as follows:
+
+===================  ==========================================  ==========================================
+constraint           in the models                               what the parent must do
+===================  ==========================================  ==========================================
+case analysis        no arc on ``scan_en`` or ``scan_mode``      hold both pins at 0 in functional timing,
+                                                                 and time scan shift from the netlist
+``rst_n`` bound      a setup arc to ``clk`` that credits the     time ``rst_n`` as an asynchronous input,
+                     block's clock latency, and no hold arc      with no hold check to the pin, and bound
+                                                                 its own reset path to the pin so that,
+                                                                 with the block's 42 ps to the synchronizer
+                                                                 and 29 ps of setup at SS, it stays within
+                                                                 1111 ps without latency credit
+``hresetn`` bound    a setup arc to ``hclk``, no hold arc        the same within 2500 ps, with the block's
+                                                                 27 ps and 25 ps of setup at SS
+clock crossings      left out, since they end in ``-to``, as     declare ``clk`` and ``hclk`` asynchronous
+                     the log of the views notes. No port arc     for its own paths. The crossings inside
+                     crosses between the clocks, since each      the block are closed by the block's own
+                     port's arcs refer to one clock only         timing (see `Constraints`_)
+===================  ==========================================  ==========================================
+
+Constraints
+-----------
+
+The functional constraints (``constraints/crummock_cc.func.sdc``) take their port budgets from a helper of
+the sign-off installation, which places each budget on the register whose clock arrival lies nearest the
+mean of its clock. They cannot be handed over as they are. For each corner, ``make handoff`` therefore
+reads them in a session of the router with that corner's libraries and the block's parasitics, and writes
+them out again with every budget resolved into a ``set_input_delay`` or ``set_output_delay`` with a
+``-reference_pin`` on that register's clock pin. The files hold SDC commands only, with no ``source``,
+variable or file name, and they differ only in the reference pins:
+
+======  ========  ===================================================
+corner  clock     reference pin
+======  ========  ===================================================
+SS      ``clk``   ``u_core.u_fill.first_beat[31]$_SDFFE_PP0P_/CLK``
+SS      ``hclk``  ``u_regs.error_addr[31]$_SDFFE_PP0P_/CLK``
+FF      ``clk``   ``u_core.u_tag_pipe.d_wdata[253]$_DFF_P_/CLK``
+FF      ``hclk``  ``u_regs.error_addr[13]$_SDFFE_PP0P_/CLK``
+======  ========  ===================================================
+
+The constraints name the block's ports and leaf pins, and time the block as the top design from its
+netlist and SPEF. The netlist holds the tap cells, which have no Liberty view and are read as empty boxes.
+The scan shift constraints (``constraints/crummock_cc.shift.sdc``) source the same helper and have no
+standalone form in the hand-off.
+
+``make handoff`` reads each file into a plain timer with the corner's cell and macro Liberty files, the
+netlist and the SPEF. ``check_setup`` finds no unconstrained endpoint, unclocked register, loop or pin with
+several clocks, and the worst slack of the paths that each clock captures is compared with the sign-off
+command's on the same layout, from the run of ``make signoff`` or the one that ``HANDOFF_SIGNOFF`` names.
+It must agree within 5 ps.
+
+========  ===========  ==========  ==========  ==========
+clock     check        hand-off    sign-off    difference
+========  ===========  ==========  ==========  ==========
+``clk``   setup at SS  +42.9 ps    +47.1 ps    -4.2 ps
+``hclk``  setup at SS  +865.6 ps   +869.7 ps   -4.1 ps
+``clk``   hold at FF   +8.4 ps     +8.4 ps     0.0 ps
+``hclk``  hold at FF   +12.3 ps    +12.3 ps    0.0 ps
+========  ===========  ==========  ==========  ==========
+
+The sign-off command extracts its own parasitics, and its cells on a path are slightly faster than with the
+hand-off SPEF (the worst ``hclk`` path arrives at 368.3 ps against 372.9 ps). Timed with the sign-off
+command's parasitics, the hand-off constraints give +45.5 and +869.7 ps at SS, and +8.4 and +12.2 ps at
+FF. The rest of the ``clk`` setup difference (1.6 ps) comes from the reference pin, which the sign-off
+command places at SS on ``u_core.u_write_back.g_list_line[26].line[1]$_DFF_P_/CLK``, another register near
+the mean.
 
 Scan
 ----
@@ -61,3 +208,36 @@ Scan
 Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, chains 0 to 6 on ``clk`` and chain 7 on
 ``hclk``, with ``scan_en`` and ``scan_mode`` at 1 in the shift mode (10,000 ps on both clocks). The chain
 lengths are written to ``reports/scan_chains.rpt``.
+
+Seven-layer kit
+---------------
+
+``make kit`` runs ``flow/derive_kit.py``, which copies six files of the ASAP7 platform of
+OpenROAD-flow-scripts into ``build/kit`` without the layers above M7, and then checks the copies.
+
+======================  ===================================  ============================================
+file in ``build/kit``   from the platform                    removed
+======================  ===================================  ============================================
+``tech.lef``            ``lef/asap7_tech_1x_201209.lef``     layers V7, M8, V8, M9, V9 and Pad, vias
+                                                             VIA78, VIA89 and VIA9Pad, via rules M8_M7,
+                                                             M9_M8 and Pad_M9
+``rcx_patterns.rules``  ``rcx_patterns.rules``               every pattern that names a metal above M7.
+                                                             LayerCount becomes 7, and M7, now the top,
+                                                             gets empty UNDER and DIAGUNDER tables and
+                                                             no OVERUNDER section
+``setRC.tcl``           ``setRC.tcl``                        the resistance of V7 and V8
+``make_tracks.tcl``     ``openRoad/make_tracks.tcl``         the tracks of M8, M9 and Pad
+``asap7.lyt``           ``KLayout/asap7.lyt``                the layer map entries, connections and
+                                                             symbols of V7, M8, V8, M9 and V9
+``asap7.lyp``           ``KLayout/asap7.lyp``                the 19 layer entries on GDS layers 75, 80,
+                                                             85, 90 and 95
+======================  ===================================  ============================================
+
+Everything else is kept as the platform gives it: the front-end layers, V0 to V6 and M1 to M7 with their
+rules, their vias and via rules (the wide power via rules included), and the wire and via values of M1 to
+M7. The cell LEFs, Liberty files and GDS are not copied, and the flow reads them from the platform. The
+KLayout technology file also gets the kit folder as its base path and lists ``tech.lef`` with the three
+cell LEFs, by absolute path, as its LEF files. The script ends by checking that no copy names a removed
+layer, that LayerCount is 7 and that M7 is the top routing layer of ``tech.lef``. Run again from the
+platform into an empty folder, it gives the same five files as ``build/kit`` and a technology file that
+differs only in those paths.

@@ -8,7 +8,9 @@ route: $(RESULTS)/route.odb
 eco: $(RESULTS)/eco.odb
 final: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
-views: $(RESULTS)/views/$(DESIGN)_slow.lib $(RESULTS)/views/$(DESIGN).lef $(RESULTS)/views/$(DESIGN)_fast.lib
+VIEW_SDCS := $(addprefix $(RESULTS)/views/$(DESIGN)_,slow.sdc fast.sdc shift_slow.sdc shift_fast.sdc)
+
+views: $(RESULTS)/views/$(DESIGN)_slow.lib $(RESULTS)/views/$(DESIGN).lef $(RESULTS)/views/$(DESIGN)_fast.lib $(VIEW_SDCS)
 
 # clock tree and its repair, global and detailed routing, the eco on the routed design, fill
 
@@ -59,7 +61,7 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def $(FLOW)/gds.py $(KIT)/kit.done
 
 # hand-off views: the abstract with the slow model, and the fast model, each corner in a session of its own
 
-views_inputs := $(RESULTS)/final.odb $(RESULTS)/final.spef $(SDC) $(FLOW)/views.tcl
+views_inputs := $(RESULTS)/final.odb $(RESULTS)/final.spef $(SDC) $(FLOW)/views.tcl $(FLOW)/corner_libraries.tcl
 
 $(RESULTS)/views.inputs: $(views_inputs) FORCE
 	$(call stamp,$(views_inputs),DESIGN MACROS)
@@ -71,3 +73,50 @@ $(RESULTS)/views/$(DESIGN)_slow.lib $(RESULTS)/views/$(DESIGN).lef &: $(RESULTS)
 $(RESULTS)/views/$(DESIGN)_fast.lib: $(RESULTS)/views.inputs
 	@mkdir -p $(LOGS)
 	VIEW_CORNER=fast $(call run_layout,$(FLOW)/views.tcl) 2>&1 | tee $(LOGS)/views_fast.log
+
+# standalone constraints of each corner, written from the functional ones on the routed block
+
+view_sdc_inputs := $(RESULTS)/final.odb $(RESULTS)/final.spef $(BACKEND_SDC) $(FLOW)/view_sdc.tcl $(FLOW)/corner_libraries.tcl
+
+$(RESULTS)/view_sdc.inputs: $(view_sdc_inputs) FORCE
+	$(call stamp,$(view_sdc_inputs),DESIGN MACROS)
+
+$(RESULTS)/views/$(DESIGN)_slow.sdc $(RESULTS)/views/$(DESIGN)_fast.sdc: $(RESULTS)/views/$(DESIGN)_%.sdc: $(RESULTS)/view_sdc.inputs
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=$* VIEW_SDC=$(SDC) VIEW_NAME=$(DESIGN)_$* $(call run_layout,$(FLOW)/view_sdc.tcl) 2>&1 | tee $(LOGS)/view_sdc_$*.log
+
+$(RESULTS)/views/$(DESIGN)_shift_slow.sdc $(RESULTS)/views/$(DESIGN)_shift_fast.sdc: $(RESULTS)/views/$(DESIGN)_shift_%.sdc: $(RESULTS)/view_sdc.inputs
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=$* VIEW_SDC=$(subst .func.,.shift.,$(SDC)) VIEW_NAME=$(DESIGN)_shift_$* $(call run_layout,$(FLOW)/view_sdc.tcl) 2>&1 | tee $(LOGS)/view_sdc_shift_$*.log
+
+# hand-off for chip integration, collected from the build and read back as the parent reads it
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.lef _slow.lib _fast.lib _slow.sdc _fast.sdc _shift_slow.sdc _shift_fast.sdc)
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .spef)
+HANDOFF_CHECKS := check-gds-layers check-handoff-lef check-handoff-models check-handoff-timing
+
+.PHONY: handoff handoff-bad
+
+$(HANDOFF_VIEWS): $(HANDOFF)/%: $(RESULTS)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LAYOUT): $(HANDOFF)/$(DESIGN).%: $(RESULTS)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)
+	@passed=; failed=; \
+	for check in $(HANDOFF_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check CHECK_GDS=$(HANDOFF)/$(DESIGN).gds; then \
+			passed="$$passed $$check"; \
+		else \
+			failed="$$failed $$check"; \
+		fi; \
+	done; \
+	echo "handoff: passed:$${passed:- none}; failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+# each hand-off check on inputs that it must refuse
+handoff-bad: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)
+	THREADS=$(THREADS) HANDOFF=$(HANDOFF) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) bash tests/handoff_bad.sh

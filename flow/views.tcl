@@ -1,15 +1,6 @@
 # hand-off views of the routed block, one corner a session so that no corner's delays leak into another's
 set corner $::env(VIEW_CORNER)
-set process [dict get {slow SS fast FF typical TT} $corner]
-set libs $::env(PLATFORM_DIR)/lib/NLDM
-foreach group [list AO_LVT_${process}_nldm_211120.lib.gz INVBUF_LVT_${process}_nldm_220122.lib.gz \
-                   OA_LVT_${process}_nldm_211120.lib.gz SEQ_LVT_${process}_nldm_220123.lib \
-                   SIMPLE_LVT_${process}_nldm_211120.lib.gz] {
-    read_liberty $libs/asap7sc7p5t_$group
-}
-foreach macro $::env(MACROS) {
-    read_liberty $libs/$macro.lib
-}
+source $::env(FLOW_DIR)/corner_libraries.tcl
 
 read_db $::env(RESULTS_DIR)/final.odb
 source $::env(KIT_DIR)/setRC.tcl
@@ -19,7 +10,7 @@ source $::env(KIT_DIR)/setRC.tcl
 set views $::env(RESULTS_DIR)/views
 file mkdir $views
 set source [open $::env(SDC_FILE)]
-set stripped [open $views/$::env(DESIGN).$corner.sdc w]
+set stripped [open $views/model_$corner.sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* $line]} {
         puts $stripped $line
@@ -28,10 +19,43 @@ foreach line [split [read $source] \n] {
 close $source
 close $stripped
 set ::clock_tree_built 1
-read_sdc $views/$::env(DESIGN).$corner.sdc
+read_sdc $views/model_$corner.sdc
 read_spef $::env(RESULTS_DIR)/final.spef
 
-write_timing_model -library_name $::env(DESIGN)_$corner $views/$::env(DESIGN)_$corner.lib
+set model $views/$::env(DESIGN)_$corner.lib
+write_timing_model -library_name $::env(DESIGN)_$corner $model
+
+# The model carries the area of the placed cells and macros. The parent places the block by its outline,
+# so the cell's area is replaced by the die's.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set micron [$block getDbUnitsPerMicron]
+set area [format %.3f [expr {double([$die dx]) * [$die dy] / $micron / $micron}]]
+set handle [open $model]
+set text [read $handle]
+close $handle
+set cell [string first "cell (\"$::env(DESIGN)\")" $text]
+if {$cell < 0} {
+    set cell [string first "cell ($::env(DESIGN))" $text]
+}
+if {$cell < 0 || ![regexp -indices -start $cell {area\s*:\s*([0-9.eE+-]+)\s*;} $text -> old]} {
+    error "views: no area of cell $::env(DESIGN) in $model"
+}
+puts "views: cell area [string range $text {*}$old] um2 set to the die's $area um2"
+set text [string replace $text {*}$old $area]
+set handle [open $model w]
+puts $handle "/* written by flow/views.tcl at the $corner corner ($process), with the die's area */"
+puts -nonewline $handle $text
+close $handle
+
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
+    set abstract $views/$::env(DESIGN).lef
+    write_abstract_lef -bloat_occupied_layers $abstract
+    set handle [open $abstract]
+    set text [read $handle]
+    close $handle
+    set handle [open $abstract w]
+    puts $handle "# written by flow/views.tcl"
+    puts -nonewline $handle $text
+    close $handle
 }

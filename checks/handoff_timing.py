@@ -1,0 +1,174 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+NAME = "handoff_timing"
+CORNERS = {"slow": ("SS", "setup", "max"), "fast": ("FF", "hold", "min")}
+
+# what a standalone constraint file may run: SDC commands and the object queries inside them
+COMMANDS = {
+    "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency",
+    "set_clock_transition", "set_propagated_clock", "set_clock_groups", "set_input_delay", "set_output_delay",
+    "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path", "set_case_analysis",
+    "set_disable_timing", "set_timing_derate", "set_driving_cell", "set_drive", "set_input_transition",
+    "set_load", "set_max_transition", "set_max_capacitance", "set_max_fanout", "set_units", "group_path",
+    "set_sense", "set_ideal_network",
+}
+QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells", "get_lib_pins",
+           "all_inputs", "all_outputs", "all_clocks", "all_registers", "list"}
+
+
+def fail(message):
+    print(f"FAIL {NAME}: {message}")
+    sys.exit(1)
+
+
+def check_text(path):
+    """The file must hold SDC commands alone: no source, no variable, no file name."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"no file {path}: {error.strerror}")
+    commands = 0
+    for line in text.replace("\\\n", " ").splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        words = line.split()
+        if words[0] not in COMMANDS:
+            fail(f"{path}: '{words[0]}' is no SDC command ({line[:100]})")
+        # names in braces are taken literally, so only what stands outside them is looked at
+        bare = re.sub(r"\{[^{}]*\}", "{}", line)
+        unknown = [word for word in re.findall(r"\[\s*([^\s\]]+)", bare) if word not in QUERIES]
+        if unknown:
+            fail(f"{path}: '[{unknown[0]}' is no object query ({line[:100]})")
+        if "$" in bare:
+            fail(f"{path}: a variable outside braces ({line[:100]})")
+        if re.search(r"(^|\s)(/|~/|\.\.?/)\S", bare):
+            fail(f"{path}: a file path ({line[:100]})")
+        commands += 1
+    if commands == 0:
+        fail(f"{path} holds no command")
+    return commands
+
+
+def signoff_slacks(path, corner):
+    """Worst slack of each clock at the corner, from the sign-off run's report of that corner."""
+    process, check, _ = CORNERS[corner]
+    report = os.path.join(os.path.dirname(path), "timing", "func", process, f"{check}.rpt")
+    try:
+        text = open(report).read()
+    except OSError as error:
+        fail(f"no sign-off timing report {report}: {error.strerror}")
+    worst = {}
+    for block in re.split(r"\n(?=Startpoint:)", text):
+        group = re.search(r"Path Group: (.+)", block)
+        clock = re.search(r"\((?:rising|falling) edge-triggered flip-flop clocked by (\S+?)\)\s*\nPath Group", block) \
+            or re.search(r"\(output port clocked by (\S+?)\)", block)
+        slack = re.search(r"(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)", block)
+        if group and clock and slack:
+            value = float(slack.group(1)) * 1000
+            worst[clock.group(1)] = min(value, worst.get(clock.group(1), value))
+    if not worst:
+        fail(f"no path with a slack in {report}")
+    return report, worst
+
+
+parser = argparse.ArgumentParser(description="Time the block from its hand-off netlist, parasitics and constraints.")
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--spef", required=True)
+parser.add_argument("--sdc", nargs=2, required=True, metavar=("SLOW", "FAST"))
+parser.add_argument("--shift-sdc", nargs=2, required=True, metavar=("SLOW", "FAST"),
+                    help="scan shift constraints, checked for SDC commands alone")
+parser.add_argument("--design", required=True)
+parser.add_argument("--signoff", required=True, help="report.json of a sign-off run on the same layout")
+parser.add_argument("--layout", required=True, help="the DEF that the hand-off was written from")
+parser.add_argument("--constraints", required=True, help="the functional constraints")
+parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
+parser.add_argument("--flow", default="flow")
+parser.add_argument("--timer", default="sta -no_splash -exit")
+parser.add_argument("--log", required=True, help="prefix of the timer's logs")
+args = parser.parse_args()
+
+for path in (args.netlist, args.spef, args.signoff, args.layout, args.constraints):
+    if not os.path.isfile(path):
+        fail(f"no file {path}")
+try:
+    signoff = json.load(open(args.signoff))
+except (OSError, ValueError) as error:
+    fail(f"{args.signoff} can't be read: {error}")
+
+# the sign-off run must have read this layout and these constraints
+hashes = set(signoff.get("inputs", {}).values())
+for path in (args.layout, args.constraints):
+    with open(path, "rb") as handle:
+        if hashlib.sha256(handle.read()).hexdigest() not in hashes:
+            fail(f"sign-off run {args.signoff} did not read this {path}")
+
+for sdc in args.shift_sdc:
+    commands = check_text(sdc)
+    print(f"PASS {NAME}: {sdc} holds {commands} SDC commands and nothing else: no source, variable or file path")
+
+for corner, sdc in zip(("slow", "fast"), args.sdc):
+    commands = check_text(sdc)
+    print(f"PASS {NAME}: {sdc} holds {commands} SDC commands and nothing else: no source, variable or file path")
+
+    process, check, side = CORNERS[corner]
+    environment = dict(os.environ, HANDOFF_CORNER=corner, HANDOFF_NETLIST=args.netlist, HANDOFF_SPEF=args.spef,
+                       HANDOFF_SDC=sdc, DESIGN=args.design, FLOW_DIR=args.flow)
+    log = f"{args.log}_{corner}.log"
+    try:
+        run = subprocess.run(shlex.split(args.timer) + ["checks/handoff_timing.tcl"], env=environment,
+                             capture_output=True, text=True, timeout=1200)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"the timer did not run at the {corner} corner: {error}")
+    output = run.stdout + run.stderr
+    with open(log, "w") as handle:
+        handle.write(output)
+    for line in run.stdout.splitlines():
+        if line.startswith("FAIL "):
+            print(line)
+            sys.exit(1)
+    if run.returncode != 0:
+        errors = [line for line in output.splitlines() if line.startswith("Error")]
+        fail(f"the timer ended with {run.returncode} at the {corner} corner: {errors[0] if errors else 'no message'}"
+             f" (see {log})")
+    # the timer names a file by its base name alone
+    complaints = [line for line in output.splitlines()
+                  if os.path.basename(sdc) in line and re.match(r"(Warning|Error)", line)]
+    if complaints:
+        fail(f"{complaints[0]} ({len(complaints)} complaints about {sdc}, see {log})")
+    found = re.search(r"^timing check_setup begin\n(.*?)^timing check_setup end", run.stdout, re.S | re.M)
+    if not found:
+        fail(f"no check_setup in {log}")
+    if found.group(1).strip():
+        fail(f"check_setup at the {corner} corner: {found.group(1).strip().splitlines()[0]} (see {log})")
+
+    slacks = {}
+    for clock, value, where in re.findall(rf"^timing slack {corner} {side} (\S+) (\S+) ?(.*)$", run.stdout, re.M):
+        if value == "":
+            fail(f"no {check} path captured by {clock} at the {corner} corner")
+        slacks[clock] = (float(value), where)
+    report, reference = signoff_slacks(args.signoff, corner)
+    figure = signoff.get("figures", {}).get(f"{check}_slack_func_{process}_ns")
+    if figure is None or abs(figure * 1000 - min(reference.values())) > 0.1:
+        fail(f"the worst slack in {report} is {min(reference.values()):.1f} ps, where {args.signoff} gives {figure} ns")
+    if set(slacks) != set(reference):
+        fail(f"clocks {sorted(slacks)} in the timer, {sorted(reference)} in {report}")
+    for clock in sorted(slacks):
+        value, where = slacks[clock]
+        gap = value - reference[clock]
+        line = (f"{clock} worst {check} slack at {process} {value:.1f} ps (at {where}), sign-off"
+                f" {reference[clock]:.1f} ps, difference {gap:+.1f} ps")
+        if abs(gap) > args.tolerance:
+            fail(f"{line}, over {args.tolerance:g} ps")
+        print(f"PASS {NAME}: {line}")
+
+print(f"PASS {NAME}: netlist, parasitics and both constraint files read into a plain timer with check_setup clean,"
+      f" against sign-off run {args.signoff} ({signoff.get('verdict', '?')}) on the same layout and constraints")

@@ -1,0 +1,114 @@
+#!/usr/bin/env bash
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+results=${RESULTS_DIR:-build/crummock_cc}
+handoff=${HANDOFF:-$results/handoff}
+signoff=${HANDOFF_SIGNOFF:-build/signoff/crummock_cc/report.json}
+threads=${THREADS:-3}
+work=build/checks/handoff_bad
+rm -rf "$work"
+mkdir -p "$work"
+
+caught=0
+missed=0
+
+check() {
+    local target=$1
+    shift
+    make --no-print-directory -f checks/checks.mk THREADS="$threads" HANDOFF="$handoff" HANDOFF_SIGNOFF="$signoff" \
+        CHECK_GDS="$handoff/crummock_cc.gds" \
+        "$target" "$@"
+}
+
+# a case is shown only where its check passes on the good hand-off and fails with the expected words
+declare -A good
+expect() {
+    local name=$1 target=$2 says=$3
+    shift 3
+    if [ -z "${good[$target]:-}" ]; then
+        if check "$target" > "$work/good_$target.txt" 2>&1; then
+            good[$target]=pass
+            echo "good $target: $(grep '^PASS' "$work/good_$target.txt" | tail -1 | cut -c1-160)"
+        else
+            good[$target]=fail
+        fi
+    fi
+    if [ "${good[$target]}" != pass ]; then
+        echo "bad $name: not shown, $target does not pass on the good hand-off"
+        missed=$((missed + 1))
+        return
+    fi
+    if check "$target" "$@" > "$work/$name.txt" 2>&1; then
+        echo "bad $name: missed, $target passed"
+        missed=$((missed + 1))
+    elif grep '^FAIL' "$work/$name.txt" | grep -q -- "$says"; then
+        echo "bad $name: caught, $(grep '^FAIL' "$work/$name.txt" | grep -- "$says" | head -1 | cut -c1-160)"
+        caught=$((caught + 1))
+    else
+        echo "bad $name: missed, $target did not fail with '$says'"
+        missed=$((missed + 1))
+    fi
+}
+
+# layout: one shape on M8
+"${PYTHON_EXE:-python3}" - "$work/m8_shape.gds" <<'EOF'
+import sys
+import klayout.db as kdb
+layout = kdb.Layout()
+layout.dbu = 0.00025
+top = layout.create_cell("crummock_cc")
+top.shapes(layout.layer(70, 0)).insert(kdb.Box(0, 0, 20000, 2176))
+top.shapes(layout.layer(80, 0)).insert(kdb.Box(0, 0, 6400, 6400))
+layout.write(sys.argv[1])
+EOF
+expect m8_shape check-gds-layers "M8 1" CHECK_GDS="$work/m8_shape.gds"
+
+# abstract: one pin moved off the edge under the obstruction, one moved by half a track, one pin on M8, one
+# pin left out
+python3 - "$handoff/crummock_cc.lef" "$work" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+pin = re.search(r"  PIN sh_rd_valid\n.*?  END sh_rd_valid\n", text, re.S).group(0)
+rect = re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", pin)
+low_x, low_y, high_x, high_y = (float(value) for value in rect.groups())
+for name, dx, dy in (("buried_pin", 0, -4), ("off_track", 0.024, 0)):
+    moved = pin.replace(rect.group(0), f"RECT  {low_x + dx:.3f} {low_y + dy:.3f} {high_x + dx:.3f} {high_y + dy:.3f} ;")
+    open(f"{sys.argv[2]}/{name}.lef", "w").write(text.replace(pin, moved))
+block = re.search(r"  PIN axi_arvalid\n.*?  END axi_arvalid\n", text, re.S).group(0)
+open(f"{sys.argv[2]}/m8_pin.lef", "w").write(text.replace(block, block.replace("LAYER M5 ;", "LAYER M8 ;")))
+open(f"{sys.argv[2]}/lost_pin.lef", "w").write(text.replace(block, ""))
+EOF
+expect buried_pin check-handoff-lef "no access" HANDOFF_LEF="$work/buried_pin.lef"
+expect off_track check-handoff-lef "routing failed" HANDOFF_LEF="$work/off_track.lef"
+expect m8_pin check-handoff-lef "lacks: M8" HANDOFF_LEF="$work/m8_pin.lef"
+expect lost_pin check-handoff-lef "without a pin: axi_arvalid" HANDOFF_LEF="$work/lost_pin.lef"
+expect missing_lef check-handoff-lef "no file" HANDOFF_LEF="$work/missing.lef"
+
+# timing models: the placed area left in, the slow model handed over as the fast one
+sed 's/^\(    area : \)[0-9.]*;/\122720.365;/' "$handoff/crummock_cc_slow.lib" > "$work/placed_area.lib"
+expect placed_area check-handoff-models "not the die's" HANDOFF_SLOW_LIB="$work/placed_area.lib"
+expect slow_as_fast check-handoff-models "in the fast model" HANDOFF_FAST_LIB="$handoff/crummock_cc_slow.lib"
+expect missing_model check-handoff-models "no file" HANDOFF_FAST_LIB="$work/missing.lib"
+
+# constraints: the functional file itself, an output left without its budget, a reference pin and a port
+# that are not in the netlist; then a sign-off figure held to 1 ps, no sign-off report, and a sign-off run
+# of another layout
+expect functional_sdc check-handoff-timing "no SDC command" HANDOFF_SLOW_SDC=constraints/crummock_cc.func.sdc
+expect shift_sdc check-handoff-timing "no SDC command" \
+    HANDOFF_SHIFT_SDC="constraints/crummock_cc.shift.sdc $handoff/crummock_cc_shift_fast.sdc"
+grep -v '^set_output_delay .*get_ports {sh_ret_valid}' "$handoff/crummock_cc_slow.sdc" > "$work/lost_budget.sdc"
+expect lost_budget check-handoff-timing "check_setup" HANDOFF_SLOW_SDC="$work/lost_budget.sdc"
+sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {u_core.no_such_register\/CLK}]/' \
+    "$handoff/crummock_cc_slow.sdc" > "$work/unknown_pin.sdc"
+expect unknown_pin check-handoff-timing "unknown_pin.sdc line" HANDOFF_SLOW_SDC="$work/unknown_pin.sdc"
+{ cat "$handoff/crummock_cc_fast.sdc"; echo 'set_load -pin_load 10.0000 [get_ports {no_such_port}]'; } \
+    > "$work/unmatched_port.sdc"
+expect unmatched_port check-handoff-timing "port 'no_such_port' not found" HANDOFF_FAST_SDC="$work/unmatched_port.sdc"
+expect tight_tolerance check-handoff-timing "over 1 ps" HANDOFF_TOLERANCE_PS=1
+expect missing_report check-handoff-timing "no file" HANDOFF_SIGNOFF="$work/missing.json"
+expect other_layout check-handoff-timing "did not read" HANDOFF_LAYOUT_DEF="$results/detail.def"
+
+echo "handoff_bad: $caught caught, $missed missed"
+[ "$missed" -eq 0 ]
