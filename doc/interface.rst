@@ -271,6 +271,15 @@ A fill beat against a pipeline read
   The pipeline read has the bank first, and the beat waits in the fill buffer. While that buffer is full
   ``axi_rready`` is 0. The data of either is not affected.
 
+A fill beat against write-back copies
+  A fill beat that replaces a dirty line waits until the row that it overwrites has been copied into the
+  write-back buffer. While the oldest beat not yet in its bank waits in this way, the copy of that line is
+  served ahead of the other copy that may run beside it, unless an operation of the pipeline or a merge
+  needs the line's bank. A copy reads its rows in order from row 0. When the waiting beat is for row 3 and
+  already waits as the copy starts, and no operation of the pipeline or merge needs the line's bank until
+  the copy ends, that copy ends before any other copy still running in the cycle after it starts, so its AW
+  is sent first.
+
 A flush or invalidate against traffic
   Both shader ports stay open while a command runs. A command that is written while the block is idle
   (every read returned, the last write accepted at least 20 ``clk`` cycles earlier, and no AXI burst

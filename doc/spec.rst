@@ -783,10 +783,11 @@ run                       contents                                              
                           behind the release that frees the line's entry, each case
                           confirming at the ports that it reached its state
 ``+test=review2``         FLUSH while a miss evicts an old dirty line ahead of the        ``narrow_*``,
-                          sweep, a tall narrow primitive against spread reads, a fill     ``copy_steering_rready_``
-                          beat waiting for its victim's copy with W held, INVALIDATE      ``low_cycles``
-                          during a fill that fails after the head waiter's write, the
-                          write-back slot that each AW takes
+                          sweep, a tall narrow primitive against spread reads, a          ``copy_steering_rready_``
+                          critical beat waiting for its victim's copy beside an older     ``low_cycles``
+                          copy in another bank once W moves, INVALIDATE during a fill
+                          that fails after the head waiter's write, the write-back slot
+                          that each AW takes
 ========================  ==============================================================  ==========================
 
 Protocol models

@@ -124,6 +124,8 @@ module crummock_cc_l2_slice (
     bit [32:0]   aw_lines [$];
     bit [5:0]    aw_slots [$];
     longint      rready_low_cycles [$];
+    bit [3:0]    freed_slots [$];
+    longint      freed_cycles [$];
 
     // write-back slots as the ports show them
     bit          slot_busy [16];
@@ -310,6 +312,8 @@ module crummock_cc_l2_slice (
         slot = slot_order.pop_front();
         slot_busy[slot] = 0;
         slot_free_from[slot] = cycle + 1;
+        freed_slots.push_back(slot);
+        freed_cycles.push_back(cycle);
     endfunction
 
     // Nothing moved for 64 cycles, with no AW waiting, a slot free and room in the awaiting-B list. A copy

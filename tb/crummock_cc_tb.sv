@@ -2154,45 +2154,77 @@ module crummock_cc_tb;
         u_shader.write_delay_max = 0;
     endtask
 
-    // W held with every write-back slot busy, three dirty victims in the copy queue and V of bank 3 behind
-    // them, so the critical beat of V's replacement waits at the head of the fill buffer
+    // the write-back slot of the last AW of a line, or -1
+    function automatic int aw_slot(bit [32:0] line);
+        for (int i = u_l2.aw_lines.size() - 1; i >= 0; i--)
+            if (u_l2.aw_lines[i] == line)
+                return int'(u_l2.aw_slots[i]);
+        return -1;
+    endfunction
+
+    function automatic longint last_aw(bit [32:0] line);
+        if (!u_l2.aw_cycles.exists(line))
+            return -1;
+        return u_l2.aw_cycles[line][u_l2.aw_cycles[line].size() - 1];
+    endfunction
+
+    // W held with every write-back slot busy while misses evict the dirty way 0 of sets 12, 11, 13 and 14, in
+    // banks 0, 3, 1 and 2, and the critical beat of the miss in set 11 waits for row 3 of its victim V. Once W
+    // moves, the first freed slot starts the copy of set 12 (O) and the second V's, while hits hold bank 0.
     task automatic case_copy_steering(string what);
         bit [32:0] victim;
         bit [32:0] fresh;
-        bit [32:0] queued [$];
+        bit [32:0] other;
+        bit [32:0] later [$];
+        bit [32:0] hot;
         int        head;
+        int        hits [$];
         int        waited;
+        int        freed;
+        bit        reached;
+        bit        bank_held [longint];
+        longint    other_freed;
+        longint    victim_freed;
         longint    released;
+        longint    last_hit;
         longint    last_beat;
         int        low;
         victim = make_line(11, 1100);
         fresh = make_line(11, 1104);
-        warm_set(11, 1100, 4, 4'hF, what);
-        for (int s = 12; s < 15; s++) begin
+        other = make_line(12, 1100);
+        hot = make_line(8, 1100);
+        for (int s = 11; s < 15; s++)
             warm_set(s, 1100, 4, 4'hF, what);
-            queued.push_back(make_line(s, 1100));
-        end
+        for (int s = 13; s < 15; s++)
+            later.push_back(make_line(s, 1100));
+        warm_set(8, 1100, 1, 4'h0, what);
         make_dirty_sets('{16, 17, 18, 19}, 1150, what);
         fill_write_back_slots('{16, 17, 18, 19}, 1150, what);
 
-        // the queued victims' own fills come late, so V's replacement has the R channel
+        // the other misses' fills come late, so the R channel carries V's replacement alone
         u_l2.r_by_start = 1;
-        for (int s = 12; s < 15; s++) begin
+        for (int s = 12; s < 15; s++)
             u_l2.arm_latency(make_line(s, 1104), 1000);
+        void'(send(make_line(12, 1104), 0, 1, 4'h0, new_prim()));
+        head = send(fresh, 3, 1, 4'hF, new_prim());
+        for (int s = 13; s < 15; s++)
             void'(send(make_line(s, 1104), 0, 1, 4'h0, new_prim()));
-        end
-        wait_cycles(20);
-        head = send(fresh, 2, 1, 4'hF, new_prim());
         waited = 0;
         while (!(u_l2.beat_cycles.exists(fresh) && !axi_rready) && waited < 600) begin
             @(posedge clk);
             waited++;
         end
         wait_cycles(20);
-        if (!u_l2.beat_cycles.exists(fresh) || axi_rready || !axi_rvalid || u_l2.active.line != fresh
-            || u_shader.returned(head))
+        if (!u_l2.beat_cycles.exists(fresh) || u_l2.beat_cycles[fresh].size() != 2 || axi_rready || !axi_rvalid
+            || u_l2.active.line != fresh || u_shader.returned(head))
             fail($sformatf("%s: the critical beat is not held at the head of the fill buffer", what));
 
+        // nine hits sent two cycles ahead of W reach D from two cycles before the W handshake that frees O's
+        // slot to two cycles after the one that frees V's
+        freed = u_l2.freed_cycles.size();
+        for (int j = 0; j < 9; j++)
+            hits.push_back(send(hot, j % 4, 1, 4'h0, new_prim()));
+        wait_cycles(2);
         released = cycle;
         u_l2.w_hold_until = 0;
         wait_returned(head, 2000, what);
@@ -2202,22 +2234,57 @@ module crummock_cc_tb;
             waited++;
         end
         last_beat = u_l2.beat_cycles[fresh][u_l2.beat_cycles[fresh].size() - 1];
-        low = count_between(u_l2.rready_low_cycles, released, last_beat);
-        $display("INFO %s: the head waiter returned %0d cycles after W moved, the last beat was taken after %0d",
-                 what, u_shader.reads[head].return_cycle - released, last_beat - released);
-        $display("FIGURE copy_steering_rready_low_cycles %0d", low);
-
-        // the copy jobs ahead of V went first
-        wait_written_back(victim, 400, what);
-        foreach (queued[i])
-            if (!u_l2.aw_cycles.exists(queued[i]) || !u_l2.aw_cycles.exists(victim)
-                || u_l2.aw_cycles[queued[i]][0] > u_l2.aw_cycles[victim][0])
-                fail($sformatf("%s: line %h was not written back ahead of line %h", what, queued[i], victim));
         wait_quiet(6000, what);
+
+        // O took the first slot that W freed and V the second. A hit reads its bank in D, three cycles before its
+        // return, so bank 0 held O's copy back until V's had started and freed at most three cycles into it.
+        last_hit = 0;
+        foreach (hits[i]) begin
+            bank_held[u_shader.reads[hits[i]].return_cycle - 3] = 1;
+            if (u_shader.reads[hits[i]].return_cycle - 3 > last_hit)
+                last_hit = u_shader.reads[hits[i]].return_cycle - 3;
+        end
+        reached = u_l2.freed_cycles.size() >= freed + 2;
+        if (reached) begin
+            other_freed = u_l2.freed_cycles[freed];
+            victim_freed = u_l2.freed_cycles[freed + 1];
+            reached = aw_slot(other) == int'(u_l2.freed_slots[freed]) && last_hit <= victim_freed + 3
+                      && aw_slot(victim) == int'(u_l2.freed_slots[freed + 1]);
+            for (longint c = other_freed + 1; c <= victim_freed + 1; c++)
+                reached &= bank_held.exists(c);
+        end
+
+        // V's copy holds its slot from the cycle after the W handshake that freed it. From the next cycle bank 3
+        // serves one of V's four rows or one of the fill's four beats every cycle, because the copy that the head
+        // beat waits for goes first and a beat whose row is copied ranks above eviction reads. The last beat is in
+        // its bank by 9 cycles after that handshake and was taken at R a cycle earlier, so axi_rready is low for at
+        // most 7 cycles.
+        if (!reached)
+            fail($sformatf("%s: the copies of lines %h and %h did not run together once bank 0 was free", what, other,
+                           victim));
+        else begin
+            low = count_between(u_l2.rready_low_cycles, victim_freed, last_beat);
+            $display("INFO %s: V's slot freed %0d cycles after W moved, the head waiter returned %0d cycles and the last beat was taken %0d cycles after it",
+                     what, victim_freed - released, u_shader.reads[head].return_cycle - victim_freed,
+                     last_beat - victim_freed);
+            $display("FIGURE copy_steering_rready_low_cycles %0d", low);
+            if (low > 7)
+                fail($sformatf("%s: axi_rready was low for %0d cycles after V's slot freed, at most 7 expected", what,
+                               low));
+        end
+        if (last_aw(victim) < 0 || last_aw(other) < last_aw(victim))
+            fail($sformatf("%s: line %h was written back ahead of line %h, whose fill beats waited for it", what, other,
+                           victim));
+        foreach (later[i])
+            if (last_aw(later[i]) < last_aw(victim))
+                fail($sformatf("%s: line %h was written back ahead of line %h, whose fill beats waited for it", what,
+                               later[i], victim));
+
         u_l2.r_by_start = 0;
         expect_l2(victim, what);
-        foreach (queued[i])
-            expect_l2(queued[i], what);
+        expect_l2(other, what);
+        foreach (later[i])
+            expect_l2(later[i], what);
     endtask
 
     // INVALIDATE drops a filling line, the head waiter's write lands during a pause in the burst, and a later
@@ -2343,7 +2410,7 @@ module crummock_cc_tb;
         case_narrow_strip(32, 20, "tall, narrow primitive");
 
         $display("INFO case copy_steering");
-        case_copy_steering("critical beat in bank 3 behind queued copies");
+        case_copy_steering("critical beat in bank 3 beside another running copy");
 
         $display("INFO case slot_pick");
         case_slot_pick("lowest free write-back slot");
