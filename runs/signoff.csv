@@ -1,21 +1,27 @@
 name,figure,value
+crummock_cc,bench_copy_steering_rready_low_cycles,6
 crummock_cc,bench_cycles,8631
 crummock_cc,bench_hit_latency_cycles,6
 crummock_cc,bench_miss_entries,43
 crummock_cc,bench_miss_lines_per_cycle,0.25
+crummock_cc,bench_narrow_spread_reads_per_cycle,0.7805
+crummock_cc,bench_narrow_spread_ready_low_cycles,18
+crummock_cc,bench_narrow_strip_cycles_per_4_lines,190.8
+crummock_cc,bench_narrow_strip_reads_per_cycle,0.0473
+crummock_cc,bench_narrow_strip_ready_low_cycles,1289
 crummock_cc,bench_steady_end_ns,5457.2
 crummock_cc,bench_steady_start_ns,1902
-crummock_cc,cell_area_um2,9832.37
+crummock_cc,cell_area_um2,9810.52
 crummock_cc,core_area_um2,39101.5
 crummock_cc,die_area_um2,40878.1
 crummock_cc,excepted_endpoints,188
 crummock_cc,exceptions,18
-crummock_cc,hold_slack_ns,0.008371
+crummock_cc,hold_slack_ns,0.007145
 crummock_cc,max_delays_ns,13.611
 crummock_cc,miss_throughput_ratio,1
 crummock_cc,period_ns,1.111
-crummock_cc,power_mw,132.84
-crummock_cc,setup_slack_ns,0.047142
-crummock_cc,synth_cells,49734
-crummock_cc,timed_endpoints,54075
-crummock_cc,wire_length_um,563187
+crummock_cc,power_mw,52.4543
+crummock_cc,setup_slack_ns,0.074971
+crummock_cc,synth_cells,49772
+crummock_cc,timed_endpoints,54079
+crummock_cc,wire_length_um,579870
