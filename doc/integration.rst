@@ -17,17 +17,18 @@ netlist                         ``crummock_cc.v``, without fill cells
 parasitics                      ``crummock_cc.spef``
 constraints, SS                 ``crummock_cc_slow.sdc``
 constraints, FF                 ``crummock_cc_fast.sdc``
+scan shift constraints          ``crummock_cc_shift_slow.sdc``, ``crummock_cc_shift_fast.sdc``
 ==============================  ===================================================================
 
 The die is 255.744 x 159.840 um. Signal pins are on M5 on the north (shader ports) and south (AXI4) edges
 and on M4 on the east edge (AHB-Lite, clocks, resets and scan), as given in the *Specification of
 crummock-cc*, section Pins. The parent must keep M8 and M9 away from the block, since the chip has neither.
 
-The read-back figures in this document come from ``make handoff`` on the layout of commit ``5d87377``,
-with the slacks compared against a sign-off timing run on the same layout (``signoff run`` with
-``--only timing``). ``make handoff-bad`` runs each read-back check on inputs that it must refuse, such as
-a pin buried under the obstruction, a model with the placed area and the functional constraints
-themselves, and all 16 were refused.
+The read-back figures in this document come from ``make handoff`` on the routed layout of commit
+``903581b``, with the slacks compared against the whole sign-off run on that layout (run record *Closure
+and release*). Later commits change no input of the layout. ``make handoff-bad`` runs each read-back check
+on inputs that it must refuse, such as a pin buried under the obstruction, a model with the placed area
+and the functional constraints themselves, and all 17 were refused.
 
 Layout
 ------
@@ -57,7 +58,7 @@ The LEF holds one macro, ``crummock_cc``, of class BLOCK and size 255.744 by 159
 via names of the seven-layer kit (see `Seven-layer kit`_). Each of the 1,467 signal pins is a rectangle of
 0.024 x 0.084 um that ends on the die's edge, on a track of its layer. 1,363 pins are on M5 on the north
 and south edges and 104 on M4 on the east edge. VDD and VSS are pins of use POWER and GROUND on the M7
-straps, 42 of VDD and 36 of VSS. An obstruction covers the whole die on M1 to M7 and on the LVT implant
+straps, 40 of VDD and 41 of VSS. An obstruction covers the whole die on M1 to M7 and on the LVT implant
 layers, so the parent cannot route across the block.
 
 ``make handoff`` reads the abstract into a fresh session of the router on the derived kit
@@ -73,7 +74,7 @@ step                     result
 load                     one macro of class BLOCK at the die's size, 1,467 signal pins, VDD
                          and VSS on M7
 pin access               4,401 access points, none of the 1,467 pins without one
-routing                  1,467 nets routed globally and in detail, 16,908 um of wire and 604
+routing                  1,467 nets routed globally and in detail, 16,909 um of wire and 628
                          vias, 0 violations, 0 wiring faults
 =======================  ====================================================================
 
@@ -88,9 +89,13 @@ the strap of its net next to the site, 0.64 um east of the site's centre in rows
 in rows 1 and 3. ``signoff/crummock_cc.sources.toml`` lists the points. Any two of them are at least 40 um
 apart.
 
-The grid takes 20.4% of the M6 tracks and 22.5% of the M7 tracks over the core. At these points the static
-drop inside the block is 2.19% on VDD and 2.79% on VSS, with the macros at the specification's 32.8 mW and
-52.2 mW in all, as the run record *Feed points on one array*, section Rebuilt layout, gives.
+The grid takes 13.8% of the M5 tracks, 20.4% of the M6 tracks and 22.5% of the M7 tracks over the core
+(``make check-grid-share``). At these points the sign-off command measures a static drop inside the block
+of 2.23% on VDD and 2.66% on VSS against 3%, on the workload's 52.5 mW, of which 33.2 mW is macro power.
+The macros are taken at the specification's 1.6 mW for each 256x64 macro and 0.9 mW for each two-port
+macro (32.8 mW), and their timing views carry no power of their own (see `Seven-layer kit`_). The figures
+come from the whole sign-off run of the run record *Closure and release*. A parent that adds its own drop
+must share the 3% with the block.
 
 Clocks and timing models
 ------------------------
@@ -99,15 +104,15 @@ Clocks and timing models
 routed block with its extracted parasitics and propagated clocks, each corner in a session of its own, so
 that the fast model has only fast-corner delays. The port budgets of the *Specification of crummock-cc*,
 section Timing budgets, are the budgets that the parent must meet. Inside the block the clock reaches the
-registers of ``clk`` 252 to 291 ps after the pin at SS, and 132 to 155 ps at FF.
+registers of ``clk`` 247 to 286 ps after the pin at SS, and 128 to 154 ps at FF.
 
 The cell area in both models is the die's, 40,878.121 um2, since the parent places the block by its
-outline. The views script sets it after the model is written, in place of the 22,720.365 um2 of placed
+outline. The views script sets it after the model is written, in place of the 22,698.509 um2 of placed
 cells and macros that the model would otherwise carry.
 
 The clock-to-output arcs hold the block's clock tree, whose latency the models give as clock tree paths of
 ``clk`` and ``hclk``. The parent must time the models with propagated clocks, because with ideal clocks the
-latency is left out of every arc (at SS ``sh_ret_data[0]`` is then 84 ps after ``clk`` instead of 351 ps).
+latency is left out of every arc.
 
 ``make handoff`` reads each model into a plain timer and links it into the parent netlist of `Abstract`_,
 where every port of the block reaches a pin of the model. With both clocks propagated and every data port
@@ -119,8 +124,8 @@ figure                         ``crummock_cc_slow``    ``crummock_cc_fast``
 cell area                      40,878.121 um2          40,878.121 um2
 outputs, inputs on ``clk``     628, 677                628, 677
 outputs, inputs on ``hclk``    33, 20                  33, 20
-``clk`` to output              309.7 to 502.3 ps       186.4 to 293.7 ps
-``hclk`` to output             164.3 to 325.1 ps       90.4 to 179.7 ps
+``clk`` to output              306.7 to 441.0 ps       183.7 to 250.1 ps
+``hclk`` to output             163.7 to 346.7 ps       92.3 to 192.4 ps
 =============================  ======================  ======================
 
 The other 107 data ports have no arc. They are the inputs that the block does not read and the outputs that
@@ -169,16 +174,17 @@ variable or file name, and they differ only in the reference pins:
 ======  ========  ===================================================
 corner  clock     reference pin
 ======  ========  ===================================================
-SS      ``clk``   ``u_core.u_fill.first_beat[31]$_SDFFE_PP0P_/CLK``
-SS      ``hclk``  ``u_regs.error_addr[31]$_SDFFE_PP0P_/CLK``
-FF      ``clk``   ``u_core.u_tag_pipe.d_wdata[253]$_DFF_P_/CLK``
-FF      ``hclk``  ``u_regs.error_addr[13]$_SDFFE_PP0P_/CLK``
+SS      ``clk``   ``u_core.u_write_back.g_list_line[16].line[26]$_DFF_P_/CLK``
+SS      ``hclk``  ``u_regs.error_addr[28]$_SDFFE_PP0P_/CLK``
+FF      ``clk``   ``u_core.u_miss_table.has_list[1]$_SDFFE_PP0P_/CLK``
+FF      ``hclk``  ``u_regs.core_ready_history[1]$_DFF_P_/CLK``
 ======  ========  ===================================================
 
 The constraints name the block's ports and leaf pins, and time the block as the top design from its
 netlist and SPEF. The netlist holds the tap cells, which have no Liberty view and are read as empty boxes.
-The scan shift constraints (``constraints/crummock_cc.shift.sdc``) source the same helper and have no
-standalone form in the hand-off.
+The scan shift constraints (``constraints/crummock_cc.shift.sdc``) source the same helper, and are
+written out in the same way for each corner. ``make handoff`` checks that they hold SDC commands alone, but
+times the block from the functional files only.
 
 ``make handoff`` reads each file into a plain timer with the corner's cell and macro Liberty files, the
 netlist and the SPEF. ``check_setup`` finds no unconstrained endpoint, unclocked register, loop or pin with
@@ -189,18 +195,16 @@ It must agree within 5 ps.
 ========  ===========  ==========  ==========  ==========
 clock     check        hand-off    sign-off    difference
 ========  ===========  ==========  ==========  ==========
-``clk``   setup at SS  +42.9 ps    +47.1 ps    -4.2 ps
-``hclk``  setup at SS  +865.6 ps   +869.7 ps   -4.1 ps
-``clk``   hold at FF   +8.4 ps     +8.4 ps     0.0 ps
-``hclk``  hold at FF   +12.3 ps    +12.3 ps    0.0 ps
+``clk``   setup at SS  +70.8 ps    +75.0 ps    -4.2 ps
+``hclk``  setup at SS  +842.0 ps   +845.6 ps   -3.6 ps
+``clk``   hold at FF   +7.1 ps     +7.1 ps     0.0 ps
+``hclk``  hold at FF   +10.0 ps    +9.9 ps     +0.1 ps
 ========  ===========  ==========  ==========  ==========
 
-The sign-off command extracts its own parasitics, and its cells on a path are slightly faster than with the
-hand-off SPEF (the worst ``hclk`` path arrives at 368.3 ps against 372.9 ps). Timed with the sign-off
-command's parasitics, the hand-off constraints give +45.5 and +869.7 ps at SS, and +8.4 and +12.2 ps at
-FF. The rest of the ``clk`` setup difference (1.6 ps) comes from the reference pin, which the sign-off
-command places at SS on ``u_core.u_write_back.g_list_line[26].line[1]$_DFF_P_/CLK``, another register near
-the mean.
+The sign-off command extracts its own parasitics, which made its cells on a path slightly faster than
+with the hand-off SPEF. On the layout of commit ``5d87377`` that gave most of the setup difference, and
+the choice of reference register near the mean gave the rest (1.6 ps). That split was not measured again
+on this layout.
 
 Scan
 ----
@@ -241,3 +245,11 @@ cell LEFs, by absolute path, as its LEF files. The script ends by checking that 
 layer, that LayerCount is 7 and that M7 is the top routing layer of ``tech.lef``. Run again from the
 platform into an empty folder, it gives the same five files as ``build/kit`` and a technology file that
 differs only in those paths.
+
+``make kit`` also runs ``flow/derive_macro_views.py``, which writes ``fakeram_256x64.lib``,
+``fakeregfile_64x64.lib`` and ``fakeregfile_128x64.lib`` into ``build/kit`` from the platform's Liberty
+files of the same names, without their ``internal_power`` groups and ``cell_leakage_power``. Pins,
+capacitances, timing arcs, area and the library's units and templates are kept as they are, and the script
+checks that the copy differs from its source only in what it removed. The sign-off configuration times the
+macros with these views, so that the power analysis takes each macro at the specification's figure alone.
+The flow itself reads the platform's views, and the timing of both is the same at every endpoint.

@@ -742,9 +742,10 @@ belongs to this level, and flat timing across a hierarchy does not apply since t
 The sign-off command adds each macro's figure to the power that the macro's own Liberty view gives. It is
 therefore given copies of the kit's typical views of the three macros with their internal and leakage
 power removed, which ``make kit`` derives into ``build/kit``. Every pin, capacitance, area and timing arc of
-these copies is that of the kit's view, so timing is the same with either. On the rebuilt layout of the
-run record *Feed points on one array*, section Rebuilt layout, the sign-off command reads 2.19% on VDD and
-2.79% on VSS, at 52.2 mW of which 33.2 mW is macro power.
+these copies is that of the kit's view, so timing is the same with either. On the layout of the RTL before
+the second review's changes, the run record *Feed points on one array*, section Rebuilt layout, read 2.19%
+on VDD and 2.79% on VSS. On the closure layout, the whole sign-off run of the run record *Closure and
+release* reads 2.23% on VDD and 2.66% on VSS, at 52.5 mW of which 33.2 mW is macro power.
 
 Verification
 ------------

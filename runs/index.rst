@@ -16,6 +16,7 @@ run                        commit    stage         WNS        TNS       hold    
 (repeat, same record)      4ea6fb4   sign-off      +47.1      0         +8.4    0         0      22,988
 `grid_feed_points`_        (copy)    sign-off,     +45.6      0         +8.5    0         0      22,978
                                      part
+`closure_release`_         903581b   sign-off      +75.0      0         +7.1    0         0      22,699
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48
@@ -30,3 +31,4 @@ without fill and tap cells, and the macros.
 .. _first_signoff: first_signoff.rst
 .. _second_signoff: second_signoff.rst
 .. _grid_feed_points: grid_feed_points.rst
+.. _closure_release: closure_release.rst
