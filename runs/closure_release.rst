@@ -52,9 +52,10 @@ router markers, DRC, LVS        0, pass, pass     0, pass, pass
 mutants caught, all / control   96.7% / 100%      96.7% / 100%
 ==============================  ================  ================
 
-The drop follows the distance to the nearest feed point of the net. VSS is the worse rail, with its worst
-point in the dense logic between the tag and wait-list macros in the middle of the die, as in the
-feed-point record. Hold at FF is the smallest margin, on scan inputs of the return unit's registers. The
+VSS is the worse rail. Its worst point (18.6 mV) is at (103.7, 136.1) um, at the end of a cell row beside
+the macros in the middle of the die, and the worst VDD point (15.6 mV) at (136.2, 105.0) um lies in the
+same spine. Both are row ends beside a macro, as in the feed-point record, where the voltage maps showed
+such a row end fed from one side only. Hold at FF is the smallest margin, on scan inputs of the return unit's registers. The
 eco stage keeps 2 ps of hold, and this layout needed no repair from it.
 
 The one surviving mutant switched off the copy-order fix of finding 21. The testbench's case for that
@@ -68,3 +69,41 @@ After this run the hand-off was built on the same layout and read back (``make h
 loaded on the seven-layer kit with all 1,467 pins reached, both timing models carried the die's area, and
 the standalone constraints gave the sign-off run's slacks within 4.2 ps. The integration notes give the
 figures.
+
+Release run
+-----------
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit ``5139a81``, the release
+commit, into an empty build folder: kit, synthesis, the layout stages to the GDS and the views, the whole
+sign-off command under the release bars, the project's own checks and the hand-off. It took 59 minutes in
+all, 52 of them to the sign-off command's verdict, while CI ran beside it for 11 minutes. It gave the same
+layout as the run on ``903581b``: every figure of ``runs/signoff.csv`` matched, so the record check passed
+and the file was not renewed.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 2305 s
+    PASS  faults       5 of 5 items passed, 166 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS crummock_cc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    check-own: passed: check-scan check-fourstate check-slvt check-grid-share check-gds-layers check-macro-views; failed: none
+    handoff: passed: check-gds-layers check-handoff-lef check-handoff-models check-handoff-timing; failed: none
+
+=================================  ===========================================
+figure                             release run
+=================================  ===========================================
+setup slack, SS                    +75.0 ps
+hold slack, FF                     +7.1 ps
+clock skew                         19.2 ps
+static drop, VDD / VSS             2.23% / 2.66%
+power, of which macros             52.5 mW, 33.2 mW
+cells after synthesis, placed      49,772, 64,899
+router markers, DRC, LVS           0, pass, pass
+mutants caught, all / control      100% / 100%
+coverage, lines / branches         100% / 99.6%
+=================================  ===========================================
+
+The four checks that were not applicable have nothing to judge in this block: nothing is frozen, the kit
+has no antenna rules, no view is committed for a rebuilt comparison, and no macro is a hardened block of
+its own. Not run in this record: flat timing in a parent, which belongs to chip integration, and the
+protocol models (``make model``), which are outside the sign-off run.

@@ -17,6 +17,7 @@ run                        commit    stage         WNS        TNS       hold    
 `grid_feed_points`_        (copy)    sign-off,     +45.6      0         +8.5    0         0      22,978
                                      part
 `closure_release`_         903581b   sign-off      +75.0      0         +7.1    0         0      22,699
+(release, same record)     5139a81   sign-off      +75.0      0         +7.1    0         0      22,699
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48
