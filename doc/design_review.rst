@@ -220,6 +220,19 @@ and the specification carries its fix. Runs named ``+test=NAME`` are runs of the
        back, so the L2 keeps its old data. The RTL already behaved so, and the reference model now checks
        it.
      - ``+test=review2`` (INVALIDATE during a fill that fails after the head waiter's write)
+   * - 23
+     - Reads of the 43-entry tables can pass the end. Synthesis warns about 15 reads of the arrays of the
+       miss table and the fill engine, whose entry numbers are 6 bits wide. The simulator gives x past the
+       end and the netlist any value, so a read used with a number of 43 or more would make the netlist
+       differ from the RTL. No sequence at the ports was found that does so.
+     - low
+     - No change. The specification traces every read of those arrays to an index that is below 43
+       whenever the result is used (section Table indices). The one assumption outside the block is that
+       the L2 slice returns R beats only with the ID of an outstanding AR, as AXI4 requires.
+     - the table of that section, the L2 model's check of ``axi_arid``, and a monitor of the table's
+       conditions bound into a copy of the RTL for the twelve testbench runs. It saw no index of 43 or
+       more in use, and it failed when a copy of the L2 model returned ID 51. The monitor is not kept in
+       the repository
 
 Findings made later, by review or by the protocol models, are added to the table with the next number.
 Findings 14 to 18 came from a second reading of the plan. Each was already handled by the specification,
@@ -229,3 +242,6 @@ Findings 19 to 22 came from a review of the rules added after the first review (
 allocation, the replay of refused reads, the head waiter pinned at allocation, fill beats above eviction
 reads and back-to-back release). It found the back-to-back release, the head-waiter pin and both resets
 sound in every case that it tried. Each case was added to the testbench before the design was changed.
+
+Finding 23 came from a warning of synthesis on the released design rather than from a failing case, and
+no failing case was found for it.

@@ -301,6 +301,89 @@ When nothing else waits, the cycle that writes the last beat also offers fill-do
 next cycle. Its D sets ``valid`` and clears ``fill_busy``. Later quads of the line therefore return after
 the head waiter. A read hits the line only after fill-done.
 
+Table indices
+~~~~~~~~~~~~~
+
+The per-entry state of the miss table and of the fill engine is kept in arrays of ``MISS_ENTRIES`` (43)
+elements, while an entry number is 6 bits wide. A read with a number from 43 to 63 passes the end of its
+array, where the simulator gives x and the netlist any value. Synthesis warns about one read in each of 15
+such arrays (*Tools*, section Log excerpts). The table below covers every read of those arrays with a
+variable index, 22 in the logic and one in an assertion, and none of them is used with a number of 43 or
+more.
+
+Most rows rest on three rules:
+
+- A pick (``crummock_cc_pick``) gives the number of a request bit that is set, or 0 when none is, so its
+  result is below 43 in every cycle.
+- A register that holds an entry number is loaded in the same cycle as the valid flag or operation that it
+  belongs to, from a pick, from another such register or from ``axi_rid``. Until then it may hold any
+  value, for example after power-up or a scan shift, but reset clears the valid flags.
+- Every ``axi_arid`` is an entry number, either ``free_entry`` in the D that starts the fill or the pick of
+  the AR candidate. The L2 slice returns each R beat with the ID of an outstanding AR, as AXI4 requires, so
+  ``axi_rid`` is below 43 at every R handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 26 26
+
+   * - arrays (module) and read
+     - index
+     - used only when
+     - below 43 because
+   * - ``has_list``, ``list_tail`` (miss table), read as ``entry_list`` and ``entry_tail`` for the operation
+       in T
+     - ``t_entry``, loaded from ``done_entry`` by a fill-done operation and from ``release_entry`` by a
+       released quad. For other operations it keeps an older value, or after reset an unknown one.
+     - a fill-done operation or a released quad is in T
+     - ``done_entry`` and ``release_entry`` are below 43 whenever they are offered (rows for ``line_of``
+       and the release engine).
+   * - ``has_list``, ``list_tail`` (miss table), for an append in D
+     - ``d_entry``
+     - D fires with ``d_record``
+     - An append takes ``match_entry`` with ``match_hit`` (next row), and a read that waits behind a pin
+       takes ``free_entry``, which is a pick.
+   * - ``entry_state`` (miss table), for a release event
+     - ``d_entry`` of a write, which is ``match_entry`` from T
+     - D fires a write with ``d_release_event``, which T sets only together with ``match_hit``
+     - ``match_entry`` is then the entry that D allocates in the same cycle, or the one valid entry of the
+       line. A line never has two valid entries, because a read allocates an entry only when it finds no
+       match, and the match covers the entry that D allocates.
+   * - ``list_head`` (miss table), for the slot that is freed when a record is taken, and ``has_list`` in
+       the assertion ``consume_from_list``
+     - ``d_entry`` of a released quad, which is ``release_entry``
+     - D takes a released quad (``d_consume``)
+     - ``release_entry`` is ``engine_entry`` (next row).
+   * - ``entry_line``, ``list_head`` (miss table), loaded into the release engine, and ``list_tail`` as
+       ``engine_tail``
+     - ``release_pick``, and ``engine_entry`` for ``engine_tail``
+     - ``release_pick`` in every cycle, ``engine_tail`` while the engine is active
+     - ``release_pick`` is a pick, and ``engine_entry`` is loaded from it while the engine is idle.
+   * - ``entry_set``, ``entry_way``, ``entry_next_row``, ``entry_bank``, ``first_beat`` (fill), for the
+       bank address and the critical flag of a buffered beat
+     - ``buffer_entry``, the ``axi_rid`` of the beat in each place of the fill buffer, which has no reset
+     - the place holds a beat. The lookup runs for both places in every cycle, but the bank request, the
+       victim-row check and the copy engine's bank hint take a place only with ``buffer_valid``.
+     - ``buffer_entry`` is loaded at the R handshake that sets ``buffer_valid``.
+   * - ``entry_slot``, ``forward_done``, ``fill_error`` (fill), when a beat is written into its bank
+     - ``head_entry``, the ``buffer_entry`` of the head place
+     - ``beat_grant``
+     - A grant needs a beat in the head place.
+   * - ``line_of``, ``entry_way``, ``fill_error`` (fill), for the fill-done offer
+     - ``done_entry``
+     - the offer is valid (``done_valid``) and S takes it
+     - ``done_entry`` is loaded with ``done_valid``, from the fill-done pick or, for an offer made at the
+       last beat, from ``head_entry`` at its grant.
+   * - ``entry_row``, ``line_of`` (fill), for the AR candidate
+     - ``ar_pick``
+     - the candidate register is empty
+     - ``ar_pick`` is a pick.
+
+The AXI4 rule on R IDs is the only assumption outside the block. An L2 slice that returned an ID of 43 or
+more would have its beat written to a set and way read past the end, where the netlist and the RTL can
+differ. The testbench's L2 model fails a run on an ``axi_arid`` of ``MISS_ENTRIES`` or more. Because no
+value read past the end is used, the equivalence checks may take an x of the RTL as either value. The table
+rests on a reading of the RTL and has not been proved formally.
+
 Eviction and write-back
 -----------------------
 
