@@ -93,6 +93,49 @@ check-own:
 	echo "check-own: passed:$${passed:- none}; failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
+# the bench with the rtl's assertions on, every run of design.json from one build
+
+ASSERTIONS ?= $(CHECKS)/assertions
+ASSERTION_RTL ?= rtl
+ASSERTION_JOBS ?= 4
+ASSERTION_TIMEOUT ?= 600
+ASSERTION_RUN_TIMEOUT ?= 120
+
+.PHONY: assertions assertions-bad
+
+assertions: $(MODELS)/asap7_cells.v
+	python3 checks/bench_assertions.py prepare --design $(CHECK_DESIGN) --rtl $(ASSERTION_RTL) --models $(MODELS) \
+		--out $(ASSERTIONS)
+	. $(ASSERTIONS)/bench.sh; status=0; started=$$(date +%s); \
+	timeout $(ASSERTION_TIMEOUT) $(call run_rtl_runs,$$top,$$timescale,$(ASSERTIONS)/files.f,$(ASSERTIONS)/runs.txt,$(ASSERTIONS)/simulator,$(ASSERTION_JOBS),$(ASSERTION_RUN_TIMEOUT)) \
+		> $(ASSERTIONS)/simulator.log 2>&1 || status=$$?; \
+	echo $$status > $(ASSERTIONS)/simulator.exit; \
+	echo "assertions: the runs ended after $$(( $$(date +%s) - started )) s with exit status $$status"; \
+	$(call collect_rtl_runs,$(ASSERTIONS)/simulator,$(ASSERTIONS)/runs) >> $(ASSERTIONS)/simulator.log 2>&1 || true
+	$(call run_check,assertions,python3 checks/bench_assertions.py judge --out $(ASSERTIONS) \
+		--limit $(ASSERTION_TIMEOUT) --run-limit $(ASSERTION_RUN_TIMEOUT),$(ASSERTIONS)/judge.log)
+
+# the same runs on a copy of the rtl with one invariant inverted, which must fail on that assertion
+
+ASSERTIONS_BAD := $(CHECKS)/assertions_bad
+BAD_ASSERTION ?= new_entry_was_free
+BAD_ASSERTION_PATCH ?= tests/inverted_assertion.patch
+
+assertions-bad: assertions
+	rm -rf $(ASSERTIONS_BAD) && mkdir -p $(ASSERTIONS_BAD)
+	cp -r rtl $(ASSERTIONS_BAD)/rtl
+	patch --forward --silent -p1 -d $(ASSERTIONS_BAD) < $(BAD_ASSERTION_PATCH) \
+		|| { echo "FAIL assertions-bad: $(BAD_ASSERTION_PATCH) does not apply to rtl/"; exit 1; }
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) assertions ASSERTION_RTL=$(ASSERTIONS_BAD)/rtl \
+		ASSERTIONS=$(ASSERTIONS_BAD)/results > $(ASSERTIONS_BAD)/make.log 2>&1 || status=$$?; \
+	caught=$$(grep -c '^FAIL assertions: +.*$(BAD_ASSERTION)' $(ASSERTIONS_BAD)/make.log || true); \
+	grep '^FAIL assertions: +' $(ASSERTIONS_BAD)/make.log | head -1 | cut -c1-240 || true; \
+	if [ $$status -eq 0 ]; then \
+		echo "FAIL assertions-bad: the runs passed with $(BAD_ASSERTION) inverted, see $(ASSERTIONS_BAD)/make.log"; exit 1; fi; \
+	if [ $$caught -eq 0 ]; then \
+		echo "FAIL assertions-bad: no run failed on $(BAD_ASSERTION), see $(ASSERTIONS_BAD)/make.log"; exit 1; fi; \
+	echo "PASS assertions-bad: $$caught runs failed on $(BAD_ASSERTION)"
+
 # hand-off read back as chip integration reads it: the abstract placed in a parent on the seven-layer kit
 # with every pin routed to, both timing models in a plain timer, and the netlist, parasitics and standalone
 # constraints timed there against a sign-off run on the same layout
