@@ -19,7 +19,8 @@ run_reference = $(SYNTHESIS_TOOL) ref --top $(DESIGN) --threads $(THREADS) \
 # folder with its inputs one level down.
 run_equivalence = (cd $$(realpath $(1)) && $(EQUIVALENCE_TOOL) --config $(CURDIR)/tools/equivalence.yaml)
 
-tool_versions = for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL) $(SIMULATOR); do $$tool --version; done
+tool_versions = status=0; for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL) $(SIMULATOR); do \
+	$$tool --version || status=1; done; exit $$status
 
 .PHONY: eqcheck
 eqcheck: equivalence
