@@ -79,6 +79,28 @@ check-macro-views:
 	$(call run_check,macro_views,python3 flow/derive_macro_views.py --check --platform $(PLATFORM_DIR) \
 		--out $(CHECK_MACRO_VIEWS) --macros $(MACROS),$(CHECKS)/macro_views.log)
 
+# hold cells of a routed layout, by the endpoints that they pad
+# The layout is read as it is and never rebuilt. POWER_INSTANCES may name the sign-off command's power by
+# instance.
+
+HOLD_DB ?= $(RESULTS)/final.odb
+HOLD_SPEF ?= $(RESULTS)/final.spef
+HOLD_SDC ?= constraints/$(DESIGN).func.sdc
+HOLD_OUT ?= $(RESULTS)/reports
+POWER_INSTANCES ?=
+
+.PHONY: hold-report hold-report-bad
+
+hold-report:
+	@mkdir -p $(HOLD_OUT)
+	$(call run_check,hold_report,env HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_POWER=$(POWER_INSTANCES) \
+		HOLD_OUT=$(HOLD_OUT) SDC_FILE=$(HOLD_SDC) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" \
+		FLOW_DIR=$(FLOW) $(call run_layout,checks/hold_cells.tcl),$(HOLD_OUT)/hold_cells.log)
+
+hold-report-bad:
+	THREADS=$(THREADS) RESULTS_DIR=$(RESULTS) KIT_DIR=$(KIT) $(if $(POWER_INSTANCES),POWER_INSTANCES=$(POWER_INSTANCES)) \
+		bash tests/hold_report_bad.sh
+
 # all of them, each run even when one before it fails
 
 check-own:
