@@ -93,7 +93,7 @@ pins_inputs := $(RESULTS)/floorplan.odb $(FLOW)/geometry.tcl
 macros_inputs := $(RESULTS)/pins.odb $(FLOW)/geometry.tcl
 grid_inputs := $(RESULTS)/macros.odb $(FLOW)/grid_share.tcl
 scan_inputs := $(RESULTS)/grid.odb
-global_inputs := $(RESULTS)/scan.odb $(SDC) $(FLOW)/libraries.tcl $(FLOW)/stitch.tcl $(FLOW)/trace_chains.tcl $(FLOW)/timing.tcl
+global_inputs := $(RESULTS)/scan.odb $(SDC) $(FLOW)/libraries.tcl $(FLOW)/stitch.tcl $(FLOW)/scan_common.tcl $(FLOW)/trace_chains.tcl $(FLOW)/timing.tcl
 detail_inputs := $(RESULTS)/global.odb $(SDC) $(FLOW)/libraries.tcl $(FLOW)/trace_chains.tcl $(FLOW)/timing.tcl
 
 $(STAGES): %: $(RESULTS)/%.odb

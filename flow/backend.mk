@@ -14,7 +14,8 @@ views: $(RESULTS)/views/$(DESIGN)_slow.lib $(RESULTS)/views/$(DESIGN).lef $(RESU
 
 # clock tree and its repair, global and detailed routing, the eco on the routed design, fill
 
-cts_inputs := $(RESULTS)/detail.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/cts.tcl
+cts_inputs := $(RESULTS)/detail.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/cts.tcl $(FLOW)/restitch.tcl \
+	$(FLOW)/scan_common.tcl $(FLOW)/trace_chains.tcl
 route_inputs := $(RESULTS)/cts.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/route.tcl
 eco_inputs := $(RESULTS)/route.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/eco.tcl
 final_inputs := $(RESULTS)/eco.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/trace_chains.tcl $(FLOW)/fill.tcl

@@ -18,3 +18,11 @@ set scenes {}
 
 # as in synthesis and placement
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*}
+
+# hold cells
+# Hold repair strings up to six BUFx2 on a path where a single delay cell would do, so the library's
+# four hold buffers come off the platform's list of crowded xp cells. Each has one input and one
+# output pin. At FF, with a light load, HB1xp67 takes about 11 ps in 0.058 um2 (a BUFx2 takes 12 ps
+# in 0.073), HB2xp67 17 ps in 0.073, HB3xp67 23 ps in 0.087 and HB4xp67 30 ps in 0.102, the area of
+# a BUFx4.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -68,10 +68,62 @@ while {[llength $pending]} {
 }
 puts "cts: clk has [llength $leaves] register leaves ahead of the clock gates"
 
+# clock tree nets
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# the net one buffer up the tree, or "" at the root or at a clock gate
+proc parent_net {net} {
+    set driver [tree_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        return ""
+    }
+    return [[$driver findITerm A] getNet]
+}
+
+proc up_tree {net levels} {
+    for {set level 0} {$level < $levels} {incr level} {
+        set parent [parent_net $net]
+        if {$parent eq ""} {
+            break
+        }
+        set net $parent
+    }
+    return $net
+}
+
+proc add_clock_buffer {name master source x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
 # macros on the register tree
-# Each macro gets a buffer of its own at its clock pin, driven from the net that feeds the nearest
-# register leaf, so that it is clocked with the registers around it and no register leaf carries its
-# 25 fF a pin. The register files have two clock pins, so theirs is the stronger buffer.
+# Each macro gets a buffer of its own at its clock pin, so that no register leaf carries its 25 fF a
+# pin. The buffer hangs on the net that feeds the nearest register leaf, or higher up the tree for
+# macros clocked ahead of the registers that write them. One level is about 20 ps at FF and 40 ps at
+# SS. The tag and wait-list macros go one level early: their write data come straight from
+# registers, their reads start the slowest paths, and their addresses have about 100 ps of setup to
+# spare at SS. The banks' addresses have about 85 ps, so the banks go about half a level early, from
+# the level above on a weaker buffer. The write-back buffers meet hold at register latency.
+set macro_offsets {
+    *u_tag_pipe.*   1 BUFx16f_ASAP7_75t_L
+    *u_miss_table.* 1 BUFx16f_ASAP7_75t_L
+    *u_banks.*      1 BUFx6f_ASAP7_75t_L
+    *               0 BUFx16f_ASAP7_75t_L
+}
 set count 0
 foreach macro $macros {
     set pins {}
@@ -90,41 +142,109 @@ foreach macro $macros {
             set nearest_distance $distance
         }
     }
-    set master [expr {[llength $pins] > 1 ? "BUFx16f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] macro_clock_buffer_$count]
-    set net [odb::dbNet_create $block macro_clock_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
+    foreach {pattern levels master} $macro_offsets {
+        if {[string match $pattern [$macro getName]]} {
+            break
+        }
+    }
+    set source [up_tree [[$nearest findITerm A] getNet] $levels]
+    set net [add_clock_buffer macro_clock_$count $master $source $pin_x $pin_y]
     foreach iterm $pins {
         $iterm connect $net
     }
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-    $buffer setPlacementStatus PLACED
+    puts "cts: [$macro getName] hangs on [$source getName] through $master"
     incr count
 }
 global_connect
 detailed_placement
 puts "cts: $count macros hung on the register tree"
 
-# both modes with the built tree
+# timing on global routes
+# The repair below and the one at global route work on the same estimate, so that hold fixed here
+# stays fixed there. Global routing takes seconds at this size.
 set ::clock_tree_built 1
 set modes {func shift}
 source $::env(FLOW_DIR)/backend_sdc.tcl
-estimate_parasitics -placement
+set_global_routing_layer_adjustment M2-M7 0.15
+proc route_estimate {} {
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
+}
+route_estimate
+
+# write-data registers clocked late
+# A register that writes a macro through little logic misses the macro's 50 ps hold time, so the
+# registers that launch such paths move one level down the tree, on a buffer of their own behind
+# their leaf. Each keeps 50 ps of setup at SS and 10 ps of hold at FF on its own inputs, which the
+# move costs about 40 and 20 ps.
+set level_fast 20
+set level_slow 40
+set hold_aim 10
+set late_flops [dict create]
+foreach path_end [find_timing_paths -path_delay min -scenes func_fast -slack_max $hold_aim \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set end_pin [$path_end pin]
+    set end_inst [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
+    set start_pin [[lindex [$path_end points] 0] pin]
+    if {![string match fake* [[$end_inst getMaster] getName]] || [llength [get_ports -quiet [get_full_name $start_pin]]]
+        || ![regexp {^(wd_in|wdata_in)} [get_property $end_pin lib_pin_name]]} {
+        continue
+    }
+    set start_inst [sta::sta_to_db_inst [get_cells -of_objects $start_pin]]
+    set d_pin [get_pins [$start_inst getName]/D]
+    if {[string match SDF* [[$start_inst getMaster] getName]]
+        && [get_property $d_pin slack_min] >= $hold_aim + $level_fast
+        && [get_property $d_pin slack_max] >= 50 + $level_slow} {
+        dict set late_flops $start_inst 1
+    }
+}
+
+set late_buffers 0
+set groups [dict create]
+foreach flop [dict keys $late_flops] {
+    set iterm [$flop findITerm CLK]
+    dict lappend groups [[$iterm getNet] getName] $iterm
+}
+dict for {leaf_name iterms} $groups {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x [expr {int($pin_x)}]
+        incr y [expr {int($pin_y)}]
+    }
+    set master [expr {[llength $iterms] > 16 ? "BUFx12f_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
+    set net [add_clock_buffer clock_late_$late_buffers $master [$block findNet $leaf_name] \
+        [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    incr late_buffers
+}
+puts "cts: [dict size $late_flops] write-data registers one level late on $late_buffers buffers"
+global_connect
+detailed_placement
+
+# scan chains in tree order
+source $::env(FLOW_DIR)/scan_common.tcl
+source $::env(FLOW_DIR)/restitch.tcl
+source $::env(FLOW_DIR)/trace_chains.tcl
+
+route_estimate
 set stage cts_tree
 source $::env(FLOW_DIR)/backend_timing.tcl
 
-# repair, setup at SS and hold at FF
-# Hold repair keeps 40 ps of setup slack, because the memory inputs need about 60 ps of padding at FF
-# and the same buffers cost about twice that at SS.
+# repair, setup at SS and hold at FF, on the same margins as at global route
+global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5 -setup_margin 40
+repair_timing -hold -hold_margin $hold_aim -setup_margin 40
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
 
-estimate_parasitics -placement
 set stage cts
 source $::env(FLOW_DIR)/backend_timing.tcl
 

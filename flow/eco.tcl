@@ -20,9 +20,9 @@ proc worst_slack {kind} {
     return $worst
 }
 
-# Hold keeps 5 ps on the extracted routes, since the repair at global route estimated the wires and
-# detailed routing can shorten a path by a few ps.
-set hold_margin 2
+# Hold keeps 7 ps on the extracted routes, the block's own margin for the few ps that a parent's flat
+# timing reads worse than the block alone.
+set hold_margin 7
 set hold [worst_slack min]
 set setup [worst_slack max]
 puts [format "eco: routed design, setup %.1f ps, hold %.1f ps" $setup $hold]

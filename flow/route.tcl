@@ -81,8 +81,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 
-# Hold here is the last repair, and the routed wires took about 5 ps of hold from the port paths that
-# global routing had estimated, so the margin is twice that of the tree stage.
+# The tree stage repaired hold on global routes with the same margin, so this repair only mends what
+# the new routes moved. Detailed routing took about 3 ps from the paths that global routing estimated.
 repair_timing -hold -hold_margin 10 -setup_margin 40
 detailed_placement
 check_placement -verbose

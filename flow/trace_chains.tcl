@@ -23,10 +23,10 @@ proc scan_loads {net inverted} {
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend loads [list flop $inst $inverted]
-        } elseif {[regexp {^(BUF|INV|CKINV)} $master -> kind]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
             set driven [[$inst findITerm Y] getNet]
             if {$driven ne "NULL"} {
-                lappend loads {*}[scan_loads $driven [expr {$kind eq "BUF" ? $inverted : !$inverted}]]
+                lappend loads {*}[scan_loads $driven [expr {$kind in {BUF HB} ? $inverted : !$inverted}]]
             }
         }
     }
