@@ -114,14 +114,14 @@ proc add_clock_buffer {name master source x y} {
 # Each macro gets a buffer of its own at its clock pin, so that no register leaf carries its 25 fF a
 # pin. The buffer hangs on the net that feeds the nearest register leaf, or higher up the tree for
 # macros clocked ahead of the registers that write them. One level is about 20 ps at FF and 40 ps at
-# SS. The tag and wait-list macros go one level early: their write data come straight from
-# registers, their reads start the slowest paths, and their addresses have about 100 ps of setup to
-# spare at SS. The banks' addresses have about 85 ps, so the banks go about half a level early, from
-# the level above on a weaker buffer. The write-back buffers meet hold at register latency.
+# SS. The tag macros go two levels early: their write data come straight from registers, their
+# reads start slow paths, and their addresses kept 135 ps of setup at SS with one level. The
+# wait-list macro and the banks go one level early, since the bank addresses kept 96 ps with half a
+# level. The write-back buffers meet hold at register latency.
 set macro_offsets {
-    *u_tag_pipe.*   1 BUFx16f_ASAP7_75t_L
+    *u_tag_pipe.*   2 BUFx16f_ASAP7_75t_L
     *u_miss_table.* 1 BUFx16f_ASAP7_75t_L
-    *u_banks.*      1 BUFx6f_ASAP7_75t_L
+    *u_banks.*      1 BUFx12f_ASAP7_75t_L
     *               0 BUFx16f_ASAP7_75t_L
 }
 set count 0
@@ -179,7 +179,7 @@ route_estimate
 # move costs about 40 and 20 ps.
 set level_fast 20
 set level_slow 40
-set hold_aim 10
+set hold_aim 9
 set late_flops [dict create]
 foreach path_end [find_timing_paths -path_delay min -scenes func_fast -slack_max $hold_aim \
                       -group_path_count 100000 -endpoint_path_count 1] {
@@ -236,10 +236,13 @@ set stage cts_tree
 source $::env(FLOW_DIR)/backend_timing.tcl
 
 # repair, setup at SS and hold at FF, on the same margins as at global route
+# Hold repair keeps 65 ps of setup at SS, since its delay cells on the input paths cost about 2.5
+# times at SS what they give at FF, the release keeps 50 ps of setup, and these paths lost 7 ps to
+# the global route of the next stage and 3 ps to detailed routing.
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_aim -setup_margin 40
+repair_timing -hold -hold_margin $hold_aim -setup_margin 65
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -38,7 +38,7 @@ if {$hold < $hold_margin || $setup < 0} {
     }
 
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 20
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 55
     repair_timing -setup
     detailed_placement
 

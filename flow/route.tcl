@@ -82,8 +82,9 @@ repair_design
 repair_timing -setup
 
 # The tree stage repaired hold on global routes with the same margin, so this repair only mends what
-# the new routes moved. Detailed routing took about 3 ps from the paths that global routing estimated.
-repair_timing -hold -hold_margin 10 -setup_margin 40
+# the new routes moved. Detailed routing took about 1 ps from the paths that global routing
+# estimated, and the eco stage mends what falls under 7 ps.
+repair_timing -hold -hold_margin 9 -setup_margin 65
 detailed_placement
 check_placement -verbose
 file delete $reports/route_congestion.rpt

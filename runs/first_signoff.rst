@@ -9,6 +9,10 @@ The clock tree was built in the functional mode with clock wires priced as M5 an
 pins hung on the register tree afterwards. Hold was repaired at FF with the memories' 50 ps hold time
 padded, which took about 9,700 buffers.
 
+*Note of 2026-12-20:* the memories' hold time causes about a third of that padding. The run record *Hold
+repair recovery* gives the classes (scan inputs, macro inputs, and register inputs from the input ports)
+and their causes.
+
 ========================  ===========  ========  ===========  ==================================
 after                     setup SS     TNS       hold FF      note
 ========================  ===========  ========  ===========  ==================================
