@@ -115,14 +115,24 @@ for sdc in args.shift_sdc:
     commands = check_text(sdc)
     print(f"PASS {NAME}: {sdc} holds {commands} SDC commands and nothing else: no source, variable or file path")
 
+# Each corner is timed twice: with the sign-off command's own parasitics, so that only the constraints
+# differ from sign-off, and with the hand-off parasitics, which come from the flow's extraction.
+runs = []
 for corner, sdc in zip(("slow", "fast"), args.sdc):
     commands = check_text(sdc)
     print(f"PASS {NAME}: {sdc} holds {commands} SDC commands and nothing else: no source, variable or file path")
+    process = CORNERS[corner][0]
+    signoff_spef = os.path.join(os.path.dirname(args.signoff), "parasitics", f"{process}.spef")
+    if not os.path.isfile(signoff_spef):
+        fail(f"no sign-off parasitics {signoff_spef}")
+    runs.append((corner, sdc, signoff_spef, "sign-off parasitics", "signoff"))
+    runs.append((corner, sdc, args.spef, "hand-off parasitics", "handoff"))
 
+for corner, sdc, spef, parasitics, tag in runs:
     process, check, side = CORNERS[corner]
-    environment = dict(os.environ, HANDOFF_CORNER=corner, HANDOFF_NETLIST=args.netlist, HANDOFF_SPEF=args.spef,
+    environment = dict(os.environ, HANDOFF_CORNER=corner, HANDOFF_NETLIST=args.netlist, HANDOFF_SPEF=spef,
                        HANDOFF_SDC=sdc, DESIGN=args.design, FLOW_DIR=args.flow)
-    log = f"{args.log}_{corner}.log"
+    log = f"{args.log}_{corner}_{tag}.log"
     try:
         run = subprocess.run(shlex.split(args.timer) + ["checks/handoff_timing.tcl"], env=environment,
                              capture_output=True, text=True, timeout=1200)
@@ -164,11 +174,13 @@ for corner, sdc in zip(("slow", "fast"), args.sdc):
     for clock in sorted(slacks):
         value, where = slacks[clock]
         gap = value - reference[clock]
-        line = (f"{clock} worst {check} slack at {process} {value:.1f} ps (at {where}), sign-off"
-                f" {reference[clock]:.1f} ps, difference {gap:+.1f} ps")
-        if abs(gap) > args.tolerance:
+        line = (f"{clock} worst {check} slack at {process} with the {parasitics} {value:.1f} ps (at {where}),"
+                f" sign-off {reference[clock]:.1f} ps, difference {gap:+.1f} ps")
+        # With the sign-off parasitics the constraints alone differ, and must agree either way. The hand-off
+        # parasitics may time the block slower than sign-off, never faster.
+        if (tag == "signoff" and abs(gap) > args.tolerance) or (tag == "handoff" and gap > args.tolerance):
             fail(f"{line}, over {args.tolerance:g} ps")
         print(f"PASS {NAME}: {line}")
 
-print(f"PASS {NAME}: netlist, parasitics and both constraint files read into a plain timer with check_setup clean,"
+print(f"PASS {NAME}: netlist, both sets of parasitics and both constraint files read into a plain timer with check_setup clean,"
       f" against sign-off run {args.signoff} ({signoff.get('verdict', '?')}) on the same layout and constraints")

@@ -107,6 +107,21 @@ expect unknown_pin check-handoff-timing "unknown_pin.sdc line" HANDOFF_SLOW_SDC=
     > "$work/unmatched_port.sdc"
 expect unmatched_port check-handoff-timing "port 'no_such_port' not found" HANDOFF_FAST_SDC="$work/unmatched_port.sdc"
 expect tight_tolerance check-handoff-timing "over 1 ps" HANDOFF_TOLERANCE_PS=1
+# parasitics: hand-off capacitances halved, which time the block faster than sign-off
+python3 - "$handoff/crummock_cc.spef" "$work/light.spef" <<'EOF'
+import sys
+section = None
+with open(sys.argv[1]) as source, open(sys.argv[2], "w") as target:
+    for line in source:
+        if line.startswith("*"):
+            section = line.split()[0]
+        elif section == "*CAP" and line.strip():
+            fields = line.split()
+            fields[-1] = f"{float(fields[-1]) / 2:.6g}"
+            line = " ".join(fields) + "\n"
+        target.write(line)
+EOF
+expect light_parasitics check-handoff-timing "hand-off parasitics.*over 5 ps" HANDOFF_SPEF="$work/light.spef"
 expect missing_report check-handoff-timing "no file" HANDOFF_SIGNOFF="$work/missing.json"
 expect other_layout check-handoff-timing "did not read" HANDOFF_LAYOUT_DEF="$results/detail.def"
 
