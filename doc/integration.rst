@@ -25,10 +25,11 @@ and on M4 on the east edge (AHB-Lite, clocks, resets and scan), as given in the 
 crummock-cc*, section Pins. The parent must keep M8 and M9 away from the block, since the chip has neither.
 
 The read-back figures in this document come from ``make handoff`` on the routed layout of commit
-``903581b``, with the slacks compared against the whole sign-off run on that layout (run record *Closure
-and release*). Later commits change no input of the layout. ``make handoff-bad`` runs each read-back check
-on inputs that it must refuse, such as a pin buried under the obstruction, a model with the placed area
-and the functional constraints themselves, and all 17 were refused.
+``fad82cf`` (release 1.1), with the slacks compared against the whole sign-off run on that layout (run
+record *Hold repair recovery*). Later commits change no input of the layout. ``make handoff-bad`` runs each
+read-back check on inputs that it must refuse, such as a pin buried under the obstruction, a model with the
+placed area, the functional constraints themselves and hand-off parasitics with their capacitance halved,
+and all 18 were refused.
 
 Layout
 ------
@@ -91,10 +92,10 @@ apart.
 
 The grid takes 13.8% of the M5 tracks, 20.4% of the M6 tracks and 22.5% of the M7 tracks over the core
 (``make check-grid-share``). At these points the sign-off command measures a static drop inside the block
-of 2.23% on VDD and 2.66% on VSS against 3%, on the workload's 52.5 mW, of which 33.2 mW is macro power.
+of 2.25% on VDD and 2.64% on VSS against 3%, on the workload's 51.6 mW, of which 33.2 mW is macro power.
 The macros are taken at the specification's 1.6 mW for each 256x64 macro and 0.9 mW for each two-port
 macro (32.8 mW), and their timing views carry no power of their own (see `Seven-layer kit`_). The figures
-come from the whole sign-off run of the run record *Closure and release*. A parent that adds its own drop
+come from the whole sign-off run of the run record *Hold repair recovery*. A parent that adds its own drop
 must share the 3% with the block.
 
 Clocks and timing models
@@ -104,10 +105,24 @@ Clocks and timing models
 routed block with its extracted parasitics and propagated clocks, each corner in a session of its own, so
 that the fast model has only fast-corner delays. The port budgets of the *Specification of crummock-cc*,
 section Timing budgets, are the budgets that the parent must meet. Inside the block the clock reaches the
-registers of ``clk`` 247 to 286 ps after the pin at SS, and 128 to 154 ps at FF.
+registers of ``clk`` 249 to 321 ps after the pin at SS, with a mean of 265 ps, and 130 to 166 ps at FF, with a
+mean of 140 ps. The memory macros are clocked apart from the registers on purpose (*Specification of
+crummock-cc*, section Clock tree and hold):
+
+=========================  ==============  ==============
+macros                     clock at SS     clock at FF
+=========================  ==============  ==============
+tag (3)                    210 to 217 ps   115 to 116 ps
+banks (16)                 240 to 270 ps   129 to 144 ps
+wait list (1)              279 ps          147 ps
+write-back buffers (4)     280 to 289 ps   150 to 155 ps
+=========================  ==============  ==============
+
+These figures come from the flow's timing of the routed layout. The parent sees them only through the
+models' arcs, which hold the block's clock tree.
 
 The cell area in both models is the die's, 40,878.121 um2, since the parent places the block by its
-outline. The views script sets it after the model is written, in place of the 22,698.509 um2 of placed
+outline. The views script sets it after the model is written, in place of the 22,220.781 um2 of placed
 cells and macros that the model would otherwise carry.
 
 The clock-to-output arcs hold the block's clock tree, whose latency the models give as clock tree paths of
@@ -124,8 +139,8 @@ figure                         ``crummock_cc_slow``    ``crummock_cc_fast``
 cell area                      40,878.121 um2          40,878.121 um2
 outputs, inputs on ``clk``     628, 677                628, 677
 outputs, inputs on ``hclk``    33, 20                  33, 20
-``clk`` to output              306.7 to 441.0 ps       183.7 to 250.1 ps
-``hclk`` to output             163.7 to 346.7 ps       92.3 to 192.4 ps
+``clk`` to output              311.7 to 497.8 ps       187.6 to 290.2 ps
+``hclk`` to output             157.6 to 375.4 ps       89.0 to 204.6 ps
 =============================  ======================  ======================
 
 The other 107 data ports have no arc. They are the inputs that the block does not read and the outputs that
@@ -149,11 +164,11 @@ case analysis        no arc on ``scan_en`` or ``scan_mode``      hold both pins 
 ``rst_n`` bound      a setup arc to ``clk`` that credits the     time ``rst_n`` as an asynchronous input,
                      block's clock latency, and no hold arc      with no hold check to the pin, and bound
                                                                  its own reset path to the pin so that,
-                                                                 with the block's 42 ps to the synchronizer
-                                                                 and 29 ps of setup at SS, it stays within
+                                                                 with the block's 78 ps to the synchronizer
+                                                                 and 28 ps of setup at SS, it stays within
                                                                  1111 ps without latency credit
 ``hresetn`` bound    a setup arc to ``hclk``, no hold arc        the same within 2500 ps, with the block's
-                                                                 27 ps and 25 ps of setup at SS
+                                                                 26 ps and 25 ps of setup at SS
 clock crossings      left out, since they end in ``-to``, as     declare ``clk`` and ``hclk`` asynchronous
                      the log of the views notes. No port arc     for its own paths. The crossings inside
                      crosses between the clocks, since each      the block are closed by the block's own
@@ -186,25 +201,28 @@ The scan shift constraints (``constraints/crummock_cc.shift.sdc``) source the sa
 written out in the same way for each corner. ``make handoff`` checks that they hold SDC commands alone, but
 times the block from the functional files only.
 
-``make handoff`` reads each file into a plain timer with the corner's cell and macro Liberty files, the
-netlist and the SPEF. ``check_setup`` finds no unconstrained endpoint, unclocked register, loop or pin with
-several clocks, and the worst slack of the paths that each clock captures is compared with the sign-off
-command's on the same layout, from the run of ``make signoff`` or the one that ``HANDOFF_SIGNOFF`` names.
-It must agree within 5 ps.
+``make handoff`` reads each file into a plain timer with the corner's cell and macro Liberty files and the
+netlist, once with the sign-off command's own parasitics of the run and once with the hand-off SPEF.
+``check_setup`` finds no unconstrained endpoint, unclocked register, loop or pin with several clocks, and the
+worst slack of the paths that each clock captures is compared with the sign-off command's on the same
+layout, from the run of ``make signoff`` or the one that ``HANDOFF_SIGNOFF`` names. With the sign-off
+parasitics only the constraints differ, and the two must agree within 5 ps either way. With the hand-off
+SPEF the block may time slower than at sign-off, but not more than 5 ps faster.
 
-========  ===========  ==========  ==========  ==========
-clock     check        hand-off    sign-off    difference
-========  ===========  ==========  ==========  ==========
-``clk``   setup at SS  +70.8 ps    +75.0 ps    -4.2 ps
-``hclk``  setup at SS  +842.0 ps   +845.6 ps   -3.6 ps
-``clk``   hold at FF   +7.1 ps     +7.1 ps     0.0 ps
-``hclk``  hold at FF   +10.0 ps    +9.9 ps     +0.1 ps
-========  ===========  ==========  ==========  ==========
+========  ===========  ============  ============  ==========  ==============
+clock     check        sign-off      hand-off      sign-off    differences
+                       parasitics    SPEF          run
+========  ===========  ============  ============  ==========  ==============
+``clk``   setup at SS  +61.2 ps      +58.0 ps      +62.2 ps    -1.0, -4.2 ps
+``hclk``  setup at SS  +813.6 ps     +806.1 ps     +813.6 ps   0.0, -7.5 ps
+``clk``   hold at FF   +8.4 ps       +9.7 ps       +8.4 ps     0.0, +1.3 ps
+``hclk``  hold at FF   +10.1 ps      +10.3 ps      +10.2 ps    -0.1, +0.1 ps
+========  ===========  ============  ============  ==========  ==============
 
-The sign-off command extracts its own parasitics, which made its cells on a path slightly faster than
-with the hand-off SPEF. On the layout of commit ``5d87377`` that gave most of the setup difference, and
-the choice of reference register near the mean gave the rest (1.6 ps). That split was not measured again
-on this layout.
+The flow's extraction, which writes the hand-off SPEF, gives 5 to 8% more capacitance than the sign-off
+command's on the cells of the slowest ``hclk`` path (``AND4x1`` 5.06 against 4.68 fF), and that path of
+seven cells reads 7.5 ps slower. A parent that times the block with the hand-off SPEF is therefore a few ps
+pessimistic on setup and optimistic by up to 1.3 ps on hold, against the block's own hold margin of 8.4 ps.
 
 Scan
 ----

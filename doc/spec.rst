@@ -569,8 +569,10 @@ The block has two modes. In ``func`` the clocks run as given above with ``scan_e
 In ``shift`` both clock ports run at 10,000 ps (100 MHz) with ``scan_en`` and ``scan_mode`` at 1.
 
 All flops are scan flops. The flops are stitched into eight chains by location after placement:
-``scan_in[6:0]`` to ``scan_out[6:0]`` on ``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``hclk``. No chain
-ends on the first flop of a synchronizer. ``scan_out`` is 0 in the RTL. ``scan_en`` is the test enable of
+``scan_in[6:0]`` to ``scan_out[6:0]`` on ``clk`` and ``scan_in[7]`` to ``scan_out[7]`` on ``hclk``. Once the
+clock tree is built, each chain keeps its flops and is put in the tree's order: the flops of one clock leaf
+follow each other, and within each run of six leaves a later leaf shifts into an earlier one, so that shift
+paths need no hold padding. No chain ends on the first flop of a synchronizer. ``scan_out`` is 0 in the RTL. ``scan_en`` is the test enable of
 each clock gate, so gated registers shift as well. ``scan_mode`` makes each reset synchronizer pass its pin
 straight through, so the resets are controlled from the pins during test.
 
@@ -776,6 +778,37 @@ their clock-to-output of 218 ps and setup of 50 ps are taken with 10% derate, 24
 a bank or tag macro to a register therefore has about 780 ps left for logic, wire and setup, which holds the
 way select and merge of B and the tag compare, bypass and order check of T. The miss-table match of T (a
 33-bit compare against all entries and a priority pick) starts from registers and has the whole cycle.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The tree of ``clk`` is built for the registers. Each memory macro then gets a clock buffer of its own,
+hung on the tree above the register leaves near it, so that it is clocked ahead of the registers that write
+it. A macro input has a hold time of 50 ps against a register's clock-to-output of about 34 ps at FF, and the
+macro's early clock pays the difference out of the setup slack of its inputs, while its reads gain the same.
+The groups and their clock at SS, against the registers' mean of 265 ps, are:
+
+==============================  =======================  ==========  ====================================
+macros                          buffer hung              clock at    setup left at SS
+                                                         SS (ps)
+==============================  =======================  ==========  ====================================
+tag                             two levels up            210 to 217  addresses 105 ps, reads out 102 ps
+banks                           one level up             240 to 270  addresses 66 ps
+wait list                       one level up             279         addresses 213 ps
+write-back buffers              at the leaves' net       280 to 289  no padding of their own
+==============================  =======================  ==========  ====================================
+
+A level of the tree is about 20 ps at FF and 40 ps at SS, but a macro's buffer drives its 25 fF clock pin
+about as slowly as a leaf drives its registers, so a macro hung one level up lands near the registers' mean.
+Registers that write a macro through little logic are clocked one level late where their own inputs allow
+it. The figures are those of the release 1.1 layout.
+
+An input arrives at the mean clock arrival with no minimum delay, while the register that captures it is
+timed with the late derate on its whole clock path. The input registers therefore keep hold padding of
+about 10 to 30 ps at FF, placed by the repair. Hold is repaired at FF on estimates from global routes, to
+9 ps at the clock tree and at global routing, and after detailed routing to 7 ps, the margin that a
+parent's flat timing needs over the block alone. Hold repair keeps 65 ps of setup at SS, because its delay
+cells cost about 2.5 times at SS what they give at FF.
 
 Power grid
 ----------

@@ -18,6 +18,18 @@ run                        commit    stage         WNS        TNS       hold    
                                      part
 `closure_release`_         903581b   sign-off      +75.0      0         +7.1    0         0      22,699
 (release, same record)     5139a81   sign-off      +75.0      0         +7.1    0         0      22,699
+`hold_recovery`_ trials:
+input regs two levels up   (copy)    clock tree    -1.5       -1.5      -62.9   n/a       n/a    n/a
+scan order, estimate       (copy)    clock tree    +53.5      0         +10.6   n/a       n/a    n/a
+input regs on leaf nets    (copy)    clock tree    +41.3      0         +10.0   n/a       n/a    n/a
+banks half level, HB       (copy)    route         +55.5      0         +9.8    0         0      n/a
+input regs own subtree     (copy)    clock tree    +56.8      0         +10.6   n/a       n/a    n/a
+banks half level, commit   7fb48eb   route         +60.0      0         +9.5    0         0      n/a
+banks and tags early       (copy)    route         +40.4      0         +9.6    0         0      n/a
+setup margin 55            (copy)    route         +42.9      0         +10.0   0         0      n/a
+setup margin 65            fad82cf   route         +52.8      0         +9.7    0         0      n/a
+tags one level             (copy)    route         +60.6      0         +9.7    0         0      n/a
+`hold_recovery`_           fad82cf   sign-off      +62.2      0         +8.4    0         0      22,221
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48
@@ -26,6 +38,11 @@ The feed-point run was made on a working copy on top of commit ``5d87377``, with
 routing and timing checks of the sign-off command only. Its area is summed from the cells of the final DEF,
 without fill and tap cells, and the macros.
 
+The trials of the hold repair recovery ran on working copies between commits ``e5e62f6`` and ``fad82cf``,
+from the same detailed placement. The tree stage's rows give its timing after repair on global-route
+estimates (the first row before repair, since it was stopped there), the route rows the timing after
+detailed routing, all by the flow's own timing. Their hold cells are in the run record.
+
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _placement_43_entries: placement_43_entries.rst
@@ -33,3 +50,4 @@ without fill and tap cells, and the macros.
 .. _second_signoff: second_signoff.rst
 .. _grid_feed_points: grid_feed_points.rst
 .. _closure_release: closure_release.rst
+.. _hold_recovery: hold_recovery.rst
