@@ -24,9 +24,10 @@ The die is 255.744 x 159.840 um. Signal pins are on M5 on the north (shader port
 and on M4 on the east edge (AHB-Lite, clocks, resets and scan), as given in the *Specification of
 crummock-cc*, section Pins. The parent must keep M8 and M9 away from the block, since the chip has neither.
 
-The read-back figures in this document come from ``make handoff`` on the routed layout of commit
-``fad82cf`` (release 1.1), with the slacks compared against the whole sign-off run on that layout (run
-record *Hold repair recovery*). Later commits change no input of the layout. ``make handoff-bad`` runs each
+The read-back figures in this document come from ``make handoff`` on the routed layout of release 1.1, in
+the whole run on commit ``fad82cf`` and again in the release run on ``02fa450``, with the slacks compared
+against the sign-off command's in the same run (run record *Hold repair recovery*). Both runs gave the same
+layout and figures. ``make handoff-bad`` runs each
 read-back check on inputs that it must refuse, such as a pin buried under the obstruction, a model with the
 placed area, the functional constraints themselves and hand-off parasitics with their capacitance halved,
 and all 18 were refused.

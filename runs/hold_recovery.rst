@@ -243,6 +243,26 @@ slices, the read queue) and short pipeline paths between clock-gated groups (``t
 their clock only down to the gates. The target of 3,000 hold cells is missed; the input registers, whose
 clock could not be brought forward in six tries, limit it.
 
+Release run
+-----------
+
+Release 1.1 was made from commit ``02fa450``: a fresh clone into an empty build folder, then ``make signoff
+THREADS=6 SIGNOFF_FLAGS=--release``, which built the kit, synthesis and every layout stage, the GDS and the
+views, ran the sign-off command under the release bars, the project's own checks and the hand-off read-back.
+It took 49 minutes. The final DEF is byte for byte that of the whole run on ``fad82cf``.
+
+::
+
+    SIGNOFF PASS crummock_cc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  record       28 of 28 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 2101 s
+    PASS  faults       5 of 5 items passed, 132 s
+    check-own: passed: check-scan check-fourstate check-slvt check-grid-share check-gds-layers check-macro-views; failed: none
+    handoff: passed: check-gds-layers check-handoff-lef check-handoff-models check-handoff-timing; failed: none
+
+Its figures equal those of the whole run in every row of the table above, and ``make hold-report`` on its
+build folder gave the same 4,424 hold cells and 0.765 mW.
+
 Not checked
 -----------
 

@@ -30,6 +30,7 @@ setup margin 55            (copy)    route         +42.9      0         +10.0   
 setup margin 65            fad82cf   route         +52.8      0         +9.7    0         0      n/a
 tags one level             (copy)    route         +60.6      0         +9.7    0         0      n/a
 `hold_recovery`_           fad82cf   sign-off      +62.2      0         +8.4    0         0      22,221
+(release, same record)     02fa450   sign-off      +62.2      0         +8.4    0         0      22,221
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48
