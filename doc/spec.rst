@@ -743,6 +743,75 @@ Of the north pins, 136 belong to each slice (64 of ``sh_wr_data``, 8 of ``sh_wr_
 of ``axi_wdata`` and 8 of ``axi_wstrb``) and 146 to the spine. A slice's 136 pins on every second track take
 13 um of its 45.36 um column.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells, so that a fault found after the base layers are made can be mended in the
+metal and via layers alone. They stand in groups of the same mix, and each group fills two adjacent rows:
+
+============  =============  =====  ==========================================================
+kind          cell           count  use in a fix
+============  =============  =====  ==========================================================
+``flop``      ``SDFHx1``     2      a register or two, of the type and timing of the block's
+                                    registers (output ``QN`` only)
+``inv``       ``INVx1``      2      polarity of a term, and the select of a 2:1 mux
+``nand2``     ``NAND2xp5``   2      gating and decoding of control terms
+``nor2``      ``NOR2xp33``   2      gating and decoding of control terms
+``aoi22``     ``AOI22xp5``   1      an and-or of two terms in one cell
+``oai22``     ``OAI22xp5``   1      an or-and of two terms in one cell
+``ao22``      ``AO22x1``     1      with an inverter, a 2:1 mux of a data bit, since the
+                                    library has no mux cell
+``xor2``      ``XOR2xp5``    1      a compare or parity bit, or a conditional inversion
+``buf2``      ``BUFx2``      1      a longer wire or a second load
+``buf4``      ``BUFx4f``     1      a longer wire or a heavier load
+``tie``       ``TIELOx1``    2      one for each row, holding that row's inputs low
+============  =============  =====  ==========================================================
+
+A group holds 16 cells in rows of 3.35 um and 3.19 um, 1.76 um2 in all. A fix of control logic usually needs
+a gate or two and sometimes a register near the logic it changes, and this mix gives one such fix per group
+with a buffer left for the wire to a distant net.
+
+The groups are placed and fixed before global placement, so that placement works around them. Their sites
+are taken from a lattice and each is moved to the nearest pair of free rows. Across the bands north and south
+of the macros the lattice has a pitch of 30 um in x, with one level in the north band and two in the south
+area. In the rows of macros the only cell area lies in the channels of the bank columns, the spine and the
+east strip, and there a group stands at three heights on each channel's centre line, on the spine at a third
+and two thirds of its width, and in the middle of the east strip. A channel carries the read and write buses
+of its banks, which leave the macro pins on both edges. A group on its centre line keeps 2.7 um of rows free
+on either side, and takes 1.8 um2 of the channel's 750 um2 of rows. There are 48 groups, ``spare_g00`` to
+``spare_g47`` from north to south and west to east. Every free site of the core then lies within 29.4 um of
+a group's centre, counted as the distance in x plus the distance in y, and the floorplan check holds every
+register of the placed design within 30 um.
+
+Each row of a group has its own tie cell, which holds every input of that row low, and every output is left
+open. The flops are held with ``CLK``, ``D``, ``SI`` and ``SE`` low, so they add no clock load and are on
+no scan chain. A cell is named ``spare_gNN_KIND_K``, for example ``spare_g07_nand2_1``, and the tie net of a
+row takes the name of its tie cell. A fix gives a spare flop its clock by moving ``CLK`` from the tie net to
+the nearest leaf net of the tree of ``clk``, which adds about 0.6 fF to that leaf. The registers have no
+asynchronous reset, so a spare flop is reset through a spare gate in front of ``D`` that takes the core's
+synchronized reset (an AND term made from a ``nor2`` and an ``inv``, for example).
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+After routing the fill stage places the library's decap cells in the gaps of the rows ahead of the plain
+fill cells, largest first. Gaps within 10 um of a leaf buffer of the clock tree take decap first, then the
+gaps among the registers of the units with the most power for their cell area in the workload run, and then
+all the others. Fill cells take only the gaps narrower than the smallest decap cell.
+
+The library gives no capacitance for its decap cells, so it is estimated from their gate area. The kit's
+netlists give each unit of drive one n and one p device of three fins, 20 nm long. The kit's transistor
+model gives an equivalent oxide thickness of 1 nm, a fin height of 32 nm and a fin width of 6.5 nm. A fin
+then has 70.5 nm x 20 nm of gate over 34.5 fF/um2, which is 0.049 fF, and ``DECAPx1`` has about 0.29 fF and
+``DECAPx10`` about 2.9 fF (about 9 fF/um2). Overlap and fringe capacitance and the voltage dependence of
+the gate are left out, so these figures are estimates.
+
+At TT the sign-off run of release 1.1 draws 51.6 mW at 0.7 V and 900 MHz, which is a charge of 51.6 mW /
+(0.7 V x 900 MHz) = 81.9 pC in each core cycle. To hold the supply within 5% (35 mV) while one cycle's
+charge is drawn from local capacitance alone, 81.9 pC / 35 mV = 2.34 nF would be needed. The free rows can
+hold only a small part of this (about 100 pF), so every gap that takes a decap cell gets one, and the rest
+of the charge must come from the intrinsic capacitance of the idle circuit, the grid and the package.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
