@@ -42,11 +42,18 @@ def prepare(args):
     for run in runs:
         if not isinstance(run, str) or not run.strip() or "\n" in run:
             fail(f"run {run!r} is not one line of plusargs")
+    runs = [run.strip() for run in runs]
+    only = [run.strip() for run in args.only]
+    if only:
+        missing = [run for run in only if run not in runs]
+        if missing:
+            fail(f"{args.design} has no run {missing[0]!r}")
+        runs = [run for run in runs if run in only]
 
     # the rtl from another folder where one is given, so that a changed copy can be run
     rtl_files = [os.path.join(args.rtl, os.path.basename(path)) if os.path.dirname(path) == "rtl" else path
                  for path in rtl_files]
-    sources = [os.path.join(args.models, name) for name in MODELS] + list(VIEWS) + rtl_files + bench_files
+    sources = [os.path.join(args.models, name) for name in MODELS] + list(VIEWS) + rtl_files + args.bind + bench_files
     for path in sources:
         if not os.path.isfile(path):
             fail(f"no file {path}")
@@ -57,10 +64,11 @@ def prepare(args):
         out.write("".join(f"+incdir+{path}\n" for path in includes))
         out.write("".join(f"{path}\n" for path in sources))
     with open(os.path.join(args.out, "runs.txt"), "w") as out:
-        out.write("".join(f"{run.strip()}\n" for run in runs))
+        out.write("".join(f"{run}\n" for run in runs))
     with open(os.path.join(args.out, "bench.sh"), "w") as out:
         out.write(f"top={top}\ntimescale={timescale}\n")
-    print(f"{NAME}: {len(runs)} runs of {top} on {len(rtl_files)} rtl files from {args.rtl}")
+    bound = f", with {' '.join(args.bind)} bound in" if args.bind else ""
+    print(f"{NAME}: {len(runs)} runs of {top} on {len(rtl_files)} rtl files from {args.rtl}{bound}")
 
 
 def first_error(lines):
@@ -142,6 +150,8 @@ prepare_parser = commands.add_parser("prepare", help="argument file, runs and be
 prepare_parser.add_argument("--design", default="design.json")
 prepare_parser.add_argument("--rtl", default="rtl", help="folder that takes the place of rtl/")
 prepare_parser.add_argument("--models", required=True, help="folder of the generated cell and memory models")
+prepare_parser.add_argument("--bind", action="append", default=[], help="checker file that binds into the rtl")
+prepare_parser.add_argument("--only", action="append", default=[], help="one line of plusargs of design.json to run")
 prepare_parser.add_argument("--out", required=True)
 judge_parser = commands.add_parser("judge", help="one verdict a run from its exit status and its log")
 judge_parser.add_argument("--out", required=True)

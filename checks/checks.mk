@@ -115,19 +115,22 @@ check-own:
 	echo "check-own: passed:$${passed:- none}; failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
-# the bench with the rtl's assertions on, every run of design.json from one build
+# the bench with the rtl's assertions on, and the table-index assertions bound into the core, every run of
+# design.json from one build
 
 ASSERTIONS ?= $(CHECKS)/assertions
 ASSERTION_RTL ?= rtl
+ASSERTION_BINDS ?= tests/crummock_cc_table_index.sv
+ASSERTION_ONLY ?=
 ASSERTION_JOBS ?= 4
 ASSERTION_TIMEOUT ?= 600
 ASSERTION_RUN_TIMEOUT ?= 120
 
-.PHONY: assertions assertions-bad
+.PHONY: assertions assertions-bad table-index-bad
 
 assertions: $(MODELS)/asap7_cells.v
 	python3 checks/bench_assertions.py prepare --design $(CHECK_DESIGN) --rtl $(ASSERTION_RTL) --models $(MODELS) \
-		--out $(ASSERTIONS)
+		$(addprefix --bind ,$(ASSERTION_BINDS)) $(if $(ASSERTION_ONLY),--only '$(ASSERTION_ONLY)') --out $(ASSERTIONS)
 	. $(ASSERTIONS)/bench.sh; status=0; started=$$(date +%s); \
 	timeout $(ASSERTION_TIMEOUT) $(call run_rtl_runs,$$top,$$timescale,$(ASSERTIONS)/files.f,$(ASSERTIONS)/runs.txt,$(ASSERTIONS)/simulator,$(ASSERTION_JOBS),$(ASSERTION_RUN_TIMEOUT)) \
 		> $(ASSERTIONS)/simulator.log 2>&1 || status=$$?; \
@@ -137,26 +140,39 @@ assertions: $(MODELS)/asap7_cells.v
 	$(call run_check,assertions,python3 checks/bench_assertions.py judge --out $(ASSERTIONS) \
 		--limit $(ASSERTION_TIMEOUT) --run-limit $(ASSERTION_RUN_TIMEOUT),$(ASSERTIONS)/judge.log)
 
-# the same runs on a copy of the rtl with one invariant inverted, which must fail on that assertion
+# the runs on a patched copy of the rtl, which must fail on one named assertion: $(1) patch, $(2) assertion,
+# $(3) folder, $(4) one line of plusargs to run alone, or empty for every run
+define bad_assertion_runs
+	rm -rf $(3) && mkdir -p $(3)
+	cp -r rtl $(3)/rtl
+	patch --forward --silent -p1 -d $(3) < $(1) \
+		|| { echo "FAIL $@: $(1) does not apply to rtl/"; exit 1; }
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) assertions ASSERTION_RTL=$(3)/rtl \
+		ASSERTIONS=$(3)/results ASSERTION_ONLY='$(4)' > $(3)/make.log 2>&1 || status=$$?; \
+	caught=$$(grep -c '^FAIL assertions: +.*$(2)' $(3)/make.log || true); \
+	grep '^FAIL assertions: +' $(3)/make.log | head -1 | cut -c1-240 || true; \
+	if [ $$status -eq 0 ]; then \
+		echo "FAIL $@: the runs passed with $(1) applied, see $(3)/make.log"; exit 1; fi; \
+	if [ $$caught -eq 0 ]; then \
+		echo "FAIL $@: no run failed on $(2), see $(3)/make.log"; exit 1; fi; \
+	echo "PASS $@: $$caught runs failed on $(2)"
+endef
+
+# one invariant of the miss table inverted
 
 ASSERTIONS_BAD := $(CHECKS)/assertions_bad
 BAD_ASSERTION ?= new_entry_was_free
 BAD_ASSERTION_PATCH ?= tests/inverted_assertion.patch
 
 assertions-bad: assertions
-	rm -rf $(ASSERTIONS_BAD) && mkdir -p $(ASSERTIONS_BAD)
-	cp -r rtl $(ASSERTIONS_BAD)/rtl
-	patch --forward --silent -p1 -d $(ASSERTIONS_BAD) < $(BAD_ASSERTION_PATCH) \
-		|| { echo "FAIL assertions-bad: $(BAD_ASSERTION_PATCH) does not apply to rtl/"; exit 1; }
-	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) assertions ASSERTION_RTL=$(ASSERTIONS_BAD)/rtl \
-		ASSERTIONS=$(ASSERTIONS_BAD)/results > $(ASSERTIONS_BAD)/make.log 2>&1 || status=$$?; \
-	caught=$$(grep -c '^FAIL assertions: +.*$(BAD_ASSERTION)' $(ASSERTIONS_BAD)/make.log || true); \
-	grep '^FAIL assertions: +' $(ASSERTIONS_BAD)/make.log | head -1 | cut -c1-240 || true; \
-	if [ $$status -eq 0 ]; then \
-		echo "FAIL assertions-bad: the runs passed with $(BAD_ASSERTION) inverted, see $(ASSERTIONS_BAD)/make.log"; exit 1; fi; \
-	if [ $$caught -eq 0 ]; then \
-		echo "FAIL assertions-bad: no run failed on $(BAD_ASSERTION), see $(ASSERTIONS_BAD)/make.log"; exit 1; fi; \
-	echo "PASS assertions-bad: $$caught runs failed on $(BAD_ASSERTION)"
+	$(call bad_assertion_runs,$(BAD_ASSERTION_PATCH),$(BAD_ASSERTION),$(ASSERTIONS_BAD))
+
+# an AR pick that gives MISS_ENTRIES while no fill waits, so the empty candidate register loads from past the
+# end of its tables
+# One short run is enough, because the index passes the end in the first cycles of every run.
+
+table-index-bad: assertions
+	$(call bad_assertion_runs,tests/table_index_past_end.patch,ar_candidate_index,$(CHECKS)/table_index_bad,+test=hits)
 
 # hand-off read back as chip integration reads it: the abstract placed in a parent on the seven-layer kit
 # with every pin routed to, both timing models in a plain timer, and the netlist, parasitics and standalone

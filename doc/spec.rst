@@ -324,12 +324,13 @@ Most rows rest on three rules:
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 22 26 26
+   :widths: 24 20 22 22 12
 
    * - arrays (module) and read
      - index
      - used only when
      - below 43 because
+     - assertion
    * - ``has_list``, ``list_tail`` (miss table), read as ``entry_list`` and ``entry_tail`` for the operation
        in T
      - ``t_entry``, loaded from ``done_entry`` by a fill-done operation and from ``release_entry`` by a
@@ -337,52 +338,82 @@ Most rows rest on three rules:
      - a fill-done operation or a released quad is in T
      - ``done_entry`` and ``release_entry`` are below 43 whenever they are offered (rows for ``line_of``
        and the release engine).
+     - ``t_entry_index``
    * - ``has_list``, ``list_tail`` (miss table), for an append in D
      - ``d_entry``
      - D fires with ``d_record``
      - An append takes ``match_entry`` with ``match_hit`` (next row), and a read that waits behind a pin
        takes ``free_entry``, which is a pick.
+     - ``append_index``
    * - ``entry_state`` (miss table), for a release event
      - ``d_entry`` of a write, which is ``match_entry`` from T
      - D fires a write with ``d_release_event``, which T sets only together with ``match_hit``
      - ``match_entry`` is then the entry that D allocates in the same cycle, or the one valid entry of the
        line. A line never has two valid entries, because a read allocates an entry only when it finds no
        match, and the match covers the entry that D allocates.
+     - ``release_event_index``
    * - ``list_head`` (miss table), for the slot that is freed when a record is taken, and ``has_list`` in
        the assertion ``consume_from_list``
      - ``d_entry`` of a released quad, which is ``release_entry``
      - D takes a released quad (``d_consume``)
      - ``release_entry`` is ``engine_entry`` (next row).
+     - ``consume_index``
    * - ``entry_line``, ``list_head`` (miss table), loaded into the release engine, and ``list_tail`` as
        ``engine_tail``
      - ``release_pick``, and ``engine_entry`` for ``engine_tail``
      - ``release_pick`` in every cycle, ``engine_tail`` while the engine is active
      - ``release_pick`` is a pick, and ``engine_entry`` is loaded from it while the engine is idle.
+     - ``release_pick_index``, ``engine_tail_index``
    * - ``entry_set``, ``entry_way``, ``entry_next_row``, ``entry_bank``, ``first_beat`` (fill), for the
        bank address and the critical flag of a buffered beat
      - ``buffer_entry``, the ``axi_rid`` of the beat in each place of the fill buffer, which has no reset
      - the place holds a beat. The lookup runs for both places in every cycle, but the bank request, the
        victim-row check and the copy engine's bank hint take a place only with ``buffer_valid``.
      - ``buffer_entry`` is loaded at the R handshake that sets ``buffer_valid``.
+     - ``buffered_beat_index``
    * - ``entry_slot``, ``forward_done``, ``fill_error`` (fill), when a beat is written into its bank
      - ``head_entry``, the ``buffer_entry`` of the head place
      - ``beat_grant``
      - A grant needs a beat in the head place.
+     - ``beat_write_index``
    * - ``line_of``, ``entry_way``, ``fill_error`` (fill), for the fill-done offer
      - ``done_entry``
      - the offer is valid (``done_valid``) and S takes it
      - ``done_entry`` is loaded with ``done_valid``, from the fill-done pick or, for an offer made at the
        last beat, from ``head_entry`` at its grant.
+     - ``done_offer_index``
    * - ``entry_row``, ``line_of`` (fill), for the AR candidate
      - ``ar_pick``
      - the candidate register is empty
      - ``ar_pick`` is a pick.
+     - ``ar_candidate_index``
 
 The AXI4 rule on R IDs is the only assumption outside the block. An L2 slice that returned an ID of 43 or
 more would have its beat written to a set and way read past the end, where the netlist and the RTL can
 differ. The testbench's L2 model fails a run on an ``axi_arid`` of ``MISS_ENTRIES`` or more. Because no
-value read past the end is used, the equivalence checks may take an x of the RTL as either value. The table
-rests on a reading of the RTL and has not been proved formally.
+value read past the end is used, the equivalence checks may take an x of the RTL as either value.
+
+Each row is checked in simulation by the testbench's table-index assertions, named in the last column. They
+are bound into ``crummock_cc_core`` only in the build of the bench with the RTL's assertions on
+(``make assertions``), so the RTL, synthesis and the sign-off command's bench do not contain them. An
+assertion fails in a cycle in which the condition of its row holds and the index is ``MISS_ENTRIES`` or
+more, or unknown. For the fill buffer, each place is checked while it holds a beat. Like the RTL's own
+assertions, they are off while ``rst_n`` is low and while the synchronized core reset is asserted. Every run
+of that build ends with one line for each assertion that gives the cycles in which its condition held, the
+highest index seen and the number of failures. A copy of the RTL whose AR pick gives 43 while no fill waits
+passes the bench but fails ``ar_candidate_index`` in the first cycles after reset (``make table-index-bad``,
+which runs ``+test=hits``).
+
+In the twelve runs of ``make assertions`` on the RTL of release 1.1, no assertion failed, and each condition
+held in between 1,648 cycles (``release_event_index``) and 119,327 cycles (``release_pick_index``). The
+highest index seen was 42 for ``t_entry_index``, ``buffered_beat_index``, ``beat_write_index`` and
+``done_offer_index``, 41 for ``release_event_index`` and 40 for ``ar_candidate_index``. No run held a wait
+list on an entry above 28, so ``append_index``, ``consume_index``, ``release_pick_index`` and
+``engine_tail_index`` saw no index above 28.
+
+The table rests on a reading of the RTL. The assertions check its conditions only in the cycles that the
+runs reach, and they do not check that a value read outside its condition is unused. None of it has been
+proved formally.
 
 Eviction and write-back
 -----------------------
