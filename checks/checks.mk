@@ -174,6 +174,55 @@ assertions-bad: assertions
 table-index-bad: assertions
 	$(call bad_assertion_runs,tests/table_index_past_end.patch,ar_candidate_index,$(CHECKS)/table_index_bad,+test=hits)
 
+# rst_n low at one and at two rising edges of clk, a listed miss of the rtl until its fix, and at three edges
+# as the control. The target passes while the short pulses still let transfers cross the reset, and fails once
+# they do not, so that the fix turns it.
+
+RESET_PULSE ?= $(CHECKS)/reset_pulse
+RESET_PULSE_RTL ?= rtl
+RESET_PULSE_JOBS ?= 3
+RESET_PULSE_TIMEOUT ?= 300
+RESET_PULSE_RUN_TIMEOUT ?= 120
+
+.PHONY: reset-pulse reset-pulse-bad
+
+reset-pulse: $(MODELS)/asap7_cells.v
+	python3 tests/reset_pulse.py prepare --design $(CHECK_DESIGN) --rtl $(RESET_PULSE_RTL) --models $(MODELS) \
+		--out $(RESET_PULSE)
+	@status=0; started=$$(date +%s); \
+	timeout $(RESET_PULSE_TIMEOUT) $(call run_rtl_runs,crummock_cc_reset_pulse_tb,1ns/1ps,$(RESET_PULSE)/files.f,$(RESET_PULSE)/runs.txt,$(RESET_PULSE)/simulator,$(RESET_PULSE_JOBS),$(RESET_PULSE_RUN_TIMEOUT)) \
+		> $(RESET_PULSE)/simulator.log 2>&1 || status=$$?; \
+	echo $$status > $(RESET_PULSE)/simulator.exit; \
+	echo "reset-pulse: the runs ended after $$(( $$(date +%s) - started )) s with exit status $$status"; \
+	$(call collect_rtl_runs,$(RESET_PULSE)/simulator,$(RESET_PULSE)/runs) >> $(RESET_PULSE)/simulator.log 2>&1 || true
+	@status=0; timeout 60 python3 tests/reset_pulse.py judge --out $(RESET_PULSE) --rtl $(RESET_PULSE_RTL) > $(RESET_PULSE)/judge.log 2>&1 \
+		|| status=$$?; \
+	cat $(RESET_PULSE)/judge.log; \
+	if [ $$status -ne 0 ]; then grep -q '^FAIL reset_pulse:' $(RESET_PULSE)/judge.log \
+		|| echo "FAIL reset_pulse: the judge ended with exit status $$status, see $(RESET_PULSE)/judge.log"; exit 1; fi; \
+	grep -q '^PASS reset_pulse:' $(RESET_PULSE)/judge.log || { echo "FAIL reset_pulse: no PASS line"; exit 1; }
+
+# the same runs on a copy of the rtl whose outputs are held at 0 until the synchronized reset acts, a
+# stand-in for the fix, which the check must refuse because the listed miss no longer shows
+
+RESET_PULSE_BAD := $(CHECKS)/reset_pulse_bad
+RESET_PULSE_PATCH ?= tests/reset_pulse_gate.patch
+
+reset-pulse-bad: $(MODELS)/asap7_cells.v
+	rm -rf $(RESET_PULSE_BAD) && mkdir -p $(RESET_PULSE_BAD)
+	cp -r rtl $(RESET_PULSE_BAD)/rtl
+	patch --forward --silent -p1 -d $(RESET_PULSE_BAD) < $(RESET_PULSE_PATCH) \
+		|| { echo "FAIL reset-pulse-bad: $(RESET_PULSE_PATCH) does not apply to rtl/"; exit 1; }
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-pulse \
+		RESET_PULSE_RTL=$(RESET_PULSE_BAD)/rtl RESET_PULSE=$(RESET_PULSE_BAD)/results > $(RESET_PULSE_BAD)/make.log 2>&1 \
+		|| status=$$?; \
+	grep -E '^(listed miss:|PASS |FAIL )' $(RESET_PULSE_BAD)/make.log | cut -c1-400 || true; \
+	if [ $$status -eq 0 ]; then \
+		echo "FAIL reset-pulse-bad: the check passed on the copy with the outputs held, see $(RESET_PULSE_BAD)/make.log"; exit 1; fi; \
+	if ! grep -q '^FAIL reset_pulse: the case no longer shows the fault' $(RESET_PULSE_BAD)/make.log; then \
+		echo "FAIL reset-pulse-bad: the check failed for another reason, see $(RESET_PULSE_BAD)/make.log"; exit 1; fi; \
+	echo "PASS reset-pulse-bad: the check refused the copy with the outputs held, since the fault no longer shows"
+
 # hand-off read back as chip integration reads it: the abstract placed in a parent on the seven-layer kit
 # with every pin routed to, both timing models in a plain timer, and the netlist, parasitics and standalone
 # constraints timed there against a sign-off run on the same layout

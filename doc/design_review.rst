@@ -233,6 +233,24 @@ and the specification carries its fix. Runs named ``+test=NAME`` are runs of the
        conditions bound into a copy of the RTL for the twelve testbench runs. It saw no index of 43 or
        more in use, and it failed when a copy of the L2 model returned ID 51. The monitor is not kept in
        the repository
+   * - 24
+     - ``rst_n`` is low at a single rising edge of ``clk`` while AR, AW and W wait for ready and returns
+       leave. The synchronized reset reaches the core only at the third edge, so the valid outputs are
+       still driven at the two edges after ``rst_n`` rises, where the L2 slice and the shader engine are out
+       of reset. In the run of ``make reset-pulse`` the L2 slice takes AR ID 0, AW ID 2 and a W beat at
+       the second of them, and the shader engine takes two returns of reads that it dropped. The core
+       forgets them. After the sweep it takes the old read's R beats, the read of a new miss with ID 0
+       returns wrong data, every later write burst is one beat off, and a B response arrives for ID 2,
+       which fails the assertion ``b_matches_one_entry``. No error is recorded. With ``rst_n`` low at two
+       edges the valids are still driven at the first edge after it rises and fall without a handshake.
+     - high
+     - The fix is planned as the next change, in the RTL and as a metal-only change. Until then the
+       interface requires ``rst_n`` to be low at three rising edges of ``clk`` at least, and the test stays
+       in as a listed miss.
+     - ``make reset-pulse``, which runs the testbench ``crummock_cc_reset_pulse_tb`` with ``rst_n`` low at
+       one, two and three edges and passes while the two short pulses show the fault and three edges are
+       clean. ``make reset-pulse-bad`` runs it on a copy of the RTL whose valid and ready outputs are held
+       at 0 until the synchronized reset acts, a stand-in for the fix, and the check refuses that copy
 
 Findings made later, by review or by the protocol models, are added to the table with the next number.
 Findings 14 to 18 came from a second reading of the plan. Each was already handled by the specification,
@@ -245,3 +263,7 @@ sound in every case that it tried. Each case was added to the testbench before t
 
 Finding 23 came from a warning of synthesis on the released design rather than from a failing case, and
 no failing case was found for it.
+
+Finding 24 came from a reading of the reset rule in the *Interface of crummock-cc* (section Reset), which
+allowed ``rst_n`` to be low at a single edge. The case was then run at the ports. Its fix is not yet in the
+RTL, so the specification does not carry it.

@@ -183,7 +183,8 @@ engine drop their outstanding transfers when it is asserted. ``hresetn`` resets 
 the registers. At power-up both are held low together for at least 20 ns (8 ``hclk`` cycles) with both
 clocks running, and may then be released in either order. ``hresetn`` alone must also be held low for at
 least 8 ``hclk`` cycles, since a shorter pulse can create a command or an error event that was never
-raised. ``rst_n`` alone must be low at one rising edge of ``clk`` at least.
+raised. ``rst_n`` alone must be low at three rising edges of ``clk`` at least, because a shorter pulse
+lets transfers cross the reset, as described at the end of this section.
 
 Both resets pass a two-flop synchronizer inside the block, so a domain enters reset two rising edges of its
 clock after its pin falls and leaves it two rising edges after the pin rises. Note that the AXI ``valid``
@@ -224,6 +225,41 @@ ERR_ADDR_HI                     about 11 ns after             recorded, each onc
                                 ``hresetn`` rises are
                                 dropped
 ==============================  ============================  ===============================================
+
+The synchronized reset reaches the core's registers at the third rising edge of ``clk``, counted from the
+first one at which ``rst_n`` is low, whether or not ``rst_n`` is still low then. Until that edge
+``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid`` and ``sh_ret_valid`` are driven by the running core. A
+pulse of ``rst_n`` that is low at only one or two rising edges therefore shows them to an L2 slice and a
+shader engine that are already out of reset. In the table below, edge 1 is the first rising edge of ``clk``
+at which ``rst_n`` is low, and a value at an edge is the one sampled there.
+
+==================  ======================================  ==================================================
+``rst_n`` low at    AXI valid outputs                       ``sh_ret_valid``
+==================  ======================================  ==================================================
+edge 1              driven by the running core at edges 2   driven by the running core at edges 2 and 3, so
+                    and 3. An L2 slice that is ready at     the shader engine takes returns of reads that it
+                    either edge takes the transfer          dropped
+edges 1 and 2       driven by the running core at edge 3.   driven by the running core at edge 3
+                    An L2 slice that is ready there takes
+                    the transfer, otherwise the valid
+                    falls at edge 4 without a handshake
+edges 1 to 3        0 from edge 4, the first edge after     0 from edge 4
+                    ``rst_n`` rises
+==================  ======================================  ==================================================
+
+The core is reset at edge 3 and forgets a transfer made at edge 2 or 3. In the run of ``make reset-pulse``
+with ``rst_n`` low at edge 1 alone, the L2 slice drove its ready outputs to 0 at edge 1, as it does during its
+reset, and took an AR, an AW and the first W beat of that burst at edge 3. The block took the four R beats of
+the forgotten read as soon as its sweep ended. A new miss to the same line was given the same ID, and its read
+returned wrong data 7 cycles after the write port opened, long before the L2 slice answered the new AR. The L2
+slice paired the next write burst with the forgotten AW, which left every later burst one beat off, and it
+sent a B response for a write-back that the block no longer held. ERR_STATUS stayed 0. The shader request
+ports take no transfer across a short pulse, since the shader engine's valid outputs are 0 at edge 2 after its
+own reset at edge 1, and ``sh_rd_ready`` and ``sh_wr_ready`` are 0 from edge 3.
+
+A fix in the RTL is planned. Until it is made, the parent must hold ``rst_n`` low for at least three rising
+edges of ``clk``, and a reset source that can give a shorter pulse must be stretched before it reaches the
+block and the L2 slice.
 
 Where requests meet
 -------------------
