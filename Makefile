@@ -93,7 +93,7 @@ pins_inputs := $(RESULTS)/floorplan.odb $(FLOW)/geometry.tcl
 macros_inputs := $(RESULTS)/pins.odb $(FLOW)/geometry.tcl
 grid_inputs := $(RESULTS)/macros.odb $(FLOW)/grid_share.tcl
 scan_inputs := $(RESULTS)/grid.odb
-global_inputs := $(RESULTS)/scan.odb $(SDC) $(FLOW)/libraries.tcl $(FLOW)/stitch.tcl $(FLOW)/scan_common.tcl $(FLOW)/trace_chains.tcl $(FLOW)/timing.tcl
+global_inputs := $(RESULTS)/scan.odb $(SDC) $(FLOW)/libraries.tcl $(FLOW)/geometry.tcl $(FLOW)/spares.tcl $(FLOW)/stitch.tcl $(FLOW)/scan_common.tcl $(FLOW)/trace_chains.tcl $(FLOW)/timing.tcl
 detail_inputs := $(RESULTS)/global.odb $(SDC) $(FLOW)/libraries.tcl $(FLOW)/trace_chains.tcl $(FLOW)/timing.tcl
 
 $(STAGES): %: $(RESULTS)/%.odb
@@ -129,6 +129,7 @@ ci-flow: ci-checks sources
 
 ci-checks: $(RESULTS)/global.odb
 	$(call run_layout,$(FLOW)/ci_checks.tcl) 2>&1 | tee $(LOGS)/ci_checks.log
+	LAYOUT_COMMAND="$(call run_layout,)" bash tests/ci_checks_bad.sh
 
 early: $(RESULTS)/global.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS)/global.def --out $(BUILD)/signoff-early

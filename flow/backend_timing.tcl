@@ -17,7 +17,7 @@ foreach scene $scenes {
 set clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[string match SDF* [$master getName]]} {
+    if {[string match SDF* [$master getName]] && ![string match spare_* [$inst getName]]} {
         lappend clock_pins [$inst getName]/CLK
     } elseif {[$master isBlock]} {
         foreach mterm [$master getMTerms] {

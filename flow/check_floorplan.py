@@ -21,6 +21,11 @@ REMOVED_LAYERS = {"M8", "M9", "V7", "V8", "V9", "Pad"}
 CHAINS = 8
 FABRIC_CHAIN = 7
 GRID_TOLERANCE = 0.002
+SPARE_GROUP = re.compile(r"^spare_g(?P<group>\d+)_(?P<kind>[a-z0-9]+)_\d+$")
+SPARE_MIX = {"flop": 2, "inv": 2, "nand2": 2, "nor2": 2, "aoi22": 1, "oai22": 1, "ao22": 1, "xor2": 1,
+             "buf2": 1, "buf4": 1, "tie": 2}
+SPARE_REACH = 30.0
+SPARE_AREA_PCT = 3.0
 
 EXPECTED_SIDE = [
     (re.compile(r"^sh_"), "north"),
@@ -614,7 +619,8 @@ def check_pins(report, placed):
 def check_chains(report, placed, masters):
     netlist = Netlist(placed, masters)
     faults = []
-    flops = {name for name, entry in placed.components.items() if re.match(r"^(DFF|SDF)", entry["master"])}
+    flops = {name for name, entry in placed.components.items()
+             if re.match(r"^(DFF|SDF)", entry["master"]) and not name.startswith("spare_")}
     scan_flops = {name for name in flops if placed.components[name]["master"].startswith("SDF")}
     plain = sorted(flops - scan_flops)
     if plain:
@@ -696,6 +702,78 @@ def check_chains(report, placed, masters):
         faults.append("scan_en does not reach %d scan flops (%s)" % (len(unreached), unreached[0]))
     report.result("scan_chains", faults, "%d chains of %s flops, %d synchronizers kept whole" % (
         CHAINS, "/".join(str(length) for length in lengths), first_stages))
+
+
+def check_spares(report, placed, masters):
+    netlist = Netlist(placed, masters)
+    faults = []
+    groups = defaultdict(lambda: defaultdict(int))
+    centres = defaultdict(list)
+    spare_area = 0.0
+    cell_area = 0.0
+    for name, entry in placed.components.items():
+        master = masters.get(entry["master"])
+        if master is None:
+            faults.append("no LEF for %s" % entry["master"])
+            continue
+        if master.kind.startswith("BLOCK") or re.match(r"^(TAPCELL|FILLER|DECAP)", entry["master"]):
+            continue
+        cell_area += master.width * master.height
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_GROUP.match(name)
+        if not match:
+            faults.append("%s does not follow the spare names" % name)
+            continue
+        spare_area += master.width * master.height
+        groups[match.group("group")][match.group("kind")] += 1
+        box = placed_box(entry, master)
+        centres[match.group("group")].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        if entry.get("status") != "FIXED":
+            faults.append("%s is %s, not FIXED" % (name, entry.get("status")))
+        for pin, info in master.pins.items():
+            if info["use"] in ("POWER", "GROUND"):
+                continue
+            net = netlist.net_of.get((name, pin))
+            if info["direction"] == "OUTPUT":
+                if match.group("kind") == "tie":
+                    continue
+                if net is not None and netlist.loads.get(net):
+                    faults.append("%s/%s drives %s" % (name, pin, net))
+                continue
+            drivers = [instance for instance, _ in placed.nets.get(net, [])
+                       if instance != "PIN" and SPARE_GROUP.match(instance)
+                       and SPARE_GROUP.match(instance).group("kind") == "tie"
+                       and placed.components[instance]["master"].startswith("TIELO")] if net else []
+            if not drivers:
+                faults.append("%s/%s is not tied low by a spare tie cell" % (name, pin))
+    if not groups:
+        report.result("spare_cells", ["the placed design has no spare cells"], "")
+        return
+    for group, kinds in sorted(groups.items()):
+        if dict(kinds) != SPARE_MIX:
+            faults.append("group %s holds %s" % (group, ", ".join("%d %s" % (count, kind) for kind, count in sorted(kinds.items()))))
+    sites = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+             for points in centres.values()]
+    reach = 0.0
+    farthest = None
+    registers = 0
+    for name, entry in placed.components.items():
+        if not entry["master"].startswith("SDF") or name.startswith("spare_"):
+            continue
+        registers += 1
+        box = placed_box(entry, masters[entry["master"]])
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance = min(abs(x - sx) + abs(y - sy) for sx, sy in sites)
+        if distance > reach:
+            reach, farthest = distance, name
+    if reach > SPARE_REACH:
+        faults.append("%s lies %.1f um from the nearest spare group" % (farthest, reach))
+    share = 100.0 * spare_area / cell_area if cell_area else 100.0
+    if share > SPARE_AREA_PCT:
+        faults.append("spare cells take %.2f%% of the standard-cell area" % share)
+    report.result("spare_cells", faults, "%d groups, %.1f um2 (%.2f%% of %.1f um2), every one of %d registers within %.1f um "
+                  "of a group (%s)" % (len(groups), spare_area, share, cell_area, registers, reach, farthest))
 
 
 def check_layers(report, placed, kit_lef, flow_dir):
@@ -838,6 +916,7 @@ def main():
         ("macro_orientation", check_macros, (macros, placed, masters, settings)),
         ("pin_sides", check_pins, (placed,)),
         ("scan_chains", check_chains, (placed, masters)),
+        ("spare_cells", check_spares, (placed, masters)),
         ("routing_layers", check_layers, (placed, os.path.join(args.kit, "tech.lef"), args.flow)),
         ("feed_points", check_feeds, (placed, args.sources)),
     ]

@@ -27,7 +27,19 @@ check_setup -verbose -unconstrained_endpoints -no_clock > $report
 set handle [open $report]
 set text [string trim [read $handle]]
 close $handle
-if {$text ne ""} {
+
+# The spare flops hold their clock pins low until a fix clocks them, so they are the only unclocked
+# registers allowed, each spare flop once.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        incr spare_flops
+    }
+}
+set spare_lines [regexp -all -line -inline {^  spare_g\d+_flop_\d+/CLK$} $text]
+regsub -all -line {^  spare_g\d+_flop_\d+/CLK\n?} $text {} rest
+regsub -line "^Warning: There are $spare_flops unclocked register/latch pins\\.\\n?" $rest {} rest
+if {[string trim $rest] ne "" || [llength $spare_lines] != $spare_flops} {
     lappend faults "unconstrained endpoints or unclocked registers, see $report"
 }
 

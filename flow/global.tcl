@@ -3,6 +3,7 @@ read_db $::env(RESULTS_DIR)/scan.odb
 read_sdc $::env(SDC_FILE)
 source $::env(KIT_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
+source $::env(FLOW_DIR)/spares.tcl
 
 global_placement -timing_driven -density 0.6
 

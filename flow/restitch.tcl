@@ -44,7 +44,7 @@ proc remove_idle_buffers {block} {
     while {$found} {
         set found 0
         foreach inst [$block getInsts] {
-            if {![string match BUF* [[$inst getMaster] getName]]} {
+            if {![string match BUF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
                 continue
             }
             set output [[$inst findITerm Y] getNet]

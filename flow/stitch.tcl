@@ -25,7 +25,8 @@ foreach clock {clk hclk} {
     }
 }
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $domain $inst]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]
+        && ![dict exists $domain $inst]} {
         error "stitch: [$inst getName] has no clock"
     }
 }

@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr flops
     }
 }

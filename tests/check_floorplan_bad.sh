@@ -88,6 +88,22 @@ expect open_chain scan_chains "stops after" check "$floorplan" "$macros" "$work/
 edit "$placed" "$work/sync_end.def" '(\( \S+\.stage1\S* QN \))' '\1 ( PIN scan_out[7] )'
 expect synchronizer_at_port scan_chains "also feeds PIN/scan_out" check "$floorplan" "$macros" "$work/sync_end.def" "$kit" "$sources"
 
+# spare cells: a group taken out, a tied input left floating, an output put to use
+python3 - "$placed" "$work/no_group.def" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"^\s*- spare_g20_\S+ .*?;\n", "", text, flags=re.M | re.S)
+open(sys.argv[2], "w").write(text)
+EOF
+expect spare_group_missing spare_cells "from the nearest spare group" check "$floorplan" "$macros" "$work/no_group.def" "$kit" "$sources"
+
+edit "$placed" "$work/floating_spare.def" ' \( spare_g05_nand2_0 A \)' ''
+expect spare_input_floating spare_cells "spare_g05_nand2_0/A is not tied" check "$floorplan" "$macros" "$work/floating_spare.def" "$kit" "$sources"
+
+edit "$placed" "$work/used_spare.def" '(\( PIN sh_rd_valid \))' '\1 ( spare_g05_inv_0 Y )'
+expect spare_output_used spare_cells "spare_g05_inv_0/Y drives" check "$floorplan" "$macros" "$work/used_spare.def" "$kit" "$sources"
+
 # layers
 edit "$placed" "$work/high_strap.def" 'NEW M7 ' 'NEW M8 '
 expect strap_on_m8 routing_layers "design uses M8" check "$floorplan" "$macros" "$work/high_strap.def" "$kit" "$sources"
