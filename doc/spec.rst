@@ -910,6 +910,14 @@ about 10 to 30 ps at FF, placed by the repair. Hold is repaired at FF on estimat
 parent's flat timing needs over the block alone. Hold repair keeps 65 ps of setup at SS, because its delay
 cells cost about 2.5 times at SS what they give at FF.
 
+The repairs before routing pad on estimates, and most padded paths end far above the margin on the
+extracted routes. The eco stage therefore takes out each hold cell, or swaps it for a smaller delay cell,
+where every pin of its two nets keeps 10 ps of hold at FF (the 7 ps margin and 3 ps for routes that change
+around the edits) and 55 ps of setup at SS, or no less than before, and no slew or capacitance limit is
+broken. The nets next to hold cells are timed for this with their extracted capacitance and no wire
+resistance, so that hold reads no later than on any new route. Endpoints that the new routes leave under
+7 ps get a delay cell of their own after extraction.
+
 Power grid
 ----------
 

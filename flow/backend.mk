@@ -44,6 +44,27 @@ $(RESULTS)/eco.odb: $(RESULTS)/eco.inputs
 	@mkdir -p $(LOGS) $(RESULTS)/reports
 	$(TIME) -o $(LOGS)/eco.time $(call run_layout,$(FLOW)/eco.tcl) 2>&1 | tee $(LOGS)/eco.log
 
+# The eco stage refuses extracted wires that lack a net next to a hold cell, since the trim would
+# then time that net on its old route. The first net that reaches a hold cell is left out of a copy.
+ECO_BAD := $(BUILD)/checks/eco_bad
+
+.PHONY: eco-bad
+eco-bad:
+	@test -f $(RESULTS)/route.odb -a -f $(RESULTS)/route.spef || { echo "FAIL eco-bad: no routed layout in $(RESULTS)"; exit 1; }
+	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	@ln -s $(abspath $(RESULTS)/route.odb) $(ECO_BAD)/route.odb
+	@awk '/^\*[0-9]+ hold/ { hold[$$1] = 1 } \
+		/^\*D_NET/ { block = 1; text = ""; found = 0 } \
+		block { text = text $$0 "\n"; if ($$1 == "*I" && split($$2, part, ":") && part[1] in hold) found = 1; \
+			if ($$0 == "*END") { block = 0; if (found && !dropped) { dropped = 1; printf "%s", text > "/dev/stderr" } \
+			else printf "%s", text }; next } \
+		{ print }' $(RESULTS)/route.spef > $(ECO_BAD)/route.spef 2> $(ECO_BAD)/left_out.spef
+	@test -s $(ECO_BAD)/left_out.spef || { echo "FAIL eco-bad: no net of $(RESULTS)/route.spef reaches a hold cell"; exit 1; }
+	@if RESULTS_DIR=$(ECO_BAD) $(call run_layout,$(FLOW)/eco.tcl) > $(ECO_BAD)/eco.log 2>&1; then \
+		echo "FAIL eco-bad: the eco stage ran on $(ECO_BAD)/route.spef, see $(ECO_BAD)/eco.log"; exit 1; fi
+	@grep -q 'route.spef gives' $(ECO_BAD)/eco.log || { echo "FAIL eco-bad: the eco stage failed for another reason, see $(ECO_BAD)/eco.log"; exit 1; }
+	@echo "PASS eco-bad: $$(grep -o 'route.spef gives.*' $(ECO_BAD)/eco.log | head -1), net $$(head -1 $(ECO_BAD)/left_out.spef | cut -d' ' -f2) left out"
+
 $(RESULTS)/final.odb: $(RESULTS)/final.inputs
 	@mkdir -p $(LOGS) $(RESULTS)/reports
 	$(TIME) -o $(LOGS)/final.time $(call run_layout,$(FLOW)/fill.tcl) 2>&1 | tee $(LOGS)/final.log

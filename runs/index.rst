@@ -31,6 +31,7 @@ setup margin 65            fad82cf   route         +52.8      0         +9.7    
 tags one level             (copy)    route         +60.6      0         +9.7    0         0      n/a
 `hold_recovery`_           fad82cf   sign-off      +62.2      0         +8.4    0         0      22,221
 (release, same record)     02fa450   sign-off      +62.2      0         +8.4    0         0      22,221
+`hold_trim`_               (copy)    eco           +57.3      0         +7.7    n/a       0      n/a
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48
@@ -44,6 +45,9 @@ from the same detailed placement. The tree stage's rows give its timing after re
 estimates (the first row before repair, since it was stopped there), the route rows the timing after
 detailed routing, all by the flow's own timing. Their hold cells are in the run record.
 
+The hold trim ran the eco stage of a working copy on top of commit ``d01f1e0`` on the routed layout of
+release 1.1. Its row gives the stage's own timing of the trimmed layout, which was not signed off.
+
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _placement_43_entries: placement_43_entries.rst
@@ -52,3 +56,4 @@ detailed routing, all by the flow's own timing. Their hold cells are in the run 
 .. _grid_feed_points: grid_feed_points.rst
 .. _closure_release: closure_release.rst
 .. _hold_recovery: hold_recovery.rst
+.. _hold_trim: hold_trim.rst
