@@ -101,6 +101,27 @@ hold-report-bad:
 	THREADS=$(THREADS) RESULTS_DIR=$(RESULTS) KIT_DIR=$(KIT) $(if $(POWER_INSTANCES),POWER_INSTANCES=$(POWER_INSTANCES)) \
 		bash tests/hold_report_bad.sh
 
+# a metal-only change against the layout that it started from: base layers, placed cells and components
+# Both layouts are read as they are. The after pair is the metal-only ECO's output, which that stage passes in.
+
+BASE_BEFORE_GDS ?= $(RESULTS)/final.gds
+BASE_BEFORE_DEF ?= $(RESULTS)/final.def
+BASE_AFTER_GDS ?= $(RESULTS)/metal_eco.gds
+BASE_AFTER_DEF ?= $(RESULTS)/metal_eco.def
+BASE_LAYER_PROPERTIES ?= $(KIT)/asap7.lyp
+BASE_LAYER_MAP ?= $(KIT)/asap7.lyt
+BASE_LOG ?= $(CHECKS)/base_layers.log
+
+.PHONY: base-layers base-layers-bad
+
+base-layers:
+	$(call run_check,base_layers,$(PYTHON_EXE) checks/base_layers.py --before-gds $(BASE_BEFORE_GDS) \
+		--after-gds $(BASE_AFTER_GDS) --before-def $(BASE_BEFORE_DEF) --after-def $(BASE_AFTER_DEF) \
+		--layer-properties $(BASE_LAYER_PROPERTIES) --layer-map $(BASE_LAYER_MAP) --threads $(THREADS),$(BASE_LOG))
+
+base-layers-bad:
+	THREADS=$(THREADS) RESULTS_DIR=$(RESULTS) KIT_DIR=$(KIT) PYTHON_EXE=$(PYTHON_EXE) bash tests/base_layers_bad.sh
+
 # all of them, each run even when one before it fails
 
 check-own:
