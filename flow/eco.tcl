@@ -20,9 +20,12 @@ proc worst_slack {kind} {
     return $worst
 }
 
-# Hold keeps 7 ps on the extracted routes, the block's own margin for the few ps that a parent's flat
-# timing reads worse than the block alone.
-set hold_margin 7
+# Hold keeps 7 ps at sign-off, the block's own margin for the few ps that a parent's flat timing reads
+# worse than the block alone. The sign-off timer read hold 0.9 ps under this stage's extraction on the
+# layout with spare cells and decap (6.9 against 7.8 ps), so the trim and the endpoint pass aim at 8 ps,
+# and the repair runs only below 7.
+set hold_margin 8
+set repair_margin 7
 set setup_margin 55
 set hold [worst_slack min]
 set setup [worst_slack max]
@@ -404,8 +407,8 @@ puts [format "eco: after the trim, setup %.1f ps, hold %.1f ps, the changed nets
 # The trim keeps every pin that it changes at the margins or no worse than before, so the repair runs
 # only where the routed design itself missed one, as before the trim. On a layout that meets the
 # margins it would also pad endpoints that meet the hold margin narrowly, some hundreds of cells here.
-if {$hold < $hold_margin || $setup < 0} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+if {$hold < $repair_margin || $setup < 0} {
+    repair_timing -hold -hold_margin $repair_margin -setup_margin $setup_margin
     repair_timing -setup
 }
 detailed_placement
