@@ -101,6 +101,25 @@ hold-report-bad:
 	THREADS=$(THREADS) RESULTS_DIR=$(RESULTS) KIT_DIR=$(KIT) $(if $(POWER_INSTANCES),POWER_INSTANCES=$(POWER_INSTANCES)) \
 		bash tests/hold_report_bad.sh
 
+# spare cells of the routed layout: count, area, leakage from the sign-off command's power by instance,
+# and the share of each unit's region that they take
+
+SPARE_POWER ?= $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
+
+.PHONY: spare-report spare-report-bad
+
+spare-report:
+	python3 checks/spare_report.py --def $(RESULTS)/final.def --power $(SPARE_POWER) \
+		$(addprefix --lef ,$(CELL_LEFS) $(GDS_LEFS))
+
+# power of a layout without the spare cells, which the report must refuse
+spare-report-bad:
+	@mkdir -p $(CHECKS)
+	grep -v '^spare_' $(SPARE_POWER) > $(CHECKS)/power_without_spares.tsv
+	@if $(MAKE) --no-print-directory spare-report SPARE_POWER=$(CHECKS)/power_without_spares.tsv; then \
+		echo "FAIL spare-report-bad: the report took power without the spare cells"; exit 1; fi
+	@echo "PASS spare-report-bad: the report refused power without the spare cells"
+
 # a metal-only change against the layout that it started from: base layers, placed cells and components
 # Both layouts are read as they are. The after pair is the metal-only ECO's output, which that stage passes in.
 
