@@ -18,7 +18,9 @@ cts_inputs := $(RESULTS)/detail.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/ct
 	$(FLOW)/scan_common.tcl $(FLOW)/trace_chains.tcl
 route_inputs := $(RESULTS)/cts.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/route.tcl
 eco_inputs := $(RESULTS)/route.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/eco.tcl
-final_inputs := $(RESULTS)/eco.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/trace_chains.tcl $(FLOW)/fill.tcl
+filled_inputs := $(RESULTS)/eco.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/trace_chains.tcl $(FLOW)/fill.tcl $(FLOW)/decap.tcl
+final_inputs := $(RESULTS)/filled.odb $(RESULTS)/filled_signoff.spef $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/trace_chains.tcl \
+	$(FLOW)/decap.tcl $(FLOW)/hold_eco.tcl
 
 $(RESULTS)/cts.inputs: $(cts_inputs) FORCE
 	$(call stamp,$(cts_inputs),DESIGN MACROS CTS_ARGS)
@@ -28,6 +30,9 @@ $(RESULTS)/route.inputs: $(route_inputs) FORCE
 
 $(RESULTS)/eco.inputs: $(eco_inputs) FORCE
 	$(call stamp,$(eco_inputs),DESIGN MACROS)
+
+$(RESULTS)/filled.inputs: $(filled_inputs) FORCE
+	$(call stamp,$(filled_inputs),DESIGN MACROS)
 
 $(RESULTS)/final.inputs: $(final_inputs) FORCE
 	$(call stamp,$(final_inputs),DESIGN MACROS)
@@ -65,9 +70,23 @@ eco-bad:
 	@grep -q 'route.spef gives' $(ECO_BAD)/eco.log || { echo "FAIL eco-bad: the eco stage failed for another reason, see $(ECO_BAD)/eco.log"; exit 1; }
 	@echo "PASS eco-bad: $$(grep -o 'route.spef gives.*' $(ECO_BAD)/eco.log | head -1), net $$(head -1 $(ECO_BAD)/left_out.spef | cut -d' ' -f2) left out"
 
+$(RESULTS)/filled.odb: $(RESULTS)/filled.inputs
+	@mkdir -p $(LOGS) $(RESULTS)/reports
+	$(TIME) -o $(LOGS)/filled.time $(call run_layout,$(FLOW)/fill.tcl) 2>&1 | tee $(LOGS)/filled.log
+
+$(RESULTS)/filled.def: $(RESULTS)/filled.odb ;
+
+# the sign-off command's own extraction of the filled layout, on which the last hold misses are mended
+$(RESULTS)/filled_signoff.spef: $(RESULTS)/filled.def
+	@mkdir -p $(LOGS)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only parasitics -D layout=filled --out $(BUILD)/signoff-filled \
+		2>&1 | tee $(LOGS)/filled_signoff.log
+	cp $(BUILD)/signoff-filled/parasitics/FF.spef $@
+
 $(RESULTS)/final.odb: $(RESULTS)/final.inputs
 	@mkdir -p $(LOGS) $(RESULTS)/reports
-	$(TIME) -o $(LOGS)/final.time $(call run_layout,$(FLOW)/fill.tcl) 2>&1 | tee $(LOGS)/final.log
+	SIGNOFF_SPEF=$(RESULTS)/filled_signoff.spef $(TIME) -o $(LOGS)/final.time $(call run_layout,$(FLOW)/hold_eco.tcl) \
+		2>&1 | tee $(LOGS)/final.log
 
 $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef: $(RESULTS)/final.odb ;
 

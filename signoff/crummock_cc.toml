@@ -1,9 +1,13 @@
 include = ["signoff/crummock_cc.limits.toml", "signoff/crummock_cc.sources.toml"]
 design = "design.json"
 
+# the layout judged; the flow reads the sign-off extraction of the filled one (-D layout=filled)
+[vars]
+layout = "final"
+
 [files]
 synth = "build/crummock_cc/synth.v"
-def = "build/crummock_cc/final.def"
+def = "build/crummock_cc/$layout.def"
 gds = "build/crummock_cc/final.gds"
 
 # modes
