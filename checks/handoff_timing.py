@@ -157,8 +157,15 @@ for corner, sdc, spef, parasitics, tag in runs:
     found = re.search(r"^timing check_setup begin\n(.*?)^timing check_setup end", run.stdout, re.S | re.M)
     if not found:
         fail(f"no check_setup in {log}")
-    if found.group(1).strip():
-        fail(f"check_setup at the {corner} corner: {found.group(1).strip().splitlines()[0]} (see {log})")
+    # the spare flops hold their clock pins low until a fix clocks them, and are the only unclocked
+    # registers allowed
+    report = found.group(1).strip()
+    spare_pins = re.findall(r"^\s*spare_g\d+_flop_\d+/CLK$", report, re.M)
+    rest = re.sub(r"^\s*spare_g\d+_flop_\d+/CLK\n?", "", report, flags=re.M)
+    rest = re.sub(rf"^Warning: There are {len(spare_pins)} unclocked register/latch pins\.\n?", "", rest.strip() + "\n",
+                  flags=re.M)
+    if rest.strip():
+        fail(f"check_setup at the {corner} corner: {rest.strip().splitlines()[0]} (see {log})")
 
     slacks = {}
     for clock, value, where in re.findall(rf"^timing slack {corner} {side} (\S+) (\S+) ?(.*)$", run.stdout, re.M):

@@ -45,7 +45,7 @@ instance_line = re.compile(r"^\s*(SDF\w+_ASAP7_75t_\w+)\s+\\?(\S+)\s*\(")
 scan_flops = set()
 for line in open(args.netlist):
     match = instance_line.match(line)
-    if match:
+    if match and not match.group(2).startswith("spare_"):
         scan_flops.add(match.group(2))
 if not scan_flops:
     fail(f"{args.netlist} holds no scan flop")
