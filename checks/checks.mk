@@ -125,8 +125,8 @@ spare-report-bad:
 
 BASE_BEFORE_GDS ?= $(RESULTS)/final.gds
 BASE_BEFORE_DEF ?= $(RESULTS)/final.def
-BASE_AFTER_GDS ?= $(RESULTS)/metal_eco.gds
-BASE_AFTER_DEF ?= $(RESULTS)/metal_eco.def
+BASE_AFTER_GDS ?= $(RESULTS)/metal_eco/eco.gds
+BASE_AFTER_DEF ?= $(RESULTS)/metal_eco/eco.def
 BASE_LAYER_PROPERTIES ?= $(KIT)/asap7.lyp
 BASE_LAYER_MAP ?= $(KIT)/asap7.lyt
 BASE_LOG ?= $(CHECKS)/base_layers.log

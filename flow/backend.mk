@@ -161,3 +161,27 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)
 # each hand-off check on inputs that it must refuse
 handoff-bad: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)
 	THREADS=$(THREADS) HANDOFF=$(HANDOFF) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) bash tests/handoff_bad.sh
+
+# metal-only change of the routed and filled build with spare cells and new wires, kept out of the
+# normal build
+
+METAL_ECO_DIR ?= $(RESULTS)/metal_eco
+
+.PHONY: metal-eco metal-eco-bad
+
+metal-eco:
+	@test -n "$(ECO)" || { echo "metal-eco: give the change description as ECO=FILE" >&2; exit 1; }
+	@for input in $(ECO) $(RESULTS)/final.odb $(RESULTS)/final.spef $(KIT)/asap7.lyt; do \
+		test -f $$input || { echo "metal-eco: $$input is missing" >&2; exit 1; }; \
+	done
+	rm -rf $(METAL_ECO_DIR) && mkdir -p $(METAL_ECO_DIR)
+	METAL_ECO_DIR=$(METAL_ECO_DIR) ECO_FILE=$(ECO) $(TIME) -o $(METAL_ECO_DIR)/eco.time \
+		$(call run_layout,$(FLOW)/eco_metal.tcl) 2>&1 | tee $(METAL_ECO_DIR)/eco.log
+	$(TIME) -o $(METAL_ECO_DIR)/gds.time python3 $(FLOW)/gds.py --def $(METAL_ECO_DIR)/eco.def --tech $(KIT)/asap7.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --no-layout 'fake(ram|regfile)_.*' \
+		--out $(METAL_ECO_DIR)/eco.gds 2>&1 | tee $(METAL_ECO_DIR)/gds.log
+	$(MAKE) --no-print-directory base-layers BASE_AFTER_GDS=$(METAL_ECO_DIR)/eco.gds BASE_AFTER_DEF=$(METAL_ECO_DIR)/eco.def
+
+# the stage on descriptions that it must refuse
+metal-eco-bad:
+	METAL_ECO_DIR=$(BUILD)/metal_eco_bad bash tests/metal_eco_bad.sh

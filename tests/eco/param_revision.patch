@@ -1,0 +1,49 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 2d2ab07..b9e7fa4 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -149,7 +149,7 @@ STATUS       0x08    RO      bit 0 BUSY (a command is held, in transit or runnin
+ ERR_STATUS   0x0C    W1C     bit 0 READ_ERROR (RRESP error on a fill), bit 1 WRITE_ERROR (BRESP error on a write-back), bit 2 WRITE_DROPPED (a write found no line pinned by its primitive)
+ ERR_ADDR     0x10    RO      bits 31:7 of the line address of the first error recorded while ERR_STATUS was 0
+ ERR_ADDR_HI  0x14    RO      bits 39:32 of that address in bits 7:0
+-PARAM        0x18    RO      bits 7:0 MISS_ENTRIES, bits 15:8 sets (64), bits 19:16 ways (4)
++PARAM        0x18    RO      bits 7:0 MISS_ENTRIES, bits 15:8 sets (64), bits 19:16 ways (4), bits 23:20 revision (1)
+ ===========  ======  ======  ===========================================================================
+ 
+ Obligations of the shader engine
+diff --git a/rtl/crummock_cc_regs.sv b/rtl/crummock_cc_regs.sv
+index fb57966..c2eb313 100644
+--- a/rtl/crummock_cc_regs.sv
++++ b/rtl/crummock_cc_regs.sv
+@@ -41,6 +41,7 @@ module crummock_cc_regs #(
+ 
+     localparam logic [7:0] SETS = 8'd64;
+     localparam logic [3:0] WAYS = 4'd4;
++    localparam logic [3:0] REVISION = 4'd1;
+ 
+     logic        core_ready_sync;
+     logic        accept_sync;
+@@ -177,7 +178,7 @@ module crummock_cc_regs #(
+             ERR_STATUS_OFFSET: read_value[2:0] = error_status;
+             ERR_ADDR_OFFSET: read_value[31:7] = error_addr[31:7];
+             ERR_ADDR_HI_OFFSET: read_value[7:0] = error_addr[39:32];
+-            PARAM_OFFSET: read_value[19:0] = {WAYS, SETS, 8'(MISS_ENTRIES)};
++            PARAM_OFFSET: read_value[23:0] = {REVISION, WAYS, SETS, 8'(MISS_ENTRIES)};
+             default: read_value = 32'd0;
+         endcase
+     end
+diff --git a/tb/crummock_cc_tb.sv b/tb/crummock_cc_tb.sv
+index fd5c8a4..8870acb 100644
+--- a/tb/crummock_cc_tb.sv
++++ b/tb/crummock_cc_tb.sv
+@@ -498,8 +498,8 @@ module crummock_cc_tb;
+         reg_expect(STATUS, 32'd0, "start-up");
+         reg_read(PARAM, param);
+         miss_entries = int'(param[7:0]);
+-        if (param[31:8] != 24'h04_40 || miss_entries < 42 || miss_entries > 48)
+-            fail($sformatf("PARAM reads %h, expected 4 ways, 64 sets and 42 to 48 entries", param));
++        if (param[31:8] != 24'h00_14_40 || miss_entries < 42 || miss_entries > 48)
++            fail($sformatf("PARAM reads %h, expected revision 1, 4 ways, 64 sets and 42 to 48 entries", param));
+         u_l2.miss_entries = miss_entries;
+         reg_write(CTRL, 32'd1);
+         wait_cycles(30);
