@@ -229,10 +229,9 @@ and the specification carries its fix. Runs named ``+test=NAME`` are runs of the
      - No change. The specification traces every read of those arrays to an index that is below 43
        whenever the result is used (section Table indices). The one assumption outside the block is that
        the L2 slice returns R beats only with the ID of an outstanding AR, as AXI4 requires.
-     - the table of that section, the L2 model's check of ``axi_arid``, and a monitor of the table's
-       conditions bound into a copy of the RTL for the twelve testbench runs. It saw no index of 43 or
-       more in use, and it failed when a copy of the L2 model returned ID 51. The monitor is not kept in
-       the repository
+     - the table of that section, the L2 model's check of ``axi_arid``, and the table-index assertions,
+       one for each row, which ``make assertions`` runs in the twelve testbench runs and which ``make
+       table-index-bad`` shows firing on a copy of the RTL whose AR pick gives 43
    * - 24
      - ``rst_n`` is low at a single rising edge of ``clk`` while AR, AW and W wait for ready and returns
        leave. The synchronized reset reaches the core only at the third edge, so the valid outputs are

@@ -24,10 +24,10 @@ The die is 255.744 x 159.840 um. Signal pins are on M5 on the north (shader port
 and on M4 on the east edge (AHB-Lite, clocks, resets and scan), as given in the *Specification of
 crummock-cc*, section Pins. The parent must keep M8 and M9 away from the block, since the chip has neither.
 
-The read-back figures in this document come from ``make handoff`` on the routed layout of release 1.1, in
-the whole run on commit ``fad82cf`` and again in the release run on ``02fa450``, with the slacks compared
-against the sign-off command's in the same run (run record *Hold repair recovery*). Both runs gave the same
-layout and figures. ``make handoff-bad`` runs each
+The read-back figures in this document come from ``make handoff`` on the routed layout of release 1.2, in
+the whole run on commit ``4f33403``, with the slacks compared against the sign-off command's in the same run
+(run record *ECO readiness*). The clock arrivals inside the block are those of the release 1.1 layout,
+since release 1.2 keeps its clock tree. ``make handoff-bad`` runs each
 read-back check on inputs that it must refuse, such as a pin buried under the obstruction, a model with the
 placed area, the functional constraints themselves and hand-off parasitics with their capacitance halved,
 and all 18 were refused.
@@ -93,11 +93,74 @@ apart.
 
 The grid takes 13.8% of the M5 tracks, 20.4% of the M6 tracks and 22.5% of the M7 tracks over the core
 (``make check-grid-share``). At these points the sign-off command measures a static drop inside the block
-of 2.25% on VDD and 2.64% on VSS against 3%, on the workload's 51.6 mW, of which 33.2 mW is macro power.
+of 2.27% on VDD and 2.63% on VSS against 3%, on the workload's 51.33 mW, of which 33.2 mW is macro power.
 The macros are taken at the specification's 1.6 mW for each 256x64 macro and 0.9 mW for each two-port
 macro (32.8 mW), and their timing views carry no power of their own (see `Seven-layer kit`_). The figures
-come from the whole sign-off run of the run record *Hold repair recovery*. A parent that adds its own drop
+come from the whole sign-off run of the run record *ECO readiness*. A parent that adds its own drop
 must share the 3% with the block.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries 48 groups of spare cells in its base layers, so that a fault found after the base layers
+are made can be mended in M1 to M7 and V1 to V6 alone. Each group is two rows of fixed cells with the mix
+of the *Specification of crummock-cc*, section Spare cells: two ``SDFHx1`` (kind ``flop``), two
+``INVx1`` (``inv``), two ``NAND2xp5`` (``nand2``), two ``NOR2xp33`` (``nor2``), ``AOI22xp5`` (``aoi22``),
+``OAI22xp5`` (``oai22``), ``AO22x1`` (``ao22``), ``XOR2xp5`` (``xor2``), ``BUFx2`` (``buf2``) and
+``BUFx4f`` (``buf4``), and one ``TIELOx1`` a row (``tie``). A cell is named ``spare_gNN_KIND_K``, and each
+row's inputs are tied low by its tie cell on the net ``spare_gNN_low_K`` (K is 0 for the row with the
+flops). Outputs are open, and the flops have ``CLK``, ``D``, ``SI`` and ``SE`` tied low, so they are on no
+scan chain and no clock net. The groups' lower left corners, in um from the die's lower left corner, are:
+
+=====================  ==============  =======================================================================
+groups                 y               x
+=====================  ==============  =======================================================================
+``spare_g00`` to 08    148.230         10.476, 40.446, 70.470, 102.060, 130.464, 160.434, 190.458, 220.482,
+                                       248.292
+``spare_g09`` to 15    124.740         22.950, 68.310, 109.350, 128.034, 168.102, 213.462, 244.134
+``spare_g16`` to 22    96.390          22.950, 68.310, 109.350, 128.034, 168.102, 213.462, 244.134
+``spare_g23`` to 29    68.040          22.950, 68.310, 109.350, 127.494, 168.102, 213.462, 244.134
+``spare_g30`` to 38    40.770          11.934, 40.446, 70.470, 100.440, 132.138, 160.434, 187.920, 220.482,
+                                       248.886
+``spare_g39`` to 47    14.850          10.476, 40.446, 70.470, 102.060, 130.464, 160.434, 190.458, 220.482,
+                                       248.292
+=====================  ==============  =======================================================================
+
+Each group is 3.348 um wide and two rows (0.54 um) high. Every register lies within 27.8 um of a group's
+centre, counted as the distance in x plus the distance in y. The spare cells take 84.7 um2, 0.92% of the
+standard-cell area, and draw 0.67 uW of leakage at TT (``make spare-report`` on the 1.2 layout, with the
+power of the sign-off command's whole run). The timing models carry no arc of a spare cell, and the
+netlist holds them with their tie nets.
+
+Every gap of the rows that takes one holds a decap cell, 60,352 of ``DECAPx1`` to ``DECAPx10`` with about
+117 pF in all, an estimate from their gate area. Plain fill cells take the narrower gaps. Neither is in the
+netlist, and both are in the GDS and the DEF.
+
+A metal-only change is made by ``make metal-eco ECO=FILE`` on the routed build. The file holds one
+statement a line:
+
+==============================  ===========================================================================
+statement                       meaning
+==============================  ===========================================================================
+``gate KIND PIN=NET ...``       the free spare cell of that kind that adds the least wire, with each named
+                                input and its output on the nets given. A flop takes ``CLK``, ``D`` and
+                                ``QN`` and keeps ``SE`` and ``SI`` tied. ``CLK=@leaf:clk`` puts its clock
+                                pin on the nearest leaf net of the tree of ``clk``.
+``pin INST/PIN NET``            an existing input pin moved onto another net
+==============================  ===========================================================================
+
+A net that does not exist yet is created, and an existing net named as a gate's output loses its old
+driver, which stays in place with its output open. A spare flop is reset through a spare gate in front of
+``D`` that takes the core's synchronized reset, since the registers have no asynchronous reset. The stage
+frees the chosen cells' inputs from their tie nets, connects them, removes the wires of every net it
+touched and routes them again on the routed database, and fails on any router marker or antenna violation,
+or if a cell was added, removed, moved or given another master. It writes the DEF, netlist, SPEF and GDS
+into ``build/crummock_cc/metal_eco`` and ends with ``make base-layers``, which compares that GDS and DEF
+with the build it started from. The base layers are every layer that forms the devices or the cells'
+middle of line: well, fin, active, gate, dummy gate and gate cut, the select, threshold-voltage and SDT
+implants, P_SUB, LIG, LISD and V0, with the cell boundary and text. M1 to M7 and V1 to V6 may change, since each new connection
+lands on a cell pin through V1 and an M1 pad. The parent then takes the new GDS and netlist, and the
+timing models and constraints are built again from the changed block (``make views``).
 
 Clocks and timing models
 ------------------------
@@ -123,8 +186,8 @@ These figures come from the flow's timing of the routed layout. The parent sees 
 models' arcs, which hold the block's clock tree.
 
 The cell area in both models is the die's, 40,878.121 um2, since the parent places the block by its
-outline. The views script sets it after the model is written, in place of the 22,220.781 um2 of placed
-cells and macros that the model would otherwise carry.
+outline. The views script sets it after the model is written, in place of the area of the placed
+cells and macros that the model would otherwise carry (22,220.781 um2 in release 1.1).
 
 The clock-to-output arcs hold the block's clock tree, whose latency the models give as clock tree paths of
 ``clk`` and ``hclk``. The parent must time the models with propagated clocks, because with ideal clocks the
@@ -140,8 +203,8 @@ figure                         ``crummock_cc_slow``    ``crummock_cc_fast``
 cell area                      40,878.121 um2          40,878.121 um2
 outputs, inputs on ``clk``     628, 677                628, 677
 outputs, inputs on ``hclk``    33, 20                  33, 20
-``clk`` to output              311.7 to 497.8 ps       187.6 to 290.2 ps
-``hclk`` to output             157.6 to 375.4 ps       89.0 to 204.6 ps
+``clk`` to output              316.6 to 549.2 ps       189.7 to 307.5 ps
+``hclk`` to output             156.6 to 379.4 ps       88.4 to 205.5 ps
 =============================  ======================  ======================
 
 The other 107 data ports have no arc. They are the inputs that the block does not read and the outputs that
@@ -214,16 +277,17 @@ SPEF the block may time slower than at sign-off, but not more than 5 ps faster.
 clock     check        sign-off      hand-off      sign-off    differences
                        parasitics    SPEF          run
 ========  ===========  ============  ============  ==========  ==============
-``clk``   setup at SS  +61.2 ps      +58.0 ps      +62.2 ps    -1.0, -4.2 ps
-``hclk``  setup at SS  +813.6 ps     +806.1 ps     +813.6 ps   0.0, -7.5 ps
-``clk``   hold at FF   +8.4 ps       +9.7 ps       +8.4 ps     0.0, +1.3 ps
-``hclk``  hold at FF   +10.1 ps      +10.3 ps      +10.2 ps    -0.1, +0.1 ps
+``clk``   setup at SS  +73.5 ps      +68.4 ps      +74.2 ps    -0.7, -5.8 ps
+``hclk``  setup at SS  +811.6 ps     +806.9 ps     +811.5 ps   +0.1, -4.6 ps
+``clk``   hold at FF   +7.7 ps       +10.4 ps      +7.7 ps     0.0, +2.7 ps
+``hclk``  hold at FF   +9.5 ps       +9.6 ps       +9.4 ps     +0.1, +0.2 ps
 ========  ===========  ============  ============  ==========  ==============
 
-The flow's extraction, which writes the hand-off SPEF, gives 5 to 8% more capacitance than the sign-off
-command's on the cells of the slowest ``hclk`` path (``AND4x1`` 5.06 against 4.68 fF), and that path of
-seven cells reads 7.5 ps slower. A parent that times the block with the hand-off SPEF is therefore a few ps
-pessimistic on setup and optimistic by up to 1.3 ps on hold, against the block's own hold margin of 8.4 ps.
+The flow's extraction, which writes the hand-off SPEF, gives about 12% more capacitance than the sign-off
+command's over the whole block (102.8 against 90.7 pF), so a path reads slower with the hand-off SPEF. A
+parent that times the block with the hand-off SPEF is therefore a few ps pessimistic on setup and
+optimistic by 2.7 ps on hold, against the block's own hold margin of 7.7 ps at sign-off. The flow's last
+stage mends hold on the sign-off command's parasitics for this reason.
 
 Scan
 ----

@@ -812,7 +812,11 @@ of its banks, which leave the macro pins on both edges. A group on its centre li
 on either side, and takes 1.8 um2 of the channel's 750 um2 of rows. There are 48 groups, ``spare_g00`` to
 ``spare_g47`` from north to south and west to east. Every free site of the core then lies within 29.4 um of
 a group's centre, counted as the distance in x plus the distance in y, and the floorplan check holds every
-register of the placed design within 30 um.
+register of the placed design within 30 um. On the release 1.2 layout the farthest register lies 27.8 um
+from a group, and the 768 spare cells take 84.7 um2 (0.92% of the standard-cell area) and 0.67 uW of
+leakage at TT, 0.85% of the cells' leakage in the sign-off run. They take 0.45% of the cell area in the
+regions of the write-back buffers and the miss table, 0.8% to 1.2% in those of the fill buffers, write
+queue, tag pipeline and return path, and 1.8 um2 of the small regions of the registers and control.
 
 Each row of a group has its own tie cell, which holds every input of that row low, and every output is left
 open. The flops are held with ``CLK``, ``D``, ``SI`` and ``SE`` low, so they add no clock load and are on
@@ -841,7 +845,10 @@ At TT the sign-off run of release 1.1 draws 51.6 mW at 0.7 V and 900 MHz, which 
 (0.7 V x 900 MHz) = 81.9 pC in each core cycle. To hold the supply within 5% (35 mV) while one cycle's
 charge is drawn from local capacitance alone, 81.9 pC / 35 mV = 2.34 nF would be needed. The free rows can
 hold only a small part of this (about 100 pF), so every gap that takes a decap cell gets one, and the rest
-of the charge must come from the intrinsic capacitance of the idle circuit, the grid and the package.
+of the charge must come from the intrinsic capacitance of the idle circuit, the grid and the package. The
+release 1.2 layout holds 60,352 decap cells with about 117 pF, 5% of that need, of which 69.4 pF lies
+within 10 um of a leaf buffer. Its workload draws 51.33 mW, or 81.5 pC a cycle. No dynamic IR analysis
+runs on this machine, so the droop itself is not measured.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -912,11 +919,18 @@ cells cost about 2.5 times at SS what they give at FF.
 
 The repairs before routing pad on estimates, and most padded paths end far above the margin on the
 extracted routes. The eco stage therefore takes out each hold cell, or swaps it for a smaller delay cell,
-where every pin of its two nets keeps 10 ps of hold at FF (the 7 ps margin and 3 ps for routes that change
+where every pin of its two nets keeps 11 ps of hold at FF (an aim of 8 ps and 3 ps for routes that change
 around the edits) and 55 ps of setup at SS, or no less than before, and no slew or capacitance limit is
 broken. The nets next to hold cells are timed for this with their extracted capacitance and no wire
 resistance, so that hold reads no later than on any new route. Endpoints that the new routes leave under
-7 ps get a delay cell of their own after extraction.
+8 ps get a delay cell of their own after extraction.
+
+The sign-off command extracts less capacitance than the flow, 90.7 pF against 102.8 pF on the filled
+layout of release 1.2, so a fast path can read up to 7 ps less hold at sign-off than in the flow (the
+median over the 31,318 endpoints under 30 ps is 0.6 ps). The last stage therefore reads the sign-off
+command's own extraction of the filled layout and gives every endpoint under 8 ps on it a delay cell, with
+the fill and decap cells taken out and placed again around the new cells. On the release 1.2 layout this
+added 88 cells, and hold at sign-off rose from +5.9 to +7.7 ps.
 
 Power grid
 ----------

@@ -32,6 +32,16 @@ tags one level             (copy)    route         +60.6      0         +9.7    
 `hold_recovery`_           fad82cf   sign-off      +62.2      0         +8.4    0         0      22,221
 (release, same record)     02fa450   sign-off      +62.2      0         +8.4    0         0      22,221
 `hold_trim`_               (copy)    eco           +57.3      0         +7.7    n/a       0      n/a
+`eco_readiness`_ runs:
+spares and decap           (copy)    sign-off,     +68.8      0         +6.9    0         0      22,528
+                                     part
+trim aimed at 8 ps         920d291   eco           +68.2      0         +8.1    n/a       0      n/a
+whole run, hold missed     920d291   sign-off      +74.2      0         +5.9    0         0      22,395
+hold on sign-off RC        33aff9e   sign-off,     +74.2      0         +7.7    n/a       0      n/a
+                                     part
+`eco_readiness`_           4f33403   sign-off      +74.2      0         +7.7    0         0      22,395
+metal-only drill           (copy)    sign-off,     +74.2      0         +7.7    n/a       0      n/a
+                                     part
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48
@@ -48,6 +58,12 @@ detailed routing, all by the flow's own timing. Their hold cells are in the run 
 The hold trim ran the eco stage of a working copy on top of commit ``d01f1e0`` on the routed layout of
 release 1.1. Its row gives the stage's own timing of the trimmed layout, which was not signed off.
 
+The first row of the ECO readiness runs is the sign-off command run with 16 of its check groups on a working
+copy before ``74c74b1``, with spare cells and decap, where its netlist checks stopped on the tie-net names. The trim row gives
+the flow's own timing. The partial run on ``33aff9e`` ran the parasitics and slack checks alone, and the
+drill ran the timing, drc, lvs, rtl and frozen checks on a scratch copy of ``00cff2c`` with the PARAM change
+made through a spare cell.
+
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _placement_43_entries: placement_43_entries.rst
@@ -57,3 +73,4 @@ release 1.1. Its row gives the stage's own timing of the trimmed layout, which w
 .. _closure_release: closure_release.rst
 .. _hold_recovery: hold_recovery.rst
 .. _hold_trim: hold_trim.rst
+.. _eco_readiness: eco_readiness.rst
