@@ -25,8 +25,9 @@ and on M4 on the east edge (AHB-Lite, clocks, resets and scan), as given in the 
 crummock-cc*, section Pins. The parent must keep M8 and M9 away from the block, since the chip has neither.
 
 The read-back figures in this document come from ``make handoff`` on the routed layout of release 1.2, in
-the whole run on commit ``4f33403``, with the slacks compared against the sign-off command's in the same run
-(run record *ECO readiness*). The clock arrivals inside the block are those of the release 1.1 layout,
+the whole run on commit ``4f33403`` and again in the release run on ``3e1ab18``, with the slacks compared
+against the sign-off command's in the same run (run record *ECO readiness*). Both runs gave the same layout
+and figures. The clock arrivals inside the block are those of the release 1.1 layout,
 since release 1.2 keeps its clock tree. ``make handoff-bad`` runs each
 read-back check on inputs that it must refuse, such as a pin buried under the obstruction, a model with the
 placed area, the functional constraints themselves and hand-off parasitics with their capacitance halved,

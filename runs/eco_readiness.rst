@@ -163,3 +163,19 @@ Not checked: dynamic IR drop (no such analysis runs here) and the leakage of the
 library does not give. The 10 um reach of the decap's first class covers most of the core. The drill's drc
 ran on the 84 windows that the sign-off command drew, and whether one of them covers the change was not
 determined. On the earlier layout a second draw (``--seed 2``) also passed.
+
+Release run
+-----------
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` ran from a clean checkout of the release commit
+``3e1ab18`` into an empty build folder, which rebuilt the kit, synthesis, the whole layout with the sign-off
+extraction of the filled layout, the GDS and the views::
+
+    SIGNOFF PASS crummock_cc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    check-own: passed: check-scan check-fourstate check-slvt check-grid-share check-gds-layers check-macro-views; failed: none
+    handoff: passed: check-gds-layers check-handoff-lef check-handoff-models check-handoff-timing; failed: none
+
+The record check passed 28 of 28 figures against the whole run, the mutants check caught 30 of 30 and 20 of
+20, and the faults check 5 of 5. The final DEF equals the whole run's byte for byte, so every figure of the
+table above holds for the release. The run took 53 minutes, and the hand-off views were built anew from the clean checkout and read back.
+

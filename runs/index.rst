@@ -40,6 +40,7 @@ whole run, hold missed     920d291   sign-off      +74.2      0         +5.9    
 hold on sign-off RC        33aff9e   sign-off,     +74.2      0         +7.7    n/a       0      n/a
                                      part
 `eco_readiness`_           4f33403   sign-off      +74.2      0         +7.7    0         0      22,395
+(release, same record)     3e1ab18   sign-off      +74.2      0         +7.7    0         0      22,395
 metal-only drill           (copy)    sign-off,     +74.2      0         +7.7    n/a       0      n/a
                                      part
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
