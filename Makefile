@@ -41,6 +41,7 @@ export SYNTH_DIR := $(RESULTS)
 include tools/flow.mk
 include checks/checks.mk
 include flow/backend.mk
+include eco/eco.mk
 
 STAGES := floorplan pins macros grid scan global detail
 
