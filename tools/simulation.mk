@@ -10,5 +10,9 @@ run_netlist_simulation = poppy sim -nospecify --threads $(THREADS) --build-threa
 run_rtl_runs = poppy batch --plain --lanes $(4) --out $(5) -j $(6) --timeout $(7) --compile-timeout $(7) \
 	--threads 1 --build-threads $(6) --seed 1 --timescale $(2) --top $(1) -f $(3)
 
+# the same for a netlist, without the cell models' timing checks
+run_netlist_runs = poppy batch --plain -nospecify --lanes $(4) --out $(5) -j $(6) --timeout $(7) --compile-timeout $(7) \
+	--threads 1 --build-threads $(6) --seed 1 --timescale $(2) --top $(1) -f $(3)
+
 # the batch folder $(1) as one log, one exit status and one line of plusargs a run in $(2)
 collect_rtl_runs = python3 tools/collect_runs.py $(1) $(2)
