@@ -118,10 +118,12 @@ $(SOURCES): $(RESULTS)/grid.odb $(FLOW)/power_sources.py
 	python3 $(FLOW)/power_sources.py $(RESULTS)/grid.def $@
 
 # checks held in ci: sign-off's front end, the bench with the rtl's assertions and the table-index assertions on
-# and its two bad inputs, the reset-pulse case and its bad input, the flow through global placement, equivalence of its netlist, sign-off's early checks
-# of constraints and taps, and the floorplan targets
+# and its two bad inputs, the reset-pulse test as a listed miss of the 1.2 rtl, on the patched copy and on its bad
+# input, the flow through global placement, equivalence of its netlist, sign-off's early checks of constraints
+# and taps, and the floorplan targets
 
-ci: ci-signoff assertions assertions-bad reset-pulse reset-pulse-bad table-index-bad ci-flow equivalence early floorplan-check
+ci: ci-signoff assertions assertions-bad reset-pulse-miss reset-pulse-eco reset-pulse-bad table-index-bad ci-flow equivalence \
+	early floorplan-check
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci

@@ -193,7 +193,7 @@ define bad_assertion_runs
 	grep '^FAIL assertions: +' $(3)/make.log | head -1 | cut -c1-240 || true; \
 	if [ $$status -eq 0 ]; then \
 		echo "FAIL $@: the runs passed with $(1) applied, see $(3)/make.log"; exit 1; fi; \
-	if [ $$caught -eq 0 ]; then \
+	if [ "$${caught:-0}" -eq 0 ]; then \
 		echo "FAIL $@: no run failed on $(2), see $(3)/make.log"; exit 1; fi; \
 	echo "PASS $@: $$caught runs failed on $(2)"
 endef
@@ -214,54 +214,94 @@ assertions-bad: assertions
 table-index-bad: assertions
 	$(call bad_assertion_runs,tests/table_index_past_end.patch,ar_candidate_index,$(CHECKS)/table_index_bad,+test=hits)
 
-# rst_n low at one and at two rising edges of clk, a listed miss of the rtl until its fix, and at three edges
-# as the control. The target passes while the short pulses still let transfers cross the reset, and fails once
-# they do not, so that the fix turns it.
+# rst_n low at one to four rising edges of clk, each falling at three phases of the cycle, and for 0.3 ns
+# between two edges, with traffic in flight at every port, and FLUSH or INVALIDATE around a pulse of the
+# shortest length. It runs on RESET_PULSE_RTL, or on RESET_PULSE_NETLIST when that is set, and passes only
+# when every run passes.
 
 RESET_PULSE ?= $(CHECKS)/reset_pulse
 RESET_PULSE_RTL ?= rtl
+RESET_PULSE_NETLIST ?=
+RESET_PULSE_DESIGN ?= $(CHECK_DESIGN)
 RESET_PULSE_JOBS ?= 3
-RESET_PULSE_TIMEOUT ?= 300
-RESET_PULSE_RUN_TIMEOUT ?= 120
+RESET_PULSE_TIMEOUT ?= $(if $(RESET_PULSE_NETLIST),1800,300)
+RESET_PULSE_RUN_TIMEOUT ?= $(if $(RESET_PULSE_NETLIST),600,120)
 
-.PHONY: reset-pulse reset-pulse-bad
+.PHONY: reset-pulse reset-pulse-miss reset-pulse-netlist-miss reset-pulse-eco reset-pulse-bad
 
 reset-pulse: $(MODELS)/asap7_cells.v
-	python3 tests/reset_pulse.py prepare --design $(CHECK_DESIGN) --rtl $(RESET_PULSE_RTL) --models $(MODELS) \
-		--out $(RESET_PULSE)
+	python3 tests/reset_pulse.py prepare --design $(RESET_PULSE_DESIGN) --models $(MODELS) --out $(RESET_PULSE) \
+		$(if $(RESET_PULSE_NETLIST),--netlist $(RESET_PULSE_NETLIST),--rtl $(RESET_PULSE_RTL))
 	@status=0; started=$$(date +%s); \
-	timeout $(RESET_PULSE_TIMEOUT) $(call run_rtl_runs,crummock_cc_reset_pulse_tb,1ns/1ps,$(RESET_PULSE)/files.f,$(RESET_PULSE)/runs.txt,$(RESET_PULSE)/simulator,$(RESET_PULSE_JOBS),$(RESET_PULSE_RUN_TIMEOUT)) \
+	timeout $(RESET_PULSE_TIMEOUT) $(call $(if $(RESET_PULSE_NETLIST),run_netlist_runs,run_rtl_runs),crummock_cc_reset_pulse_tb,1ns/1ps,$(RESET_PULSE)/files.f,$(RESET_PULSE)/runs.txt,$(RESET_PULSE)/simulator,$(RESET_PULSE_JOBS),$(RESET_PULSE_RUN_TIMEOUT)) \
 		> $(RESET_PULSE)/simulator.log 2>&1 || status=$$?; \
 	echo $$status > $(RESET_PULSE)/simulator.exit; \
 	echo "reset-pulse: the runs ended after $$(( $$(date +%s) - started )) s with exit status $$status"; \
 	$(call collect_rtl_runs,$(RESET_PULSE)/simulator,$(RESET_PULSE)/runs) >> $(RESET_PULSE)/simulator.log 2>&1 || true
-	@status=0; timeout 60 python3 tests/reset_pulse.py judge --out $(RESET_PULSE) --rtl $(RESET_PULSE_RTL) > $(RESET_PULSE)/judge.log 2>&1 \
-		|| status=$$?; \
-	cat $(RESET_PULSE)/judge.log; \
+	@status=0; timeout 60 python3 tests/reset_pulse.py judge --out $(RESET_PULSE) \
+		$(if $(RESET_PULSE_NETLIST),,--rtl $(RESET_PULSE_RTL)) > $(RESET_PULSE)/judge.log 2>&1 || status=$$?; \
+	cut -c1-600 $(RESET_PULSE)/judge.log; \
 	if [ $$status -ne 0 ]; then grep -q '^FAIL reset_pulse:' $(RESET_PULSE)/judge.log \
 		|| echo "FAIL reset_pulse: the judge ended with exit status $$status, see $(RESET_PULSE)/judge.log"; exit 1; fi; \
 	grep -q '^PASS reset_pulse:' $(RESET_PULSE)/judge.log || { echo "FAIL reset_pulse: no PASS line"; exit 1; }
 
-# the same runs on a copy of the rtl whose outputs are held at 0 until the synchronized reset acts, a
-# stand-in for the fix, which the check must refuse because the listed miss no longer shows
+# Release 1.2 lets transfers cross a pulse of one or two edges, a listed miss. $(1) target, $(2) folder, $(3)
+# settings of reset-pulse: the target passes only when every run was judged and every run of one or two edges
+# failed on a transfer across the reset.
+define reset_pulse_listed_miss
+	@mkdir -p $(2)
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-pulse RESET_PULSE=$(2)/results $(3) \
+		> $(2)/make.log 2>&1 || status=$$?; \
+	grep -E '^run [12] edges?, fall at [0-9.]+: FAIL' $(2)/make.log | cut -c1-400 | sed 's/^/listed miss: /' || true; \
+	grep -E '^(reset-pulse:|FAIL reset_pulse:|PASS reset_pulse:)' $(2)/make.log || true; \
+	crossed=$$(grep -scE '^run [12] edges?, fall at [0-9.]+: FAIL \[[^]]*crossed' $(2)/results/judge.log || true); \
+	unjudged=$$(grep -scE '^run .*: FAIL \[[^]]*(unjudged|setup)' $(2)/results/judge.log || true); \
+	if [ $$status -eq 0 ]; then echo "FAIL $(1): the test passed on release 1.2, see $(2)/make.log"; exit 1; fi; \
+	if ! grep -q '^FAIL reset_pulse:' $(2)/make.log; then echo "FAIL $(1): the test did not run, see $(2)/make.log"; exit 1; fi; \
+	if [ "$${unjudged:-0}" -ne 0 ]; then echo "FAIL $(1): $$unjudged runs could not be judged, see $(2)/make.log"; exit 1; fi; \
+	if [ "$${crossed:-0}" -ne 6 ]; then \
+		echo "FAIL $(1): $${crossed:-0} of the 6 runs of one or two edges showed transfers across the reset, see $(2)/make.log"; exit 1; fi; \
+	echo "PASS $(1): the test fails on release 1.2, with transfers across the reset in all 6 runs of one or two edges"
+endef
+
+reset-pulse-miss:
+	$(call reset_pulse_listed_miss,reset-pulse-miss,$(CHECKS)/reset_pulse_miss,RESET_PULSE_RTL=rtl RESET_PULSE_DESIGN=design.json RESET_PULSE_NETLIST=)
+
+# the 1.2 netlist, by default the synthesis netlist, or the routed one with NETLIST=build/crummock_cc/final.v
+reset-pulse-netlist-miss:
+	$(call reset_pulse_listed_miss,reset-pulse-netlist-miss,$(CHECKS)/reset_pulse_netlist_miss,RESET_PULSE_NETLIST=$(NETLIST) RESET_PULSE_DESIGN=design.json)
+
+# the patched copy of the sources, which must pass
+
+reset-pulse-eco: eco-source $(MODELS)/asap7_cells.v
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-pulse RESET_PULSE=$(CHECKS)/reset_pulse_eco \
+		RESET_PULSE_RTL=$(ECO_SOURCE)/rtl RESET_PULSE_DESIGN=$(ECO_DIR)/design.json RESET_PULSE_NETLIST=
+
+# the patched copy with axi_arvalid left unmasked at the edges where rst_n is low, which the test must refuse
+# on the valid rule
 
 RESET_PULSE_BAD := $(CHECKS)/reset_pulse_bad
-RESET_PULSE_PATCH ?= tests/reset_pulse_gate.patch
+RESET_PULSE_PATCH ?= tests/reset_pulse_valid_held.patch
 
-reset-pulse-bad: $(MODELS)/asap7_cells.v
+reset-pulse-bad: eco-source $(MODELS)/asap7_cells.v
 	rm -rf $(RESET_PULSE_BAD) && mkdir -p $(RESET_PULSE_BAD)
-	cp -r rtl $(RESET_PULSE_BAD)/rtl
+	cp -r $(ECO_SOURCE)/rtl $(RESET_PULSE_BAD)/rtl
 	patch --forward --silent -p1 -d $(RESET_PULSE_BAD) < $(RESET_PULSE_PATCH) \
-		|| { echo "FAIL reset-pulse-bad: $(RESET_PULSE_PATCH) does not apply to rtl/"; exit 1; }
-	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-pulse \
-		RESET_PULSE_RTL=$(RESET_PULSE_BAD)/rtl RESET_PULSE=$(RESET_PULSE_BAD)/results > $(RESET_PULSE_BAD)/make.log 2>&1 \
-		|| status=$$?; \
-	grep -E '^(listed miss:|PASS |FAIL )' $(RESET_PULSE_BAD)/make.log | cut -c1-400 || true; \
+		|| { echo "FAIL reset-pulse-bad: $(RESET_PULSE_PATCH) does not apply to the patched copy"; exit 1; }
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-pulse RESET_PULSE_NETLIST= \
+		RESET_PULSE_RTL=$(RESET_PULSE_BAD)/rtl RESET_PULSE_DESIGN=$(ECO_DIR)/design.json RESET_PULSE=$(RESET_PULSE_BAD)/results \
+		> $(RESET_PULSE_BAD)/make.log 2>&1 || status=$$?; \
+	grep -E '^run .*: FAIL' $(RESET_PULSE_BAD)/make.log | head -4 | cut -c1-300 || true; \
+	grep -E '^(reset-pulse:|FAIL reset_pulse:|PASS reset_pulse:)' $(RESET_PULSE_BAD)/make.log || true; \
+	caught=$$(grep -scE '^run .*: FAIL \[[^]]*valid[^]]*\]: .*axi_arvalid=1' $(RESET_PULSE_BAD)/results/judge.log || true); \
+	unjudged=$$(grep -scE '^run .*: FAIL \[[^]]*(unjudged|setup)' $(RESET_PULSE_BAD)/results/judge.log || true); \
 	if [ $$status -eq 0 ]; then \
-		echo "FAIL reset-pulse-bad: the check passed on the copy with the outputs held, see $(RESET_PULSE_BAD)/make.log"; exit 1; fi; \
-	if ! grep -q '^FAIL reset_pulse: the case no longer shows the fault' $(RESET_PULSE_BAD)/make.log; then \
-		echo "FAIL reset-pulse-bad: the check failed for another reason, see $(RESET_PULSE_BAD)/make.log"; exit 1; fi; \
-	echo "PASS reset-pulse-bad: the check refused the copy with the outputs held, since the fault no longer shows"
+		echo "FAIL reset-pulse-bad: the test passed with $(RESET_PULSE_PATCH) applied, see $(RESET_PULSE_BAD)/make.log"; exit 1; fi; \
+	if [ "$${unjudged:-0}" -ne 0 ]; then \
+		echo "FAIL reset-pulse-bad: $$unjudged runs could not be judged, see $(RESET_PULSE_BAD)/make.log"; exit 1; fi; \
+	if [ "$${caught:-0}" -eq 0 ]; then \
+		echo "FAIL reset-pulse-bad: no run failed on the valid rule for axi_arvalid, see $(RESET_PULSE_BAD)/make.log"; exit 1; fi; \
+	echo "PASS reset-pulse-bad: $$caught runs failed on the valid rule for axi_arvalid"
 
 # hand-off read back as chip integration reads it: the abstract placed in a parent on the seven-layer kit
 # with every pin routed to, both timing models in a plain timer, and the netlist, parasitics and standalone
