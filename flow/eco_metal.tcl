@@ -79,10 +79,14 @@ foreach kind [lsort [dict keys $spares]] {
 # change description
 # One statement a line; '#' starts a comment.
 #   gate KIND PIN=NET ...   the nearest free spare of KIND (flop, inv, nand2, nor2, aoi22, oai22, ao22,
-#                           xor2, buf2 or buf4) with these pins connected. Every input and the output are
-#                           named, except that a flop takes only CLK, D and QN, and keeps SE and SI tied
-#                           low. CLK=@leaf:CLOCK takes the leaf net of CLOCK's tree nearest to the flop.
+#                           xor2, buf2 or buf4) with these pins connected. Every input and the output
+#                           are named, except that a flop takes only CLK, D and QN, and keeps SE and SI
+#                           tied low. CLK=@leaf:CLOCK takes the leaf net of CLOCK's tree nearest to the
+#                           flop. KIND@spare_gNN takes the spare from that group, where the shortest wire
+#                           would put it too far from a port for its timing.
 #   pin INST/PIN NET        an existing input pin moved onto NET.
+#   layers M2-M5            the layers that the global routes of the touched nets keep to (M2-M7 if not
+#                           given). The detailed router can still leave them where it finds no room.
 # A net that does not exist yet is new, and exactly one gate must drive it. An existing net named as a
 # gate's output loses its old driver, which keeps its place and inputs with its output left open.
 proc read_change {path block spares} {
@@ -100,9 +104,16 @@ proc read_change {path block spares} {
         set words [regexp -all -inline {\S+} $line]
         switch -- [lindex $words 0] {
             gate {
-                set kind [lindex $words 1]
+                if {![regexp {^([a-z0-9]+)(?:@(spare_g\d+))?$} [lindex $words 1] -> kind group]} {
+                    lappend faults "line $number: '[lindex $words 1]' is not KIND or KIND@GROUP"
+                    continue
+                }
                 if {![dict exists $spares $kind]} {
                     lappend faults "line $number: no free spare cell of kind '$kind'"
+                    continue
+                }
+                if {$group ne "" && ![llength [lsearch -all -glob [lmap inst [dict get $spares $kind] {$inst getName}] ${group}_*]]} {
+                    lappend faults "line $number: no free spare cell of kind '$kind' in $group"
                     continue
                 }
                 set master [[lindex [dict get $spares $kind] 0] getMaster]
@@ -135,7 +146,7 @@ proc read_change {path block spares} {
                         lappend faults "line $number: $kind pin $pin is not connected"
                     }
                 }
-                lappend gates [dict create line $number kind $kind pins $pins output $output]
+                lappend gates [dict create line $number kind $kind group $group pins $pins output $output]
             }
             pin {
                 if {[llength $words] != 3} {
@@ -151,6 +162,14 @@ proc read_change {path block spares} {
                 } else {
                     lappend moves [dict create line $number iterm $iterm net $net]
                 }
+            }
+            layers {
+                if {[llength $words] != 2 || ![regexp {^M([2-7])-M([2-7])$} [lindex $words 1] -> bottom top]
+                    || $bottom >= $top} {
+                    lappend faults "line $number: a layer range is 'layers Mn-Mm' within M2-M7"
+                    continue
+                }
+                set ::eco_layers [lindex $words 1]
             }
             default {
                 lappend faults "line $number: cannot read '$line'"
@@ -209,6 +228,7 @@ proc read_change {path block spares} {
     return [list $gates $moves]
 }
 
+set eco_layers M2-M7
 lassign [read_change $::env(ECO_FILE) $block $spares] gates moves
 puts "metal eco: [llength $gates] gates and [llength $moves] pin moves in $::env(ECO_FILE)"
 
@@ -299,6 +319,9 @@ while {[dict size $chosen] < [llength $gates]} {
     set best_cost {}
     foreach inst [dict get $spares [dict get $gate kind]] {
         if {$inst in [dict values $chosen]} {
+            continue
+        }
+        if {[dict get $gate group] ne "" && ![string match "[dict get $gate group]_*" [$inst getName]]} {
             continue
         }
         set point [centre [$inst getBBox]]
@@ -430,6 +453,9 @@ proc net_for {name} {
     return $net
 }
 
+# The global routes of the touched nets keep to the description's layers.
+set_routing_layers -signal $eco_layers -clock M4-M7
+puts "metal eco: touched nets globally routed on $eco_layers"
 global_route -start_incremental
 
 # old drivers of existing nets that gates now drive
