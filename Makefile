@@ -182,14 +182,18 @@ clean-layout:
 FORCE:
 
 # whole sign-off from the committed files: kit, flow to GDS, the sign-off command, then the project's
-# own checks on the final netlist, DEF and GDS
+# own checks on the final netlist, DEF and GDS and the hand-off; then the same for the metal-only change of
+# release 1.3 on that layout
 
 .PHONY: signoff
 
-signoff: $(RESULTS)/final.gds views
-	@mkdir -p $(LOGS)
+signoff: $(RESULTS)/final.gds views $(ECO_LAYOUT)/eco.gds $(ECO_DIR)/synth.v $(ECO_DIR)/design.json
+	@mkdir -p $(LOGS) $(ECO_DIR)/logs
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) check-own || status=1; \
 	$(MAKE) handoff || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) 2>&1 | tee $(ECO_DIR)/logs/signoff.log || status=1; \
+	$(MAKE) eco-check-own || status=1; \
+	$(MAKE) eco-handoff || status=1; \
 	exit $$status

@@ -67,3 +67,108 @@ $(ECO_LAYOUT)/eco.gds: $(ECO_LAYOUT)/eco.def $(FLOW)/gds.py $(KIT)/kit.done
 eco-base-layers: $(ECO_LAYOUT)/eco.gds $(RESULTS)/final.gds
 	$(MAKE) --no-print-directory base-layers BASE_AFTER_GDS=$(ECO_LAYOUT)/eco.gds BASE_AFTER_DEF=$(ECO_LAYOUT)/eco.def \
 		BASE_LOG=$(CHECKS)/eco/base_layers.log
+
+# hand-off of the changed layout, with the sign-off command's own extraction in place of the flow's, which
+# reads about 12% more capacitance (run record Extraction gap). The view scripts read final.odb and final.spef
+# from their results folder, so the folder holds the changed database under that name and the sign-off
+# parasitics.
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_HANDOFF := $(ECO_DIR)/handoff
+ECO_SIGNOFF := $(BUILD)/signoff/$(DESIGN)_eco
+ECO_CHECKS := $(CHECKS)/eco
+
+.PHONY: eco-views eco-handoff eco-check-own eco-reset-pulse
+
+$(ECO_DIR)/signoff.spef: $(ECO_LAYOUT)/eco.gds $(ECO_DIR)/synth.v $(ECO_DIR)/design.json
+	@mkdir -p $(ECO_DIR)/logs
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --only parasitics --out $(BUILD)/signoff-eco-parasitics \
+		2>&1 | tee $(ECO_DIR)/logs/signoff_parasitics.log
+	cp $(BUILD)/signoff-eco-parasitics/parasitics/SS.spef $@
+
+$(ECO_VIEWS)/final.odb: $(ECO_LAYOUT)/eco.odb
+	@mkdir -p $(@D) $(ECO_DIR)/logs
+	cp $< $@
+
+$(ECO_VIEWS)/final.spef: $(ECO_DIR)/signoff.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/views/$(DESIGN),.lef _slow.lib _fast.lib _slow.sdc _fast.sdc _shift_slow.sdc _shift_fast.sdc)
+eco_view_inputs := $(ECO_VIEWS)/final.odb $(ECO_VIEWS)/final.spef $(FLOW)/views.tcl $(FLOW)/view_sdc.tcl $(FLOW)/corner_libraries.tcl
+
+eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_VIEWS)/views/$(DESIGN)_slow.lib $(ECO_VIEWS)/views/$(DESIGN).lef &: $(eco_view_inputs)
+	VIEW_CORNER=slow RESULTS_DIR=$(ECO_VIEWS) SDC_FILE=$(ECO_SDC) $(call run_layout,$(FLOW)/views.tcl) 2>&1 \
+		| tee $(ECO_DIR)/logs/views_slow.log
+
+$(ECO_VIEWS)/views/$(DESIGN)_fast.lib: $(eco_view_inputs)
+	VIEW_CORNER=fast RESULTS_DIR=$(ECO_VIEWS) SDC_FILE=$(ECO_SDC) $(call run_layout,$(FLOW)/views.tcl) 2>&1 \
+		| tee $(ECO_DIR)/logs/views_fast.log
+
+$(ECO_VIEWS)/views/$(DESIGN)_slow.sdc $(ECO_VIEWS)/views/$(DESIGN)_fast.sdc: $(ECO_VIEWS)/views/$(DESIGN)_%.sdc: $(eco_view_inputs)
+	VIEW_CORNER=$* VIEW_SDC=$(ECO_SDC) VIEW_NAME=$(DESIGN)_$* RESULTS_DIR=$(ECO_VIEWS) \
+		$(call run_layout,$(FLOW)/view_sdc.tcl) 2>&1 | tee $(ECO_DIR)/logs/view_sdc_$*.log
+
+$(ECO_VIEWS)/views/$(DESIGN)_shift_slow.sdc $(ECO_VIEWS)/views/$(DESIGN)_shift_fast.sdc: $(ECO_VIEWS)/views/$(DESIGN)_shift_%.sdc: $(eco_view_inputs)
+	VIEW_CORNER=$* VIEW_SDC=$(subst .func.,.shift.,$(ECO_SDC)) VIEW_NAME=$(DESIGN)_shift_$* RESULTS_DIR=$(ECO_VIEWS) \
+		$(call run_layout,$(FLOW)/view_sdc.tcl) 2>&1 | tee $(ECO_DIR)/logs/view_sdc_shift_$*.log
+
+$(ECO_HANDOFF)/%: $(ECO_VIEWS)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF)/$(DESIGN).gds: $(ECO_LAYOUT)/eco.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF)/$(DESIGN).v: $(ECO_LAYOUT)/eco.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF)/$(DESIGN).spef: $(ECO_DIR)/signoff.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+ECO_HANDOFF_FILES := $(addprefix $(ECO_HANDOFF)/$(DESIGN),.lef _slow.lib _fast.lib _slow.sdc _fast.sdc _shift_slow.sdc \
+	_shift_fast.sdc .gds .v .spef)
+
+# read back as for release 1.2, against the change's sign-off run, with the parasitics held to sign-off's
+# within the tolerance in both directions
+eco-handoff: $(ECO_HANDOFF_FILES)
+	@passed=; failed=; \
+	for check in $(HANDOFF_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check CHECKS=$(ECO_CHECKS) HANDOFF=$(ECO_HANDOFF) \
+			HANDOFF_SIGNOFF=$(ECO_SIGNOFF)/report.json HANDOFF_LAYOUT_DEF=$(ECO_LAYOUT)/eco.def \
+			HANDOFF_CONSTRAINTS=$(ECO_SDC) HANDOFF_BOUND=both CHECK_GDS=$(ECO_HANDOFF)/$(DESIGN).gds; then \
+			passed="$$passed $$check"; \
+		else \
+			failed="$$failed $$check"; \
+		fi; \
+	done; \
+	echo "eco-handoff: passed:$${passed:- none}; failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+# the project's own checks on the changed layout, the base-layer check, and the reset-pulse test on the
+# changed netlist (which must pass) and on the 1.2 routed netlist (a listed miss)
+eco-check-own: $(ECO_LAYOUT)/eco.gds
+	@passed=; failed=; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check CHECKS=$(ECO_CHECKS) CHECK_DESIGN=$(ECO_DIR)/design.json \
+			CHECK_NETLIST=$(ECO_LAYOUT)/eco.v CHECK_DEF=$(ECO_LAYOUT)/eco.def CHECK_GRID_DEF=$(ECO_LAYOUT)/eco.def \
+			CHECK_GDS=$(ECO_LAYOUT)/eco.gds; then \
+			passed="$$passed $$check"; \
+		else \
+			failed="$$failed $$check"; \
+		fi; \
+	done; \
+	for check in eco-base-layers eco-reset-pulse; do \
+		if $(MAKE) --no-print-directory $$check; then passed="$$passed $$check"; else failed="$$failed $$check"; fi; \
+	done; \
+	echo "eco-check-own: passed:$${passed:- none}; failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+eco-reset-pulse: $(ECO_LAYOUT)/eco.v $(RESULTS)/final.v
+	$(MAKE) --no-print-directory reset-pulse RESET_PULSE_NETLIST=$(ECO_LAYOUT)/eco.v RESET_PULSE_DESIGN=$(ECO_DIR)/design.json \
+		RESET_PULSE=$(ECO_CHECKS)/reset_pulse_netlist
+	$(MAKE) --no-print-directory reset-pulse-netlist-miss NETLIST=$(RESULTS)/final.v
