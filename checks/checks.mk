@@ -318,6 +318,9 @@ HANDOFF_FAST_SDC ?= $(HANDOFF)/$(DESIGN)_fast.sdc
 HANDOFF_SHIFT_SDC ?= $(HANDOFF)/$(DESIGN)_shift_slow.sdc $(HANDOFF)/$(DESIGN)_shift_fast.sdc
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)/report.json
 HANDOFF_TOLERANCE_PS ?= 5
+# slower lets the hand-off parasitics time the block slower than sign-off by any amount, both holds them to
+# the tolerance either way
+HANDOFF_BOUND ?= slower
 HANDOFF_LAYOUT_DEF ?= $(RESULTS)/final.def
 HANDOFF_CONSTRAINTS ?= constraints/$(DESIGN).func.sdc
 HANDOFF_PARENT := $(CHECKS)/handoff/parent.v
@@ -343,5 +346,5 @@ check-handoff-timing:
 	$(call run_check,handoff_timing,env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" python3 checks/handoff_timing.py \
 		--netlist $(HANDOFF_NETLIST) --spef $(HANDOFF_SPEF) --sdc $(HANDOFF_SLOW_SDC) $(HANDOFF_FAST_SDC) --shift-sdc $(HANDOFF_SHIFT_SDC) \
 		--design $(DESIGN) --signoff $(HANDOFF_SIGNOFF) --layout $(HANDOFF_LAYOUT_DEF) --constraints $(HANDOFF_CONSTRAINTS) \
-		--tolerance $(HANDOFF_TOLERANCE_PS) --flow $(FLOW) --timer "sta -no_splash -exit -threads $(THREADS)" \
+		--tolerance $(HANDOFF_TOLERANCE_PS) --handoff-bound $(HANDOFF_BOUND) --flow $(FLOW) --timer "sta -no_splash -exit -threads $(THREADS)" \
 		--log $(CHECKS)/handoff/timing,$(CHECKS)/handoff/timing.log)

@@ -80,6 +80,122 @@ def signoff_slacks(path, corner):
     return report, worst
 
 
+TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d+'[sS]?[bodhBODH][\w?]+|\d+)|([()\[\]{},;.:#=])|(\S)")
+SKIPPED = {"input", "output", "inout", "wire", "tri", "supply0", "supply1", "assign"}
+TIE_CELL = re.compile(r"TIE(LO|HI)")
+
+
+def read_netlist(path, top):
+    """Cell and nets by pin of every instance in the top module, and the nets on the tie cells."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"no file {path}: {error.strerror}")
+    text = re.sub(r"/\*.*?\*/", " ", re.sub(r"//[^\n]*", "", text), flags=re.S)
+    instances = {}
+    words = []
+    start = 0
+    inside = False
+    for match in TOKEN.finditer(text):
+        escaped, name, number, mark, other = match.groups()
+        if other:
+            fail(f"{path} line {text.count(chr(10), 0, match.start()) + 1}: '{other}' is not read")
+        if name == "endmodule" and not words:
+            inside = False
+            continue
+        if not words:
+            start = match.start()
+        if mark != ";":
+            words.append(("mark", mark) if mark else ("number", number) if number else ("name", escaped or name))
+            continue
+        statement, words = words, []
+        if not statement:
+            continue
+        if statement[0] == ("name", "module"):
+            inside = statement[1][1] == top
+        elif inside and statement[0][1] not in SKIPPED:
+            instance = read_instance(statement)
+            if instance is None:
+                line = text.count("\n", 0, start) + 1
+                fail(f"{path} line {line}: '{' '.join(value for _, value in statement)[:100]}' is not read")
+            cell, name, pins = instance
+            instances[name] = (cell, pins)
+    if not instances:
+        fail(f"no instance in module {top} of {path}")
+    tie_nets = {net for cell, pins in instances.values() if TIE_CELL.match(cell) for nets in pins.values()
+                for net in nets}
+    return instances, tie_nets
+
+
+def read_instance(words):
+    """Cell, name and nets by pin of one instance whose pins are connected by name."""
+    if len(words) < 4 or words[0][0] != "name" or words[1][0] != "name" or words[2] != ("mark", "(") \
+            or words[-1] != ("mark", ")"):
+        return None
+    pins = {}
+    position = 3
+    while position < len(words) - 1:
+        if words[position] != ("mark", ".") or words[position + 2] != ("mark", "("):
+            return None
+        try:
+            close = words.index(("mark", ")"), position + 3)
+        except ValueError:
+            return None
+        nets = read_nets(words[position + 3:close])
+        if nets is None:
+            return None
+        pins[words[position + 1][1]] = nets
+        position = close + 1
+        if words[position] == ("mark", ","):
+            position += 1
+    return words[0][1], words[1][1], pins
+
+
+def read_nets(words):
+    """Nets of one connection: a net, a bit or range of a bus, a constant or a concatenation of them."""
+    nets = []
+    position = 0
+    while position < len(words):
+        kind, value = words[position]
+        if kind == "number" or (kind == "mark" and value in "{},"):
+            if kind == "number":
+                nets.append(value)
+            position += 1
+            continue
+        if kind != "name":
+            return None
+        select = words[position + 1:position + 6]
+        if select and select[0] == ("mark", "["):
+            end = next((index for index, word in enumerate(select) if word == ("mark", "]")), None)
+            if end not in (2, 4):
+                return None
+            value += "".join(word[1] for word in select[:end + 1])
+            position += end + 1
+        nets.append(value)
+        position += 1
+    return nets
+
+
+def idle_flop(name, instances, tie_nets, register_pins):
+    """Why a register is not idle, or None where its inputs all sit on tie cells' nets and its outputs are open."""
+    if name not in instances:
+        return "not in the netlist"
+    cell, pins = instances[name]
+    if cell not in register_pins:
+        return f"the timer gave no pins of {cell}"
+    for pin, direction in register_pins[cell]:
+        nets = pins.get(pin, [])
+        if direction == "input":
+            if not nets:
+                return f"{pin} is open"
+            untied = [net for net in nets if net not in tie_nets]
+            if untied:
+                return f"{pin} is on {untied[0]}, which no tie cell drives"
+        elif direction != "internal" and nets:
+            return f"{pin} drives {nets[0]}"
+    return None
+
+
 parser = argparse.ArgumentParser(description="Time the block from its hand-off netlist, parasitics and constraints.")
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--spef", required=True)
@@ -91,6 +207,9 @@ parser.add_argument("--signoff", required=True, help="report.json of a sign-off 
 parser.add_argument("--layout", required=True, help="the DEF that the hand-off was written from")
 parser.add_argument("--constraints", required=True, help="the functional constraints")
 parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
+parser.add_argument("--handoff-bound", choices=("slower", "both"), default="slower",
+                    help="slower: the hand-off parasitics may time the block slower than sign-off by any amount; "
+                         "both: within the tolerance either way")
 parser.add_argument("--flow", default="flow")
 parser.add_argument("--timer", default="sta -no_splash -exit")
 parser.add_argument("--log", required=True, help="prefix of the timer's logs")
@@ -128,6 +247,8 @@ for corner, sdc in zip(("slow", "fast"), args.sdc):
     runs.append((corner, sdc, signoff_spef, "sign-off parasitics", "signoff"))
     runs.append((corner, sdc, args.spef, "hand-off parasitics", "handoff"))
 
+netlist = None
+over = []
 for corner, sdc, spef, parasitics, tag in runs:
     process, check, side = CORNERS[corner]
     environment = dict(os.environ, HANDOFF_CORNER=corner, HANDOFF_NETLIST=args.netlist, HANDOFF_SPEF=spef,
@@ -157,15 +278,38 @@ for corner, sdc, spef, parasitics, tag in runs:
     found = re.search(r"^timing check_setup begin\n(.*?)^timing check_setup end", run.stdout, re.S | re.M)
     if not found:
         fail(f"no check_setup in {log}")
-    # the spare flops hold their clock pins low until a fix clocks them, and are the only unclocked
-    # registers allowed
+
+    # An unused spare flop has its clock and other inputs on tie cells' nets and its outputs open, and is
+    # the only unclocked register allowed. It is known by these connections in the netlist, not by its name.
     report = found.group(1).strip()
-    spare_pins = re.findall(r"^\s*spare_g\d+_flop_\d+/CLK$", report, re.M)
-    rest = re.sub(r"^\s*spare_g\d+_flop_\d+/CLK\n?", "", report, flags=re.M)
-    rest = re.sub(rf"^Warning: There are {len(spare_pins)} unclocked register/latch pins\.\n?", "", rest.strip() + "\n",
-                  flags=re.M)
-    if rest.strip():
-        fail(f"check_setup at the {corner} corner: {rest.strip().splitlines()[0]} (see {log})")
+    unclocked = re.search(r"^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.((?:\n[ \t]+\S+)*)",
+                          report, re.M)
+    idle = set()
+    if unclocked:
+        report = (report[:unclocked.start()] + report[unclocked.end():]).strip()
+        pins = unclocked.group(2).split()
+        if len(pins) != int(unclocked.group(1)):
+            fail(f"check_setup at the {corner} corner lists {len(pins)} of {unclocked.group(1)} unclocked register pins"
+                 f" (see {log})")
+        if netlist is None:
+            netlist = read_netlist(args.netlist, args.design)
+        register_pins = {cell: [pin.split(":") for pin in listed.split()]
+                         for cell, listed in re.findall(r"^timing register (\S+) (.+)$", run.stdout, re.M)}
+        busy = []
+        for pin in pins:
+            name = pin.rpartition("/")[0]
+            reason = idle_flop(name, *netlist, register_pins)
+            if reason:
+                busy.append(f"{pin}, {reason}")
+            else:
+                idle.add(name)
+        if busy:
+            fail(f"check_setup at the {corner} corner: unclocked register {busy[0]} ({len(busy)} of {len(pins)}"
+                 f" unclocked register pins on no idle flop, see {log})")
+    if report:
+        fail(f"check_setup at the {corner} corner: {report.splitlines()[0]} (see {log})")
+    print(f"PASS {NAME}: check_setup at {process} with the {parasitics} clean, {len(idle)} idle flops exempt as"
+          f" unclocked registers (clock and inputs tied, outputs open)")
 
     slacks = {}
     for clock, value, where in re.findall(rf"^timing slack {corner} {side} (\S+) (\S+) ?(.*)$", run.stdout, re.M):
@@ -184,10 +328,16 @@ for corner, sdc, spef, parasitics, tag in runs:
         line = (f"{clock} worst {check} slack at {process} with the {parasitics} {value:.1f} ps (at {where}),"
                 f" sign-off {reference[clock]:.1f} ps, difference {gap:+.1f} ps")
         # With the sign-off parasitics the constraints alone differ, and must agree either way. The hand-off
-        # parasitics may time the block slower than sign-off, never faster.
-        if (tag == "signoff" and abs(gap) > args.tolerance) or (tag == "handoff" and gap > args.tolerance):
-            fail(f"{line}, over {args.tolerance:g} ps")
-        print(f"PASS {NAME}: {line}")
+        # parasitics may time the block slower than sign-off, never faster, unless both bounds are asked for.
+        two_sided = tag == "signoff" or args.handoff_bound == "both"
+        if (abs(gap) if two_sided else gap) > args.tolerance:
+            over.append(f"{line}, over {args.tolerance:g} ps{' either way' if two_sided else ''}")
+            print(f"FAIL {NAME}: {over[-1]}")
+        else:
+            print(f"PASS {NAME}: {line}")
+
+if over:
+    sys.exit(1)
 
 print(f"PASS {NAME}: netlist, both sets of parasitics and both constraint files read into a plain timer with check_setup clean,"
       f" against sign-off run {args.signoff} ({signoff.get('verdict', '?')}) on the same layout and constraints")

@@ -20,6 +20,12 @@ puts "timing check_setup begin"
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 puts "timing check_setup end"
 
+# pins of the register cells, to judge an unclocked register by its connections
+foreach ref [lsort -unique [lmap cell [all_registers -cells] { get_property $cell ref_name }]] {
+    set lib_pins [get_lib_pins -of_objects [lindex [get_lib_cells */$ref] 0]]
+    puts "timing register $ref [lmap pin $lib_pins { string cat [get_property $pin name] : [get_property $pin direction] }]"
+}
+
 # worst slack of the paths that each clock captures, setup at the slow corner and hold at the fast one
 set side [dict get {slow max fast min} $corner]
 foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {

@@ -28,20 +28,71 @@ set handle [open $report]
 set text [string trim [read $handle]]
 close $handle
 
-# The spare flops hold their clock pins low until a fix clocks them, so they are the only unclocked
-# registers allowed, each spare flop once.
-set spare_flops 0
-foreach inst [$block getInsts] {
-    if {[string match spare_*_flop_* [$inst getName]]} {
-        incr spare_flops
+# An unused spare flop has its clock and other inputs on tie cells' nets and its outputs open, and is the
+# only unclocked register allowed. It is known by these connections, not by its name.
+proc tie_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [regexp {^TIE(LO|HI)} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc idle_flop {inst} {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$mterm getName]
+        set net [$iterm getNet]
+        if {[$mterm getIoType] ne "INPUT"} {
+            if {$net ne "NULL"} {
+                return "$pin drives [$net getName]"
+            }
+        } elseif {$net eq "NULL"} {
+            return "$pin is open"
+        } elseif {![tie_net $net]} {
+            return "$pin is on [$net getName], which no tie cell drives"
+        }
+    }
+    return ""
+}
+
+set idle_flops 0
+set busy {}
+if {[regexp -line -indices {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.((?:\n[ \t]+\S+)*)} $text whole count pins]} {
+    set listed [regexp -all -inline {\S+} [string range $text {*}$pins]]
+    if {[llength $listed] != [string range $text {*}$count]} {
+        lappend faults "[llength $listed] of [string range $text {*}$count] unclocked register pins listed in $report"
+    }
+    set text [string trim [string replace $text {*}$whole]]
+    foreach pin $listed {
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set reason "not in the database"
+        } else {
+            set reason [idle_flop $inst]
+        }
+        if {$reason eq ""} {
+            incr idle_flops
+        } else {
+            lappend busy "$pin, $reason"
+        }
     }
 }
-set spare_lines [regexp -all -line -inline {^  spare_g\d+_flop_\d+/CLK$} $text]
-regsub -all -line {^  spare_g\d+_flop_\d+/CLK\n?} $text {} rest
-regsub -line "^Warning: There are $spare_flops unclocked register/latch pins\\.\\n?" $rest {} rest
-if {[string trim $rest] ne "" || [llength $spare_lines] != $spare_flops} {
-    lappend faults "unconstrained endpoints or unclocked registers, see $report"
+foreach register [lrange $busy 0 9] {
+    lappend faults "unclocked register $register, see $report"
 }
+if {[llength $busy] > 10} {
+    lappend faults "[expr {[llength $busy] - 10}] more unclocked registers, see $report"
+}
+if {$text ne ""} {
+    lappend faults "check_setup finds more than idle flops ([lindex [split $text \n] 0]), see $report"
+}
+puts "ci: $idle_flops idle flops exempt as unclocked registers (clock and inputs tied, outputs open)"
 
 # macros inside the core, on the placement grid, in a legal orientation and apart from each other
 set core [$block getCoreArea]

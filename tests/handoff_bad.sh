@@ -11,6 +11,7 @@ rm -rf "$work"
 mkdir -p "$work"
 
 caught=0
+passed=0
 missed=0
 
 check() {
@@ -49,6 +50,35 @@ expect() {
         echo "bad $name: missed, $target did not fail with '$says'"
         missed=$((missed + 1))
     fi
+}
+
+# a case that the check must take
+accept() {
+    local name=$1 target=$2
+    shift 2
+    if check "$target" "$@" > "$work/$name.txt" 2>&1; then
+        echo "good $name: passed, $(grep '^PASS' "$work/$name.txt" | tail -1 | cut -c1-160)"
+        passed=$((passed + 1))
+    else
+        echo "good $name: refused, $(grep '^FAIL' "$work/$name.txt" | head -1 | cut -c1-160)"
+        missed=$((missed + 1))
+    fi
+}
+
+scale_caps() {
+    python3 - "$@" <<'EOF'
+import sys
+section = None
+with open(sys.argv[1]) as source, open(sys.argv[2], "w") as target:
+    for line in source:
+        if line.startswith("*"):
+            section = line.split()[0]
+        elif section == "*CAP" and line.strip():
+            fields = line.split()
+            fields[-1] = f"{float(fields[-1]) * float(sys.argv[3]):.6g}"
+            line = " ".join(fields) + "\n"
+        target.write(line)
+EOF
 }
 
 # layout: one shape on M8
@@ -107,23 +137,31 @@ expect unknown_pin check-handoff-timing "unknown_pin.sdc line" HANDOFF_SLOW_SDC=
     > "$work/unmatched_port.sdc"
 expect unmatched_port check-handoff-timing "port 'no_such_port' not found" HANDOFF_FAST_SDC="$work/unmatched_port.sdc"
 expect tight_tolerance check-handoff-timing "over 1 ps" HANDOFF_TOLERANCE_PS=1
+
+# netlist: a spare flop's clock cut, and a spare flop's output on logic while its clock stays tied
+sed 's/\(spare_g00_flop_0 (\.CLK(\)[^)]*)/\1)/' "$handoff/crummock_cc.v" > "$work/spare_unclocked.v"
+expect spare_unclocked check-handoff-timing "unclocked register spare_g00_flop_0/CLK, CLK is open" \
+    HANDOFF_NETLIST="$work/spare_unclocked.v"
+sed -e 's/^\( *wire spare_g00_low_0;\)$/\1\n wire spare_g00_flop_0_qn;/' \
+    -e 's/\(spare_g00_flop_0 (\)/\1.QN(spare_g00_flop_0_qn),\n    /' \
+    -e 's/\(spare_g00_inv_0 (\.A(\)spare_g00_low_0)/\1spare_g00_flop_0_qn)/' \
+    "$handoff/crummock_cc.v" > "$work/spare_output_used.v"
+expect spare_output_used check-handoff-timing "unclocked register spare_g00_flop_0/CLK, QN drives spare_g00_flop_0_qn" \
+    HANDOFF_NETLIST="$work/spare_output_used.v"
+
 # parasitics: hand-off capacitances halved, which time the block faster than sign-off
-python3 - "$handoff/crummock_cc.spef" "$work/light.spef" <<'EOF'
-import sys
-section = None
-with open(sys.argv[1]) as source, open(sys.argv[2], "w") as target:
-    for line in source:
-        if line.startswith("*"):
-            section = line.split()[0]
-        elif section == "*CAP" and line.strip():
-            fields = line.split()
-            fields[-1] = f"{float(fields[-1]) / 2:.6g}"
-            line = " ".join(fields) + "\n"
-        target.write(line)
-EOF
+scale_caps "$handoff/crummock_cc.spef" "$work/light.spef" 0.5
 expect light_parasitics check-handoff-timing "hand-off parasitics.*over 5 ps" HANDOFF_SPEF="$work/light.spef"
+
+# The sign-off command's own parasitics with 30% more capacitance time the block slower than sign-off. The
+# one-sided bound takes them and the two-sided one must not. They start from sign-off's rather than the
+# hand-off SPEF, which already differs from sign-off by more than 5 ps.
+scale_caps "$(dirname "$signoff")/parasitics/SS.spef" "$work/heavy.spef" 1.3
+accept heavy_parasitics_slower check-handoff-timing HANDOFF_SPEF="$work/heavy.spef"
+expect heavy_parasitics check-handoff-timing "hand-off parasitics.*over 5 ps either way" HANDOFF_SPEF="$work/heavy.spef" \
+    HANDOFF_BOUND=both
 expect missing_report check-handoff-timing "no file" HANDOFF_SIGNOFF="$work/missing.json"
 expect other_layout check-handoff-timing "did not read" HANDOFF_LAYOUT_DEF="$results/detail.def"
 
-echo "handoff_bad: $caught caught, $missed missed"
+echo "handoff_bad: $caught caught, $passed good passed, $missed missed"
 [ "$missed" -eq 0 ]
