@@ -141,6 +141,32 @@ base-layers:
 base-layers-bad:
 	THREADS=$(THREADS) RESULTS_DIR=$(RESULTS) KIT_DIR=$(KIT) PYTHON_EXE=$(PYTHON_EXE) bash tests/base_layers_bad.sh
 
+# the flow's extraction against the sign-off command's on one layout, by class of net and by layer
+# The report goes to EXTRACTION_OUT/compare.txt. Nets without wires may be missing from either file.
+
+EXTRACTION_DEF ?= $(RESULTS)/final.def
+EXTRACTION_FIRST ?= $(RESULTS)/final.spef
+EXTRACTION_SECOND ?= $(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
+EXTRACTION_NAMES ?= flow signoff
+EXTRACTION_LEF ?= $(KIT)/tech.lef
+EXTRACTION_RULES ?= $(KIT)/rcx_patterns.rules
+EXTRACTION_ALLOW_MISSING ?= 0
+EXTRACTION_OUT ?= $(CHECKS)/extraction
+
+.PHONY: extraction-compare extraction-compare-bad
+
+extraction-compare:
+	@mkdir -p $(EXTRACTION_OUT)
+	$(call run_check,extraction_compare,env OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) \
+		python3 checks/extraction_compare.py --def $(EXTRACTION_DEF) --lef $(EXTRACTION_LEF) --rules $(EXTRACTION_RULES) \
+		--spef $(EXTRACTION_FIRST) $(EXTRACTION_SECOND) --names $(EXTRACTION_NAMES) --macros $(MACROS) \
+		--allow-missing $(EXTRACTION_ALLOW_MISSING) --nets-out $(EXTRACTION_OUT)/nets.tsv,$(EXTRACTION_OUT)/compare.txt)
+	@echo "extraction-compare: report in $(EXTRACTION_OUT)/compare.txt"
+
+extraction-compare-bad:
+	THREADS=$(THREADS) RESULTS_DIR=$(RESULTS) KIT_DIR=$(KIT) EXTRACTION_SECOND=$(EXTRACTION_SECOND) \
+		bash tests/extraction_compare_bad.sh
+
 # all of them, each run even when one before it fails
 
 check-own:

@@ -284,8 +284,9 @@ clock     check        sign-off      hand-off      sign-off    differences
 ``hclk``  hold at FF   +9.5 ps       +9.6 ps       +9.4 ps     +0.1, +0.2 ps
 ========  ===========  ============  ============  ==========  ==============
 
-The flow's extraction, which writes the hand-off SPEF, gives about 12% more capacitance than the sign-off
-command's over the whole block (102.8 against 90.7 pF), so a path reads slower with the hand-off SPEF. A
+The flow's extraction, which writes the hand-off SPEF, gives about 13% more capacitance than the sign-off
+command's over the whole block (102.8 against 90.7 pF, run record *Extraction gap*), so a path reads slower
+with the hand-off SPEF. A
 parent that times the block with the hand-off SPEF is therefore a few ps pessimistic on setup and
 optimistic by 2.7 ps on hold, against the block's own hold margin of 7.7 ps at sign-off. The flow's last
 stage mends hold on the sign-off command's parasitics for this reason.

@@ -65,6 +65,9 @@ the flow's own timing. The partial run on ``33aff9e`` ran the parasitics and sla
 drill ran the timing, drc, lvs, rtl and frozen checks on a scratch copy of ``00cff2c`` with the PARAM change
 made through a spare cell.
 
+The two extractions of the release 1.2 layout, the flow's and the sign-off command's, are compared in
+`extraction_gap`_. It changed no layout, so it has no row.
+
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _placement_43_entries: placement_43_entries.rst
@@ -75,3 +78,4 @@ made through a spare cell.
 .. _hold_recovery: hold_recovery.rst
 .. _hold_trim: hold_trim.rst
 .. _eco_readiness: eco_readiness.rst
+.. _extraction_gap: extraction_gap.rst
