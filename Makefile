@@ -45,7 +45,7 @@ include eco/eco.mk
 
 STAGES := floorplan pins macros grid scan global detail
 
-.PHONY: readme-picture all kit synth $(STAGES) sources ci ci-signoff ci-flow ci-checks early floorplan-check picture equivalence \
+.PHONY: readme-picture all kit synth $(STAGES) sources ci ci-signoff ci-signoff-eco ci-flow ci-checks early floorplan-check picture equivalence \
 	versions clean-layout FORCE
 
 all: detail picture
@@ -117,16 +117,20 @@ sources: $(SOURCES)
 $(SOURCES): $(RESULTS)/grid.odb $(FLOW)/power_sources.py
 	python3 $(FLOW)/power_sources.py $(RESULTS)/grid.def $@
 
-# checks held in ci: sign-off's front end, the bench with the rtl's assertions and the table-index assertions on
+# checks held in ci: sign-off's front end of release 1.2 and of the patched copy of 1.3, the bench with the rtl's assertions and the table-index assertions on
 # and its two bad inputs, the reset-pulse test as a listed miss of the 1.2 rtl, on the patched copy and on its bad
 # input, the flow through global placement, equivalence of its netlist, sign-off's early checks of constraints
 # and taps, and the floorplan targets
 
-ci: ci-signoff assertions assertions-bad reset-pulse-miss reset-pulse-eco reset-pulse-bad table-index-bad ci-flow equivalence \
-	early floorplan-check
+ci: ci-signoff ci-signoff-eco assertions assertions-bad reset-pulse-miss reset-pulse-eco reset-pulse-bad table-index-bad \
+	ci-flow equivalence early floorplan-check
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+
+# the patched copy of release 1.3 against the locked testbench
+ci-signoff-eco: eco-source
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-eco
 
 ci-flow: ci-checks sources
 

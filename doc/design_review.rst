@@ -243,13 +243,62 @@ and the specification carries its fix. Runs named ``+test=NAME`` are runs of the
        which fails the assertion ``b_matches_one_entry``. No error is recorded. With ``rst_n`` low at two
        edges the valids are still driven at the first edge after it rises and fall without a handshake.
      - high
-     - The fix is planned as the next change, in the RTL and as a metal-only change. Until then the
-       interface requires ``rst_n`` to be low at three rising edges of ``clk`` at least, and the test stays
-       in as a listed miss.
-     - ``make reset-pulse``, which runs the testbench ``crummock_cc_reset_pulse_tb`` with ``rst_n`` low at
-       one, two and three edges and passes while the two short pulses show the fault and three edges are
-       clean. ``make reset-pulse-bad`` runs it on a copy of the RTL whose valid and ready outputs are held
-       at 0 until the synchronized reset acts, a stand-in for the fix, and the check refuses that copy
+     - Closed in release 1.3, which keeps release 1.2's base layers. Two port reset flops sample ``rst_n``
+       beside the core's synchronizer, and the AXI valid outputs and ``sh_ret_valid`` are ANDed with both,
+       so they are 0 from the first edge after ``rst_n`` is sampled low until the core's registers are
+       reset. The interface asks for a pulse of 1.5 ns. The RTL change is a patch applied to a copy of the
+       1.2 sources, and the layout change uses spare cells and metal alone (4 flops, 13 gates).
+     - the reset-pulse test (``tests/reset_pulse_tb.sv``), which runs ``rst_n`` low at one to four edges
+       and below the minimum with traffic in flight at every port: ``make reset-pulse-miss`` (fails on
+       the 1.2 RTL, 16 of 19 runs, kept as release 1.2's listed miss), ``make reset-pulse-eco`` (passes on
+       the patched copy), and ``make eco-reset-pulse`` (passes on the netlist of the changed layout and
+       fails on the 1.2 routed netlist)
+   * - R1
+     - ``rst_n`` is low at edge 1 only. At edge 2 only the synchronizer's first stage has recorded the
+       reset, and the core resets at edge 3. Whatever holds the valids at edge 2 must read a first stage,
+       since spare flops have no set or reset, and a first stage that gates a port is a crossing that the
+       sign-off command does not prove.
+     - critical
+     - The first port reset flop of each port group holds the ports at edge 2. The specification (section
+       Resets) shows that a late resolution of it reaches a port only at an edge where ``rst_n`` is low or
+       the second flop holds the ports, so no guaranteed case depends on its resolution time. The crossing
+       is listed with scheme other and that reason in the configuration of the change.
+     - the reset-pulse runs with ``rst_n`` low at one edge, on the patched RTL and the changed netlist;
+       the crossings check of the change's sign-off run
+   * - R2
+     - Without the three-edge rule there is no minimum: a pulse that no edge samples resets an L2 slice
+       that resets on the level and not the core, whose miss table then waits for R beats that never come.
+     - high
+     - The interface asks for 1.5 ns, one period and a sampling window of at most 0.389 ns, and states
+       what a shorter pulse does.
+     - the reset-pulse runs with a 0.3 ns pulse between two edges, which check that the core is not reset
+       (STATUS.CORE_RESET stays 0) and that a pulse of the minimum length then recovers the block
+   * - R3
+     - Correcting the flow's extraction changes the hold trim and every later stage, so the rebuilt 1.2
+       database would no longer match the base layers that the change starts from.
+     - high
+     - The 1.2 flow is unchanged. The cause of the gap is recorded (run record *Extraction gap*) for the
+       next build of all layers, and the hand-off of release 1.3 takes its parasitics and models from the
+       sign-off command's extraction.
+     - the release run's comparison of the rebuilt final DEF with release 1.2's, and the hand-off timing
+       check with the two-sided bound (``HANDOFF_BOUND=both``) in ``make eco-handoff``
+   * - R4
+     - A copy that masks the ports from the synchronizer still drives ``axi_arvalid`` at edges where
+       ``rst_n`` is low. The L2 model holds ready low in reset and flags a valid only after three reset
+       edges, so no condition fires and the AXI4 reset rule is never checked.
+     - medium
+     - The test fails on any of the four valid outputs at 1 at an edge where ``rst_n`` is low, other than
+       the first edge of a pulse (allowed in the interface with its reason), or at the first edge after it
+       rises.
+     - ``make reset-pulse-bad``, in which a copy of the patched RTL that leaves ``axi_arvalid`` unmasked
+       fails 16 runs on that rule
+   * - R5
+     - The fix changes behaviour that the locked testbench checks, and a listed item would leave the
+       change's release run open.
+     - medium
+     - The patched copy passes the locked testbench unchanged.
+     - the bench check of the change's sign-off configuration (``signoff run
+       signoff/crummock_cc_eco.toml --only lock,design,bench``), and ``make assertions`` on the copy
 
 Findings made later, by review or by the protocol models, are added to the table with the next number.
 Findings 14 to 18 came from a second reading of the plan. Each was already handled by the specification,
@@ -264,5 +313,9 @@ Finding 23 came from a warning of synthesis on the released design rather than f
 no failing case was found for it.
 
 Finding 24 came from a reading of the reset rule in the *Interface of crummock-cc* (section Reset), which
-allowed ``rst_n`` to be low at a single edge. The case was then run at the ports. Its fix is not yet in the
-RTL, so the specification does not carry it.
+allowed ``rst_n`` to be low at a single edge. The case was then run at the ports. Its fix is in release 1.3,
+whose interface and specification carry it. Release 1.2 keeps the case as a listed miss.
+
+Findings R1 to R5 came from a review of the plan for that fix as a metal-only change, read against the
+requirements, the interface's Reset section, the reset synchronizer, the constraints, the spare-cell plan and
+the testbench's models.
