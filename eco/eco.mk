@@ -162,7 +162,7 @@ eco-check-own: $(ECO_LAYOUT)/eco.gds
 			failed="$$failed $$check"; \
 		fi; \
 	done; \
-	for check in eco-base-layers eco-reset-pulse; do \
+	for check in eco-base-layers eco-reset-pulse reset-window; do \
 		if $(MAKE) --no-print-directory $$check; then passed="$$passed $$check"; else failed="$$failed $$check"; fi; \
 	done; \
 	echo "eco-check-own: passed:$${passed:- none}; failed:$${failed:- none}"; \
@@ -172,3 +172,48 @@ eco-reset-pulse: $(ECO_LAYOUT)/eco.v $(RESULTS)/final.v
 	$(MAKE) --no-print-directory reset-pulse RESET_PULSE_NETLIST=$(ECO_LAYOUT)/eco.v RESET_PULSE_DESIGN=$(ECO_DIR)/design.json \
 		RESET_PULSE=$(ECO_CHECKS)/reset_pulse_netlist
 	$(MAKE) --no-print-directory reset-pulse-netlist-miss NETLIST=$(RESULTS)/final.v
+
+# the rst_n sampling window of the changed layout on the sign-off parasitics, against the interface's bound
+# of 0.389 ns (1.5 ns less one period), over the core synchronizer's first stage and the two first port
+# reset flops
+RESET_WINDOW_NETLIST ?= $(ECO_LAYOUT)/eco.v
+RESET_WINDOW_SPEF ?= $(ECO_DIR)/signoff.spef
+RESET_WINDOW_FLOPS ?= 3
+
+.PHONY: reset-window reset-window-bad
+
+reset-window: $(RESET_WINDOW_NETLIST) $(RESET_WINDOW_SPEF)
+	@mkdir -p $(ECO_CHECKS)
+	$(call run_check,reset_window,env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" python3 checks/reset_window.py \
+		--netlist $(RESET_WINDOW_NETLIST) --spef $(RESET_WINDOW_SPEF) --design $(DESIGN) --flow $(FLOW) \
+		--timer "sta -no_splash -exit -threads $(THREADS)" --limit 389 --flops $(RESET_WINDOW_FLOPS) \
+		--log $(ECO_CHECKS)/reset_window,$(ECO_CHECKS)/reset_window.log)
+
+# the 1.2 routed netlist, in which only the synchronizer's first stage samples the pin, must be refused
+reset-window-bad: $(RESULTS)/final.v $(RESULTS)/final.spef
+	@mkdir -p $(ECO_CHECKS)/bad
+	@if $(MAKE) --no-print-directory reset-window RESET_WINDOW_NETLIST=$(RESULTS)/final.v RESET_WINDOW_SPEF=$(RESULTS)/final.spef \
+		ECO_CHECKS=$(ECO_CHECKS)/bad > $(ECO_CHECKS)/bad/reset_window.txt 2>&1; then \
+		echo "FAIL reset-window-bad: the check passed on the 1.2 netlist"; exit 1; fi
+	@grep -q '^FAIL reset_window: 1 flops sample rst_n' $(ECO_CHECKS)/bad/reset_window.txt \
+		|| { echo "FAIL reset-window-bad: the check failed for another reason, see $(ECO_CHECKS)/bad/reset_window.txt"; exit 1; }
+	@echo "PASS reset-window-bad: $$(grep -m1 '^FAIL reset_window' $(ECO_CHECKS)/bad/reset_window.txt | cut -c6-)"
+
+# which of the change's new wires lie in the windows that the sign-off run's DRC drew; a report for the run
+# record, not a DRC check
+.PHONY: eco-drc-windows eco-drc-windows-bad
+
+eco-drc-windows:
+	@mkdir -p $(ECO_CHECKS)
+	$(call run_check,drc_windows,$(PYTHON_EXE) checks/drc_windows.py --drc $(ECO_SIGNOFF)/drc --before $(RESULTS)/final.def \
+		--after $(ECO_LAYOUT)/eco.def,$(ECO_CHECKS)/drc_windows.log)
+	@grep -v '\.gds [0-9]' $(ECO_CHECKS)/drc_windows.log | grep -v '^PASS'
+
+# the same layout on both sides, which holds no change to look for
+eco-drc-windows-bad:
+	@mkdir -p $(ECO_CHECKS)
+	@if $(PYTHON_EXE) checks/drc_windows.py --drc $(ECO_SIGNOFF)/drc --before $(RESULTS)/final.def --after $(RESULTS)/final.def \
+		> $(ECO_CHECKS)/drc_windows_bad.log 2>&1; then echo "FAIL eco-drc-windows-bad: the report ran on an unchanged layout"; exit 1; fi
+	@grep -q '^FAIL drc_windows: no net differs' $(ECO_CHECKS)/drc_windows_bad.log \
+		|| { echo "FAIL eco-drc-windows-bad: it failed for another reason, see $(ECO_CHECKS)/drc_windows_bad.log"; exit 1; }
+	@echo "PASS eco-drc-windows-bad: $$(cut -c6- $(ECO_CHECKS)/drc_windows_bad.log)"

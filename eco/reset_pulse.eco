@@ -5,8 +5,14 @@
 # spare group beside it, since one pair for both would be about 150 um from one of them.
 layers M2-M5
 
+# rst_n to both port groups through spare buffers, since the input buffer alone gives the far flops a
+# slew of 0.40 ns at SS (limit 0.32)
+gate buf4@spare_g28 A=net4881 Y=eco_rst_n_trunk
+gate buf4@spare_g36 A=eco_rst_n_trunk Y=eco_axi_rst_n
+gate buf4@spare_g13 A=eco_rst_n_trunk Y=eco_ret_rst_n
+
 # AXI port, bottom edge: flops, their inverter and the open term in spare_g43
-gate flop@spare_g43 CLK=@leaf:clk D=net4881 QN=eco_axi_rst_seen
+gate flop@spare_g43 CLK=@leaf:clk D=eco_axi_rst_n QN=eco_axi_rst_seen
 gate inv@spare_g43 A=eco_axi_rst_seen Y=eco_axi_rst_stage1
 gate flop@spare_g43 CLK=@leaf:clk D=eco_axi_rst_stage1 QN=eco_axi_rst_late
 gate nor2@spare_g43 A=eco_axi_rst_seen B=eco_axi_rst_late Y=eco_axi_ports_open
@@ -22,7 +28,7 @@ gate nor2 A=eco_axi_wvalid_n B=eco_axi_wvalid_n Y=eco_axi_wvalid
 pin output5670/A eco_axi_wvalid
 
 # shader return port, top edge: the same in spare_g03
-gate flop@spare_g03 CLK=@leaf:clk D=net4881 QN=eco_ret_rst_seen
+gate flop@spare_g03 CLK=@leaf:clk D=eco_ret_rst_n QN=eco_ret_rst_seen
 gate inv@spare_g03 A=eco_ret_rst_seen Y=eco_ret_rst_stage1
 gate flop@spare_g03 CLK=@leaf:clk D=eco_ret_rst_stage1 QN=eco_ret_rst_late
 gate nor2@spare_g03 A=eco_ret_rst_seen B=eco_ret_rst_late Y=eco_ret_port_open
