@@ -120,7 +120,8 @@ spare-report-bad:
 		echo "FAIL spare-report-bad: the report took power without the spare cells"; exit 1; fi
 	@echo "PASS spare-report-bad: the report refused power without the spare cells"
 
-# a metal-only change against the layout that it started from: base layers, placed cells and components
+# a metal-only change against the layout that it started from: base layers, placed cells, components, pins,
+# supply wiring, rows, tracks and blockages, with a table of the routing masks that changed
 # Both layouts are read as they are. The after pair is the metal-only ECO's output, which that stage passes in.
 
 BASE_BEFORE_GDS ?= $(RESULTS)/final.gds

@@ -24,7 +24,8 @@ check() {
         BASE_LOG="$work/$name.log" base-layers "$@"
 }
 
-# a case is shown only where the metal-only change passes and the case fails with the expected words
+# a case is shown only where the unchanged layout and the metal-only change pass and the case fails with the
+# expected words
 good=
 expect() {
     local name=$1 says=$2
@@ -46,6 +47,17 @@ expect() {
     fi
 }
 
+# a line that the masks table in a case's log must hold
+table() {
+    local name=$1 says=$2
+    if grep -q -- "$says" "$work/$name.log"; then
+        echo "table $name: $(grep -- "$says" "$work/$name.log" | head -1 | cut -c1-200)"
+    else
+        echo "table $name: missed, no '$says' in $work/$name.log"
+        missed=$((missed + 1))
+    fi
+}
+
 # the cell to move and to resize: a placed INVx1 whose name needs no escape in the DEF
 cell=$(awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {exit}
     inside && $3 == "INVx1_ASAP7_75t_L" && $2 !~ /\\/ && / PLACED / {print $2; exit}' "$layout")
@@ -55,12 +67,19 @@ if [ -z "$cell" ]; then
 fi
 echo "base_layers_bad: $cell is moved and resized"
 
-# def: one net rerouted, the cell one site to the right, the cell as INVx2, one filler left out
+# def: one net rerouted, the cell one site to the right, the cell as INVx2, one filler left out, a pin moved, a
+# VDD strap two tracks to the right and once with a point cut short, a row one site shorter, and the first
+# blockage or the whole section left out
 "$python" - "$layout" "$work" "$cell" <<'EOF'
 import re
 import sys
 source, work, cell = sys.argv[1:]
 text = open(source).read()
+
+
+def write(name, start, end, replacement):
+    open(f"{work}/{name}.def", "w").write(text[:start] + replacement + text[end:])
+
 
 nets = text.index("\nNETS ")
 route = re.compile(r"^(\s*\+ ROUTED M2 \( (\d+) (\d+) \).*?)\s*$", re.M).search(text, nets)
@@ -82,6 +101,37 @@ lost = text[:declared.start()] + f"COMPONENTS {int(declared.group(1)) - 1} ;" + 
 open(f"{work}/lost_filler.def", "w").write(lost + text[filler.end():])
 print(f"def: net rerouted at ({x} {y}), {cell} at ({component.group(1)} {component.group(2)}), "
       f"filler {filler.group(0).split()[1]} left out")
+
+pins = text.index("\nPINS ")
+place = re.compile(r"^\s+\+ PLACED \( (\d+) (\d+) \) (\w+) ;$", re.M).search(text, pins)
+pin = re.findall(r"^    - (\S+) \+ NET ", text[pins:place.start()], re.M)[-1]
+write("moved_pin", place.start(2), place.end(2), str(int(place.group(2)) + 192))
+print(f"def: pin {pin} from ({place.group(1)} {place.group(2)}) moved up by 192")
+
+supply = text.index("\nSPECIALNETS ")
+ground = text.index("\n    - VSS ", supply)
+strap = re.compile(r"^      NEW M7 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)$", re.M).search(text, supply, ground)
+strap_x, bottom, upper = int(strap.group(1)), strap.group(2), strap.group(4)
+moved = strap.group(0).replace(f"( {strap_x} ", f"( {strap_x + 128} ")
+write("changed_strap", strap.start(), strap.end(), moved)
+write("unreadable_strap", strap.start(), strap.end(), strap.group(0).replace(f"( {strap_x} {bottom} )", f"( {strap_x} )"))
+open(f"{work}/strap.txt", "w").write(f"{strap_x} {bottom} {upper} 128\n")
+print(f"def: VDD strap on M7 at x {strap_x} moved right by 128")
+
+row = re.compile(r"^ROW (\S+) \S+ -?\d+ -?\d+ \w+ DO (\d+) ", re.M).search(text)
+write("changed_row", row.start(2), row.end(2), str(int(row.group(2)) - 1))
+print(f"def: row {row.group(1)} of {row.group(2)} sites one site shorter")
+
+section = re.search(r"^BLOCKAGES (\d+) ;\n(.*?)^END BLOCKAGES\n", text, re.M | re.S)
+if section:
+    blockage = re.search(r"^    - .*?;\n", section.group(2), re.M | re.S)
+    start, end = section.start(2) + blockage.start(), section.start(2) + blockage.end()
+    header = f"BLOCKAGES {int(section.group(1)) - 1} ;\n"
+    write("removed_blockage", section.start(), end, header + text[section.start(2):start])
+    write("missing_section", section.start(), section.end(), "")
+    print(f"def: blockage '{blockage.group(0).strip()}' left out, and once the whole section")
+else:
+    print("def: no BLOCKAGES section, so no blockage can be left out")
 EOF
 
 # gds, edited with klayout: a wire and a via added, the cell moved and resized, an active shape and an M8
@@ -137,18 +187,53 @@ def resize():
     return back
 
 
+# the VDD strap that the def moves, as the M7 path that carries its net name
+def strap():
+    strap_x, bottom, upper, shift = (int(value) for value in open(f"{work}/strap.txt").read().split())
+    scale = int(round(0.001 / layout.dbu))
+    shapes = top.shapes(layout.layer(70, 0))
+    found = [item for item in shapes.each() if item.is_path() and item.property(1) == "VDD"
+             and {(point.x, point.y) for point in item.path.each_point()}
+             == {(strap_x * scale, bottom * scale), (strap_x * scale, upper * scale)}]
+    if len(found) != 1:
+        sys.exit(f"gds: {len(found)} VDD paths on 70/0 at x {strap_x}, not one")
+    original, properties = found[0].path, found[0].prop_id
+    shapes.erase(found[0])
+    added = shapes.insert(original.moved(shift * scale, 0), properties)
+
+    def back():
+        shapes.erase(added)
+        shapes.insert(original, properties)
+    return back
+
+
 x, y = origin.disp.x, origin.disp.y
 write("metal_only", shape(30, 0, kdb.Box(x, y, x + 72, y + 5760)), via(x + 36, y + 36))
 write("moved", move)
 write("resized", resize)
 write("base_shape", shape(11, 0, kdb.Box(x, y, x + 216, y + 216)))
 write("unknown_layer", shape(80, 0, kdb.Box(x, y, x + 1600, y + 1600)))
+write("changed_strap", strap)
+
+# last, since the drawn M7 is not put back
+layout.clear_layer(layout.layer(70, 0))
+layout.write(f"{work}/lost_mask.gds")
 EOF
 
+good=pass
+if check unchanged > "$work/unchanged.txt" 2>&1; then
+    echo "good unchanged: $(grep '^PASS' "$work/unchanged.txt" | cut -c1-200)"
+    table unchanged '^masks changed: 0 of 13, none$'
+else
+    good=fail
+    echo "good unchanged: the check fails on the layout against itself, see $work/unchanged.log"
+    missed=$((missed + 1))
+fi
 if check metal_only BASE_AFTER_GDS="$work/metal_only.gds" BASE_AFTER_DEF="$work/metal_only.def" \
     > "$work/metal_only.txt" 2>&1; then
-    good=pass
     echo "good metal_only: $(grep '^PASS' "$work/metal_only.txt" | cut -c1-200)"
+    table metal_only '^masks changed: .*M3.*V2'
+    table metal_only '^new shapes: .*on the top masks M6 none, M7 none$'
 else
     good=fail
     echo "good metal_only: the check fails on a change of routing alone, see $work/metal_only.log"
@@ -166,6 +251,25 @@ expect base_shape "base_layers: base layers differ: 11/0 Active (" BASE_AFTER_GD
 expect unknown_layer "layers in neither list: 80/0" BASE_AFTER_GDS="$work/unknown_layer.gds"
 expect lost_filler "base_layers: def components differ: 1 removed (" BASE_AFTER_DEF="$work/lost_filler.def"
 expect missing_gds "no file" BASE_AFTER_GDS="$work/missing.gds"
+
+# pins, supply wiring, rows and blockages, and a routing mask that can't be compared
+expect moved_pin "base_layers: def pins differ, 1 moved: " BASE_AFTER_DEF="$work/moved_pin.def"
+expect changed_strap "base_layers: def special nets differ, 1 lost, 1 gained: VDD lost ROUTED M7 " \
+    BASE_AFTER_GDS="$work/changed_strap.gds" BASE_AFTER_DEF="$work/changed_strap.def"
+table changed_strap '^masks changed: 1 of 13, M7$'
+table changed_strap '^new shapes: M7; on the top masks M6 none, M7 [1-9][0-9]* ('
+expect unreadable_strap "can't be read as a special net: a point where '( [0-9]* )' stands" \
+    BASE_AFTER_DEF="$work/unreadable_strap.def"
+expect changed_row "base_layers: def rows differ, 1 changed: " BASE_AFTER_DEF="$work/changed_row.def"
+if [ -f "$work/removed_blockage.def" ]; then
+    expect removed_blockage "base_layers: def blockages differ, 1 removed: " BASE_AFTER_DEF="$work/removed_blockage.def"
+    expect missing_section "base_layers: def BLOCKAGES section missing from $work/missing_section.def" \
+        BASE_AFTER_DEF="$work/missing_section.def"
+else
+    echo "bad removed_blockage, missing_section: not made, the layout has no blockage"
+fi
+expect lost_mask "base_layers: mask M7 can't be compared: [0-9]* drawn shapes before and 0 after" \
+    BASE_AFTER_GDS="$work/lost_mask.gds"
 
 echo "base_layers_bad: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
