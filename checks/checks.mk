@@ -375,3 +375,26 @@ check-handoff-timing:
 		--design $(DESIGN) --signoff $(HANDOFF_SIGNOFF) --layout $(HANDOFF_LAYOUT_DEF) --constraints $(HANDOFF_CONSTRAINTS) \
 		--tolerance $(HANDOFF_TOLERANCE_PS) --handoff-bound $(HANDOFF_BOUND) --flow $(FLOW) --timer "sta -no_splash -exit -threads $(THREADS)" \
 		--log $(CHECKS)/handoff/timing,$(CHECKS)/handoff/timing.log)
+
+# worst paths of a sign-off run, as an excerpt for the run records
+# Named ports whose paths the run's reports lack are timed in a plain timer on the run's own netlist and
+# parasitics, and the excerpt gives the difference to the run's figure.
+
+WORST_PATHS_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
+WORST_PATHS_PORTS ?=
+WORST_PATHS_NETLIST ?= $(WORST_PATHS_SIGNOFF)/layout/final.v
+WORST_PATHS_SDC ?= constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+WORST_PATHS_DIR ?= $(CHECKS)/worst_paths
+WORST_PATHS_OUT ?= $(WORST_PATHS_DIR)/worst_paths.rst
+
+.PHONY: worst-paths worst-paths-bad
+
+worst-paths:
+	@mkdir -p $(WORST_PATHS_DIR) $(dir $(WORST_PATHS_OUT))
+	$(call run_check,worst_paths,env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" python3 checks/worst_paths.py \
+		--signoff $(WORST_PATHS_SIGNOFF) --ports "$(WORST_PATHS_PORTS)" --netlist $(WORST_PATHS_NETLIST) \
+		--sdc $(WORST_PATHS_SDC) --design $(DESIGN) --flow $(FLOW) --timer "sta -no_splash -exit -threads $(THREADS)" \
+		--log $(WORST_PATHS_DIR)/timer --out $(WORST_PATHS_OUT),$(WORST_PATHS_DIR)/worst_paths.log)
+
+worst-paths-bad:
+	WORST_PATHS_SIGNOFF=$(WORST_PATHS_SIGNOFF) WORK=$(CHECKS)/worst_paths_bad bash tests/worst_paths_bad.sh
