@@ -147,7 +147,11 @@ statement                       meaning
                                 input and its output on the nets given. A flop takes ``CLK``, ``D`` and
                                 ``QN`` and keeps ``SE`` and ``SI`` tied. ``CLK=@leaf:clk`` puts its clock
                                 pin on the nearest leaf net of the tree of ``clk``.
+``gate KIND@spare_gNN ...``     the same from the named group, where the cell that adds the least wire
+                                would sit too far from the port that it serves
 ``pin INST/PIN NET``            an existing input pin moved onto another net
+``layers M2-M5``                the layers that the global routes of the touched nets keep to (M2 to M7
+                                if not given); the detailed router can still leave them
 ==============================  ===========================================================================
 
 A net that does not exist yet is created, and an existing net named as a gate's output loses its old
@@ -162,6 +166,29 @@ middle of line: well, fin, active, gate, dummy gate and gate cut, the select, th
 implants, P_SUB, LIG, LISD and V0, with the cell boundary and text. M1 to M7 and V1 to V6 may change, since each new connection
 lands on a cell pin through V1 and an M1 pad. The parent then takes the new GDS and netlist, and the
 timing models and constraints are built again from the changed block (``make views``).
+
+Release 1.3
+-----------
+
+Release 1.3 changes the reset rule of ``rst_n`` and twelve routing masks of release 1.2, and nothing else
+that the parent sees. ``rst_n`` alone must now be low for at least 1.5 ns with ``clk`` running, in place of
+three rising edges, and ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid`` and ``sh_ret_valid`` are 0 from the
+first rising edge after ``rst_n`` is sampled low (the *Interface of crummock-cc* of release 1.3, section
+Reset, in ``build/eco/source/doc`` after ``make eco-source``). The pins, the outline, the supply straps and
+feed points, the cells and the clock tree are those of release 1.2. M1 is unchanged; M2 to M7 and V1 to V6
+carry new wires (run record *Reset-pulse fix as a metal-only change*, section Masks).
+
+The change uses 17 spare cells: ``spare_g28_buf4_0``, ``spare_g36_buf4_0`` and ``spare_g13_buf4_0`` carry
+``rst_n`` to two pairs of port reset flops, ``spare_g43_flop_1`` and ``spare_g43_flop_0`` for the AXI port
+and ``spare_g03_flop_1`` and ``spare_g03_flop_0`` for the shader return port, and ten gates in groups g42,
+g43 and g03 form the AND terms. The four flops are clocked from the nearest leaf nets of the ``clk`` tree
+and are on no scan chain, so the chains keep their lengths; test patterns that pulse ``rst_n`` see the four
+valid outputs at 0 for two edges after it. 751 spare cells are left, 92 of them flops.
+
+``make eco-handoff`` collects the views of the changed layout into ``build/eco/handoff`` under the same
+names as above. Its SPEF and the timing models come from the sign-off command's extraction of the changed
+layout, not the flow's, and its read-back holds the hand-off parasitics to sign-off within 5 ps in both
+directions (``HANDOFF_BOUND=both``).
 
 Clocks and timing models
 ------------------------

@@ -43,6 +43,9 @@ hold on sign-off RC        33aff9e   sign-off,     +74.2      0         +7.7    
 (release, same record)     3e1ab18   sign-off      +74.2      0         +7.7    0         0      22,395
 metal-only drill           (copy)    sign-off,     +74.2      0         +7.7    n/a       0      n/a
                                      part
+`reset_pulse_eco`_ runs:
+first run of the change    21f6761   sign-off      +74.4      0         +7.7    n/a       0      22,395
+change, whole run          eeac9e6   sign-off      +73.9      0         +7.7    n/a       0      22,395
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48
@@ -79,3 +82,8 @@ The two extractions of the release 1.2 layout, the flow's and the sign-off comma
 .. _hold_trim: hold_trim.rst
 .. _eco_readiness: eco_readiness.rst
 .. _extraction_gap: extraction_gap.rst
+.. _reset_pulse_eco: reset_pulse_eco.rst
+
+The runs of release 1.3 sign off the metal-only change on the release 1.2 layout with its own configuration.
+The first one failed electrical on the slew of the new ``rst_n`` branches and is recorded with that fix.
+Their area is release 1.2's, since the change adds no cell.
