@@ -179,3 +179,14 @@ The record check passed 28 of 28 figures against the whole run, the mutants chec
 20, and the faults check 5 of 5. The final DEF equals the whole run's byte for byte, so every figure of the
 table above holds for the release. The run took 53 minutes, and the hand-off views were built anew from the clean checkout and read back.
 
+Worst paths
+-----------
+
+Added with release 1.3: ``make worst-paths`` on the sign-off folder of the whole run on ``4f33403``, whose
+timing files a later run on the same layout repeated byte for byte. Setup at SS in func mode, the five
+worst endpoints: +74.2 ps (``sh_rd_valid`` to ``u_rd_queue.ready$_SDFF_PP0_/D``, 8 cells), +82.1, +83.8,
++84.9 and +85.3 ps, the last four from ``u_core.u_fill.g_buffer[1].entry[4]`` to the write-back job rows
+and a bank address. Hold at FF, the same five paths in func and shift: +7.7 ps
+(``u_core.u_return.m_data[240]`` to ``wd_in[48]`` of bank 3 slice 3), +8.4, +8.7, +8.8 and +8.9 ps. The
+four valid outputs had setup slacks of +229.8 (``sh_ret_valid``) to +432.0 ps (``axi_arvalid``) at SS and
+hold slacks of +47.2 to +79.1 ps at FF.

@@ -157,6 +157,87 @@ The crossings check found the new crossing and took it from its entry (scheme ot
 equiv, rtl, gatesim, faults (5 of 5, each planted in the 1.2 sources and carried into the copy) and
 mutants passed on the patched copy.
 
+Worst paths
+-----------
+
+``make worst-paths`` on the whole run's folder (``WORST_PATHS_SIGNOFF=build/signoff/crummock_cc_eco``),
+from its ``sta.tsv`` and path reports. The five worst paths of each group are those of release 1.2, within
+0.3 ps of their slacks there. Setup at SS in func mode:
+
+=====  ==============================================  =================================================================  =====  =======  ========  =====
+slack  start point                                     end point                                                          clock  arrival  required  cells
+=====  ==============================================  =================================================================  =====  =======  ========  =====
++73.9  ``sh_rd_valid``                                 ``u_rd_queue.ready$_SDFF_PP0_/D``                                  clk    1230.5   1304.5    8
++82.1  ``u_core.u_fill.g_buffer[1].entry[4]$_DFF_P_``  ``u_core.u_write_back.job_rows[0][0]$_SDFFE_PP0P_/D``              clk    1229.6   1311.6    28
++83.9  ``u_core.u_fill.g_buffer[1].entry[4]$_DFF_P_``  ``u_core.u_banks.g_bank[0].g_slice[3].u_sram.u_macro/addr_in[1]``  clk    1164.9   1248.8    22
++84.9  ``u_core.u_fill.g_buffer[1].entry[4]$_DFF_P_``  ``u_core.u_write_back.job_rows[0][3]$_SDFFE_PP0P_/D``              clk    1221.2   1306.1    27
++85.4  ``u_core.u_fill.g_buffer[1].entry[4]$_DFF_P_``  ``u_core.u_write_back.job_rows[1][1]$_SDFFE_PP0P_/D``              clk    1223.0   1308.4    27
+=====  ==============================================  =================================================================  =====  =======  ========  =====
+
+Hold at FF in func mode (shift mode gives the same five paths and slacks):
+
+=====  ==============================================  ================================================================  =====  =======  ========  =====
+slack  start point                                     end point                                                         clock  arrival  required  cells
+=====  ==============================================  ================================================================  =====  =======  ========  =====
++7.7   ``u_core.u_return.m_data[240]$_DFF_P_``         ``u_core.u_banks.g_bank[3].g_slice[3].u_sram.u_macro/wd_in[48]``  clk    220.9    213.2     3
++8.4   ``u_core.u_fill.g_buffer[0].data[21]$_DFF_P_``  ``u_core.u_banks.g_bank[3].g_slice[0].u_sram.u_macro/wd_in[21]``  clk    238.3    229.9     4
++8.7   ``u_core.u_tag_pipe.d_wdata[11]$_DFF_P_``       ``u_core.u_banks.g_bank[1].g_slice[0].u_sram.u_macro/wd_in[11]``  clk    228.5    219.8     3
++8.9   ``u_core.u_return.sh_ret_data[172]$_DFF_P_``    ``u_wr_queue.g_slice[2].u_slice.entries[0][10]$_DFFE_PP_/SI``     clk    190.0    181.1     2
++9.0   ``u_core.u_tag_pipe.d_wdata[214]$_DFF_P_``      ``u_core.u_banks.g_bank[1].g_slice[3].u_sram.u_macro/wd_in[22]``  clk    219.5    210.5     3
+=====  ==============================================  ================================================================  =====  =======  ========  =====
+
+The changed ports, worst slack of each port's paths, with the plain timer's figure on the run's netlist and
+parasitics where the run's path reports do not hold the path (its reference register differs from the run's,
+which explains the func differences; the shift differences are not explained, since the plain timer gives
+no clock through the gated tree in that mode). Setup at SS now starts at the first port flop; hold at FF
+still starts at the valid register, apart from ``sh_ret_valid``, whose hold path now starts at the second
+port flop:
+
+================  =====  ========  =======  ================================================  =======  ==========
+port              mode   check     slack    start point                                       timer    difference
+================  =====  ========  =======  ================================================  =======  ==========
+``axi_arvalid``   func   setup SS  +282.2   ``spare_g43_flop_1``                              +284.9   +2.8
+``axi_arvalid``   func   hold FF   +69.6    ``u_core.u_fill.axi_arvalid$_SDFFE_PP0P_``        +69.6    +0.0
+``axi_arvalid``   shift  setup SS  +4404.6  ``spare_g43_flop_1``                              +4408.7  +4.1
+``axi_arvalid``   shift  hold FF   +69.6    ``u_core.u_fill.axi_arvalid$_SDFFE_PP0P_``        +67.7    -1.8
+``axi_awvalid``   func   setup SS  +246.3   ``spare_g43_flop_1``                              +249.1   +2.8
+``axi_awvalid``   func   hold FF   +114.0   ``u_core.u_write_back.axi_awvalid$_SDFFE_PP0P_``  +114.0   +0.0
+``axi_awvalid``   shift  setup SS  +4368.7  ``spare_g43_flop_1``                              +4372.9  +4.1
+``axi_awvalid``   shift  hold FF   +114.0   ``u_core.u_write_back.axi_awvalid$_SDFFE_PP0P_``  +112.2   -1.8
+``axi_wvalid``    func   setup SS  +188.7   ``spare_g43_flop_1``                              +191.5   +2.8
+``axi_wvalid``    func   hold FF   +107.2   ``u_core.u_write_back.axi_wvalid$_SDFFE_PP0P_``   +107.2   +0.0
+``axi_wvalid``    shift  setup SS  +4311.1  ``spare_g43_flop_1``                              +4315.3  +4.1
+``axi_wvalid``    shift  hold FF   +107.2   ``u_core.u_write_back.axi_wvalid$_SDFFE_PP0P_``   +105.4   -1.8
+``sh_ret_valid``  func   setup SS  +162.4   ``spare_g03_flop_1``                              +165.2   +2.8
+``sh_ret_valid``  func   hold FF   +68.3    ``spare_g03_flop_0``                              +68.3    +0.0
+``sh_ret_valid``  shift  setup SS  +4506.8  ``spare_g03_flop_1``                              +4510.9  +4.1
+``sh_ret_valid``  shift  hold FF   +68.3    ``spare_g03_flop_0``                              +66.5    -1.8
+================  =====  ========  =======  ================================================  =======  ==========
+
+The setup path to ``axi_arvalid`` as the plain timer gives it (SS, func)::
+
+    point                       incr  arrival
+    spare_g43_flop_1/CLK         0.0    266.8 ^
+    spare_g43_flop_1/QN         68.3    335.1 v
+    spare_g43_nor2_0/Y         105.2    440.3 ^
+    spare_g42_ao22_0/Y          68.5    508.8 ^
+    output5363/Y                54.4    563.3 ^
+    axi_arvalid                  1.4    564.7 ^
+    required                            849.6
+    slack                              +284.9
+
+Hand-off
+--------
+
+``make eco-handoff`` builds the views of the changed layout with the sign-off command's extraction
+(``--only parasitics`` of the change's configuration) in place of the flow's, as run record *Extraction gap*
+advises, and reads them back with the parasitics held to sign-off within 5 ps in both directions. On the
+layout of the whole run it passed (main checkout, after the whole run): clk to output 315.0 to 594.4 ps slow
+and 188.9 to 324.7 ps fast, setup +73.9 ps and hold +7.7 ps for ``clk`` with the hand-off parasitics,
+difference to sign-off 0.0 ps, and 92 idle spare flops exempt by their connections. Release 1.2's hand-off,
+with the flow's parasitics, fails the two-sided rule on ``clk`` setup by 5.8 ps and is judged one-sided, as
+it was released.
+
 DRC windows
 -----------
 
