@@ -188,7 +188,8 @@ valid outputs at 0 for two edges after it. 751 spare cells are left, 92 of them 
 ``make eco-handoff`` collects the views of the changed layout into ``build/eco/handoff`` under the same
 names as above. Its SPEF and the timing models come from the sign-off command's extraction of the changed
 layout, not the flow's, and its read-back holds the hand-off parasitics to sign-off within 5 ps in both
-directions (``HANDOFF_BOUND=both``). On the layout of the change's whole run the read-back passed: the
+directions (``HANDOFF_BOUND=both``). In the release run of ``3aa0c59``, as on the layout of the change's
+whole run, the read-back passed: the
 abstract loads and all 1,467 signal pins are routed to from the parent's edge, the models give clk to output
 315.0 to 594.4 ps slow and 188.9 to 324.7 ps fast (the highest now ``axi_awvalid`` through its port reset
 flop), and the hand-off parasitics time the block within 0.1 ps of the sign-off run, setup +73.9 ps at SS and

@@ -46,6 +46,7 @@ metal-only drill           (copy)    sign-off,     +74.2      0         +7.7    
 `reset_pulse_eco`_ runs:
 first run of the change    21f6761   sign-off      +74.4      0         +7.7    n/a       0      22,395
 change, whole run          eeac9e6   sign-off      +73.9      0         +7.7    n/a       0      22,395
+(release, same record)     3aa0c59   sign-off      +73.9      0         +7.7    n/a       0      22,395
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48

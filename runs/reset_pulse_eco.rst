@@ -248,3 +248,28 @@ first run). The windows held the AXI group's flops and their nets (g43), part of
 ``rst_n`` and the return port's AND and output, and missed the g42 gates, the g03 flops, the buffer in g28
 and the nets at the input buffer. The rest of the new wiring was checked by the router's own rule check (no marker)
 and by the sign-off command's routing check, which covers every net, and not by the kit's DRC deck.
+
+Release run
+-----------
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` on a fresh clone of ``3aa0c59`` into an empty build
+folder, 2 h 33 min in all. The flow rebuilt release 1.2's database, and its final DEF equals release 1.2's
+byte for byte (sha256 ``bea946b3...``, as the release run of ``3e1ab18`` left it), as review R3 asks. The
+change's DEF and the patched copy's synthesis equal those of the whole run byte for byte::
+
+    SIGNOFF PASS crummock_cc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    check-own: passed: check-scan check-fourstate check-slvt check-grid-share check-gds-layers check-macro-views
+    handoff: passed: check-gds-layers check-handoff-lef check-handoff-models check-handoff-timing
+    SIGNOFF PASS crummock_cc_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    eco-check-own: passed: check-scan check-fourstate check-slvt check-grid-share check-gds-layers
+      check-macro-views eco-base-layers eco-reset-pulse reset-window
+    eco-handoff: passed: check-gds-layers check-handoff-lef check-handoff-models check-handoff-timing
+
+Both records passed 28 of 28 under the release bars, and the figures equal the whole run's: for the change
+setup +73.9 ps at SS, hold +7.7 ps at FF in both modes, 51.34 mW, IR VSS 2.63%, 0 cells added, removed,
+resized or moved, 35 nets routed again; for the base +74.2 ps, +7.7 ps and 51.33 mW as in release 1.2. The
+DRC again ran on 84 of the 416 windows. In the release run the reset-pulse test passed 19 of 19 on the
+changed netlist and failed 16 of 19 on the rebuilt 1.2 netlist, the sampling window was 207.6 ps at SS, and
+the change's hand-off timed the block as sign-off did (difference 0.0 ps for setup and hold), while the
+base's hand-off, with the flow's parasitics, read setup 5.8 ps low and hold 2.7 ps high, within its
+one-sided rule as in release 1.2.
