@@ -10,6 +10,20 @@ synth = "build/crummock_cc/synth.v"
 def = "build/crummock_cc/$layout.def"
 gds = "build/crummock_cc/final.gds"
 
+# extraction on the kit's seven-layer rules (the locked corners with their own rules file): the platform's
+# rules are written for ten routing layers and read the seven-layer layout about 5% low
+[[corner]]
+name = "SS"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/kit/rcx_patterns.rules"
+
 # modes
 [[mode]]
 name = "func"

@@ -15,6 +15,20 @@ start = "build/crummock_cc/final.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "a metal-only change: the cells, fill and decap of release 1.2 stay where they are, and spare cells take the new logic"
 
+# extraction on the kit's seven-layer rules (the locked corners with their own rules file): the platform's
+# rules are written for ten routing layers and read the seven-layer layout about 5% low
+[[corner]]
+name = "SS"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/kit/rcx_patterns.rules"
+
 # modes, with the patched copy's constraints, which differ from release 1.2's in a comment only
 [[mode]]
 name = "func"
