@@ -41,11 +41,10 @@ export SYNTH_DIR := $(RESULTS)
 include tools/flow.mk
 include checks/checks.mk
 include flow/backend.mk
-include eco/eco.mk
 
 STAGES := floorplan pins macros grid scan global detail
 
-.PHONY: readme-picture all kit synth $(STAGES) sources ci ci-signoff ci-signoff-eco ci-flow ci-checks early floorplan-check picture equivalence \
+.PHONY: readme-picture all kit synth $(STAGES) sources ci ci-signoff ci-flow ci-checks early floorplan-check picture equivalence \
 	versions clean-layout FORCE
 
 all: detail picture
@@ -117,20 +116,15 @@ sources: $(SOURCES)
 $(SOURCES): $(RESULTS)/grid.odb $(FLOW)/power_sources.py
 	python3 $(FLOW)/power_sources.py $(RESULTS)/grid.def $@
 
-# checks held in ci: sign-off's front end of release 1.2 and of the patched copy of 1.3, the bench with the rtl's assertions and the table-index assertions on
-# and its two bad inputs, the reset-pulse test as a listed miss of the 1.2 rtl, on the patched copy and on its bad
-# input, the flow through global placement, equivalence of its netlist, sign-off's early checks of constraints
-# and taps, and the floorplan targets
+# checks held in ci: sign-off's front end, the bench with the rtl's assertions and the table-index assertions
+# on and its two bad inputs, the reset-pulse test and its bad input, the flow through global placement,
+# equivalence of its netlist, sign-off's early checks of constraints and taps, and the floorplan targets
 
-ci: ci-signoff ci-signoff-eco assertions assertions-bad reset-pulse-miss reset-pulse-eco reset-pulse-bad table-index-bad \
-	ci-flow equivalence early floorplan-check
+ci: ci-signoff assertions assertions-bad reset-pulse reset-pulse-bad table-index-bad ci-flow equivalence early \
+	floorplan-check
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-
-# the patched copy of release 1.3 against the locked testbench
-ci-signoff-eco: eco-source
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-eco
 
 ci-flow: ci-checks sources
 
@@ -186,18 +180,14 @@ clean-layout:
 FORCE:
 
 # whole sign-off from the committed files: kit, flow to GDS, the sign-off command, then the project's
-# own checks on the final netlist, DEF and GDS and the hand-off; then the same for the metal-only change of
-# release 1.3 on that layout
+# own checks on the final netlist, DEF and GDS and the hand-off
 
 .PHONY: signoff
 
-signoff: $(RESULTS)/final.gds views $(ECO_LAYOUT)/eco.gds $(ECO_DIR)/synth.v $(ECO_DIR)/design.json
-	@mkdir -p $(LOGS) $(ECO_DIR)/logs
+signoff: $(RESULTS)/final.gds views
+	@mkdir -p $(LOGS)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) check-own || status=1; \
 	$(MAKE) handoff || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) 2>&1 | tee $(ECO_DIR)/logs/signoff.log || status=1; \
-	$(MAKE) eco-check-own || status=1; \
-	$(MAKE) eco-handoff || status=1; \
 	exit $$status

@@ -27,7 +27,7 @@ CHECK_GDS ?= $(RESULTS)/final.gds
 CHECK_MACRO_VIEWS ?= $(KIT)
 KIT_LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-OWN_CHECKS := check-scan check-fourstate check-slvt check-grid-share check-gds-layers check-macro-views
+OWN_CHECKS := check-scan check-fourstate check-slvt check-grid-share check-gds-layers check-macro-views reset-pulse-netlist
 
 .PHONY: check-own $(OWN_CHECKS)
 
@@ -254,7 +254,7 @@ RESET_PULSE_JOBS ?= 3
 RESET_PULSE_TIMEOUT ?= $(if $(RESET_PULSE_NETLIST),1800,300)
 RESET_PULSE_RUN_TIMEOUT ?= $(if $(RESET_PULSE_NETLIST),600,120)
 
-.PHONY: reset-pulse reset-pulse-miss reset-pulse-netlist-miss reset-pulse-eco reset-pulse-bad
+.PHONY: reset-pulse reset-pulse-netlist reset-pulse-bad
 
 reset-pulse: $(MODELS)/asap7_cells.v
 	python3 tests/reset_pulse.py prepare --design $(RESET_PULSE_DESIGN) --models $(MODELS) --out $(RESET_PULSE) \
@@ -272,51 +272,24 @@ reset-pulse: $(MODELS)/asap7_cells.v
 		|| echo "FAIL reset_pulse: the judge ended with exit status $$status, see $(RESET_PULSE)/judge.log"; exit 1; fi; \
 	grep -q '^PASS reset_pulse:' $(RESET_PULSE)/judge.log || { echo "FAIL reset_pulse: no PASS line"; exit 1; }
 
-# Release 1.2 lets transfers cross a pulse of one or two edges, a listed miss. $(1) target, $(2) folder, $(3)
-# settings of reset-pulse: the target passes only when every run was judged and every run of one or two edges
-# failed on a transfer across the reset.
-define reset_pulse_listed_miss
-	@mkdir -p $(2)
-	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-pulse RESET_PULSE=$(2)/results $(3) \
-		> $(2)/make.log 2>&1 || status=$$?; \
-	grep -E '^run [12] edges?, fall at [0-9.]+: FAIL' $(2)/make.log | cut -c1-400 | sed 's/^/listed miss: /' || true; \
-	grep -E '^(reset-pulse:|FAIL reset_pulse:|PASS reset_pulse:)' $(2)/make.log || true; \
-	crossed=$$(grep -scE '^run [12] edges?, fall at [0-9.]+: FAIL \[[^]]*crossed' $(2)/results/judge.log || true); \
-	unjudged=$$(grep -scE '^run .*: FAIL \[[^]]*(unjudged|setup)' $(2)/results/judge.log || true); \
-	if [ $$status -eq 0 ]; then echo "FAIL $(1): the test passed on release 1.2, see $(2)/make.log"; exit 1; fi; \
-	if ! grep -q '^FAIL reset_pulse:' $(2)/make.log; then echo "FAIL $(1): the test did not run, see $(2)/make.log"; exit 1; fi; \
-	if [ "$${unjudged:-0}" -ne 0 ]; then echo "FAIL $(1): $$unjudged runs could not be judged, see $(2)/make.log"; exit 1; fi; \
-	if [ "$${crossed:-0}" -ne 6 ]; then \
-		echo "FAIL $(1): $${crossed:-0} of the 6 runs of one or two edges showed transfers across the reset, see $(2)/make.log"; exit 1; fi; \
-	echo "PASS $(1): the test fails on release 1.2, with transfers across the reset in all 6 runs of one or two edges"
-endef
+# the routed netlist, with the project's own checks
+reset-pulse-netlist:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-pulse RESET_PULSE=$(CHECKS)/reset_pulse_netlist \
+		RESET_PULSE_NETLIST=$(CHECK_NETLIST)
 
-reset-pulse-miss:
-	$(call reset_pulse_listed_miss,reset-pulse-miss,$(CHECKS)/reset_pulse_miss,RESET_PULSE_RTL=rtl RESET_PULSE_DESIGN=design.json RESET_PULSE_NETLIST=)
-
-# the 1.2 netlist, by default the synthesis netlist, or the routed one with NETLIST=build/crummock_cc/final.v
-reset-pulse-netlist-miss:
-	$(call reset_pulse_listed_miss,reset-pulse-netlist-miss,$(CHECKS)/reset_pulse_netlist_miss,RESET_PULSE_NETLIST=$(NETLIST) RESET_PULSE_DESIGN=design.json)
-
-# the patched copy of the sources, which must pass
-
-reset-pulse-eco: eco-source $(MODELS)/asap7_cells.v
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-pulse RESET_PULSE=$(CHECKS)/reset_pulse_eco \
-		RESET_PULSE_RTL=$(ECO_SOURCE)/rtl RESET_PULSE_DESIGN=$(ECO_DIR)/design.json RESET_PULSE_NETLIST=
-
-# the patched copy with axi_arvalid left unmasked at the edges where rst_n is low, which the test must refuse
-# on the valid rule
+# a copy of the sources with axi_arvalid left unmasked at the edges where rst_n is low, which the test must
+# refuse on the valid rule
 
 RESET_PULSE_BAD := $(CHECKS)/reset_pulse_bad
 RESET_PULSE_PATCH ?= tests/reset_pulse_valid_held.patch
 
-reset-pulse-bad: eco-source $(MODELS)/asap7_cells.v
+reset-pulse-bad: $(MODELS)/asap7_cells.v
 	rm -rf $(RESET_PULSE_BAD) && mkdir -p $(RESET_PULSE_BAD)
-	cp -r $(ECO_SOURCE)/rtl $(RESET_PULSE_BAD)/rtl
+	cp -r rtl $(RESET_PULSE_BAD)/rtl
 	patch --forward --silent -p1 -d $(RESET_PULSE_BAD) < $(RESET_PULSE_PATCH) \
-		|| { echo "FAIL reset-pulse-bad: $(RESET_PULSE_PATCH) does not apply to the patched copy"; exit 1; }
+		|| { echo "FAIL reset-pulse-bad: $(RESET_PULSE_PATCH) does not apply to the sources"; exit 1; }
 	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-pulse RESET_PULSE_NETLIST= \
-		RESET_PULSE_RTL=$(RESET_PULSE_BAD)/rtl RESET_PULSE_DESIGN=$(ECO_DIR)/design.json RESET_PULSE=$(RESET_PULSE_BAD)/results \
+		RESET_PULSE_RTL=$(RESET_PULSE_BAD)/rtl RESET_PULSE_DESIGN=design.json RESET_PULSE=$(RESET_PULSE_BAD)/results \
 		> $(RESET_PULSE_BAD)/make.log 2>&1 || status=$$?; \
 	grep -E '^run .*: FAIL' $(RESET_PULSE_BAD)/make.log | head -4 | cut -c1-300 || true; \
 	grep -E '^(reset-pulse:|FAIL reset_pulse:|PASS reset_pulse:)' $(RESET_PULSE_BAD)/make.log || true; \

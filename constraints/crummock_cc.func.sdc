@@ -58,9 +58,9 @@ set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 555 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 
-# rst_n is asynchronous and reaches only the first stage of the core reset synchronizer in this mode. It
-# is bounded to one core period without a hold check. The zero input delay only names its clock, so that
-# the synchronizer does not show as an unconstrained endpoint.
+# rst_n is asynchronous and reaches only the first stage of the core reset synchronizer and the first flop of
+# each port reset pair in this mode. It is bounded to one core period without a hold check. The zero input
+# delay only names its clock, so that the flops do not show as unconstrained endpoints.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

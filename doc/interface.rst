@@ -183,34 +183,76 @@ engine drop their outstanding transfers when it is asserted. ``hresetn`` resets 
 the registers. At power-up both are held low together for at least 20 ns (8 ``hclk`` cycles) with both
 clocks running, and may then be released in either order. ``hresetn`` alone must also be held low for at
 least 8 ``hclk`` cycles, since a shorter pulse can create a command or an error event that was never
-raised. ``rst_n`` alone must be low at three rising edges of ``clk`` at least, because a shorter pulse
-lets transfers cross the reset, as described at the end of this section.
+raised. ``rst_n`` alone must be low for at least 1.5 ns with ``clk`` running, which is one ``clk`` period and
+the sampling window described below, so that at least one rising edge of ``clk`` samples it cleanly.
 
 Both resets pass a two-flop synchronizer inside the block, so a domain enters reset two rising edges of its
-clock after its pin falls and leaves it two rising edges after the pin rises. Note that the AXI ``valid``
-outputs can therefore stay asserted for up to three ``clk`` cycles after ``rst_n`` falls. With
-``scan_mode`` at 1 the pins act on the flops directly.
+clock after its pin is first sampled low and leaves it two rising edges after the pin is first sampled high.
+Beside the core's synchronizer, two pairs of port reset flops sample ``rst_n`` on the same edges, one pair
+for ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` and one for ``sh_ret_valid``. They hold these outputs at 0
+from the first rising edge after ``rst_n`` is sampled low until the core's registers have been reset. With
+``scan_mode`` at 1 the pins act on the core's flops directly, and the port reset flops still sample ``rst_n``.
+
+In the table below, edge 1 is the first rising edge of ``clk`` that samples ``rst_n`` low, ``rst_n`` is low at
+edges 1 to N, and a value at an edge is the one sampled there. The values hold for every N from 1 upwards.
+
+=================  ============================================  =============================================
+edge               AXI valid outputs and ``sh_ret_valid``        what holds them
+=================  ============================================  =============================================
+1                  driven by the running core                    nothing yet, see below
+2 to N+1           0                                             the first flop of each pair, from edge 2 to
+                                                                 edge N+1, which samples ``rst_n`` low at
+                                                                 edges 1 to N
+3 to N+2           0                                             the second flop of each pair, which copies
+                                                                 the first one edge later
+from N+3           0 until the core sends new traffic after its  the core's registers, reset at edges 3 to N+2
+                   reset sweep
+=================  ============================================  =============================================
+
+At edge 1 the block has not yet recorded the reset, because no flop in it has an asynchronous set or reset.
+No transfer is made there all the same, since the L2 slice and the shader engine are in reset at every edge
+at which ``rst_n`` is low. From edge 2 on, the valid outputs are 0 at every edge at which ``rst_n`` is low and
+at the first edge after it rises, as the AXI4 reset rules ask.
+
+``sh_rd_ready`` and ``sh_wr_ready`` are 0 from edge 3 while ``core_rst`` is asserted, and the shader engine's
+valid outputs are 0 at edge 2 after its own reset at edge 1, so no shader request is taken across a reset.
+``axi_rready`` and ``axi_bready`` are not held. The L2 slice has dropped every burst at edge 1, so it offers no
+R or B beat until the block makes a new request after its reset sweep.
+
+A pulse shorter than 1.5 ns can fall between two rising edges, or across one edge inside the sampling window,
+where the flops that sample ``rst_n`` can disagree or resolve late. A pulse that no edge samples resets the L2
+slice and the shader engine, which reset on the level, but not the core, whose miss table then waits for R
+beats that never come. A pulse inside the window can reset the core and not hold the ports at edge 2, or hold
+them without resetting the core, so a transfer can be lost on either side. In both cases the block is
+recovered by a reset of the required length.
+
+The window is bounded by 0.389 ns, the part of 1.5 ns beyond one period. It holds the spread of the times at
+which ``rst_n`` reaches the three flops that sample it, the spread of the clock's arrival at them, and their
+setup and hold times.
 
 ==================================  =====================================================================
 output                              while the core is in reset or in its reset sweep
 ==================================  =====================================================================
-``sh_rd_ready``, ``sh_wr_ready``    0 from the second rising edge of ``clk`` after ``rst_n`` falls
-``sh_ret_valid``                    0
-``axi_arvalid``, ``axi_awvalid``,   0
+``sh_rd_ready``, ``sh_wr_ready``    0 from edge 3
+``sh_ret_valid``                    0 from edge 2
+``axi_arvalid``, ``axi_awvalid``,   0 from edge 2
 ``axi_wvalid``
-``axi_rready``, ``axi_bready``      0
+``axi_rready``, ``axi_bready``      0 after the core's registers are reset
 STATUS.CORE_RESET                   1, from about 3 ``clk`` and 3 ``hclk`` cycles after ``rst_n`` falls
                                     until 2 to 3 ``hclk`` cycles after the sweep ends
 ==================================  =====================================================================
 
 After ``rst_n`` rises the core clears every line in a sweep over the 64 sets, and the data of dirty lines
 is lost. ``sh_wr_ready`` rises one cycle after the sweep ends, and ``sh_rd_ready`` with it if CTRL.ENABLE
-is 1. A transfer can be made in the first cycle in which a ready output is 1.
+is 1. A transfer can be made in the first cycle in which a ready output is 1. A pulse of the shortest length
+resets the core for one cycle and runs the whole sweep, so STATUS.CORE_RESET reads 1 for about 190 ``clk``
+cycles, and a command in flight is ended as after a longer reset.
 
 After ``hresetn`` CTRL.ENABLE is 0, and ``sh_rd_ready`` falls within about three ``clk`` cycles. Reads already
 accepted are returned, and ``sh_wr_ready`` stays 1, so the writes that answer them are accepted.
 ``ahb_hreadyout`` is 1 throughout. A transfer can be made in the first cycle after ``hresetn`` rises. A
-write in the first two cycles takes effect, and a read there returns the reset values.
+write in the first two cycles takes effect, and a read there returns the reset values. The port reset flops
+do not take part in a fabric reset.
 
 ==============================  ============================  ===============================================
 register                        after ``hresetn`` alone       after ``rst_n`` alone
@@ -225,41 +267,6 @@ ERR_ADDR_HI                     about 11 ns after             recorded, each onc
                                 ``hresetn`` rises are
                                 dropped
 ==============================  ============================  ===============================================
-
-The synchronized reset reaches the core's registers at the third rising edge of ``clk``, counted from the
-first one at which ``rst_n`` is low, whether or not ``rst_n`` is still low then. Until that edge
-``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid`` and ``sh_ret_valid`` are driven by the running core. A
-pulse of ``rst_n`` that is low at only one or two rising edges therefore shows them to an L2 slice and a
-shader engine that are already out of reset. In the table below, edge 1 is the first rising edge of ``clk``
-at which ``rst_n`` is low, and a value at an edge is the one sampled there.
-
-==================  ======================================  ==================================================
-``rst_n`` low at    AXI valid outputs                       ``sh_ret_valid``
-==================  ======================================  ==================================================
-edge 1              driven by the running core at edges 2   driven by the running core at edges 2 and 3, so
-                    and 3. An L2 slice that is ready at     the shader engine takes returns of reads that it
-                    either edge takes the transfer          dropped
-edges 1 and 2       driven by the running core at edge 3.   driven by the running core at edge 3
-                    An L2 slice that is ready there takes
-                    the transfer, otherwise the valid
-                    falls at edge 4 without a handshake
-edges 1 to 3        0 from edge 4, the first edge after     0 from edge 4
-                    ``rst_n`` rises
-==================  ======================================  ==================================================
-
-The core is reset at edge 3 and forgets a transfer made at edge 2 or 3. In the run of ``make reset-pulse``
-with ``rst_n`` low at edge 1 alone, the L2 slice drove its ready outputs to 0 at edge 1, as it does during its
-reset, and took an AR, an AW and the first W beat of that burst at edge 3. The block took the four R beats of
-the forgotten read as soon as its sweep ended. A new miss to the same line was given the same ID, and its read
-returned wrong data 7 cycles after the write port opened, long before the L2 slice answered the new AR. The L2
-slice paired the next write burst with the forgotten AW, which left every later burst one beat off, and it
-sent a B response for a write-back that the block no longer held. ERR_STATUS stayed 0. The shader request
-ports take no transfer across a short pulse, since the shader engine's valid outputs are 0 at edge 2 after its
-own reset at edge 1, and ``sh_rd_ready`` and ``sh_wr_ready`` are 0 from edge 3.
-
-A fix in the RTL is planned. Until it is made, the parent must hold ``rst_n`` low for at least three rising
-edges of ``clk``, and a reset source that can give a shorter pulse must be stretched before it reaches the
-block and the L2 slice.
 
 Where requests meet
 -------------------

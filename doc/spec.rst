@@ -565,6 +565,45 @@ engine drop their outstanding transfers with it.
 No port accepts a transfer while the logic behind it is in reset. At power-up both resets are asserted
 together. Either one may then be asserted alone at any time, also in traffic.
 
+The core's registers are reset two edges after ``rst_n`` is first sampled low, so on their own they would
+drive the AXI valid outputs and ``sh_ret_valid`` for two more edges, at which the L2 slice and the shader
+engine can be out of reset again after a short pulse. Two pairs of port reset flops in the top level
+therefore sample ``rst_n`` on the same edges as the core's synchronizer. ``axi_port_rst_stage1`` and
+``axi_port_rst_stage2`` gate ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid``, and ``ret_port_rst_stage1``
+and ``ret_port_rst_stage2`` gate ``sh_ret_valid``. Each output is ANDed with both flops of its pair. The first
+flop closes the ports at the edge after the one that sampled the reset, the second one edge later, and the
+core's registers hold them at 0 from the edge after that. The *Interface of crummock-cc*, section Reset,
+gives the edges, the shortest pulse (1.5 ns) and what a shorter one does.
+
+There are two pairs because the AXI pins are on the south edge and ``sh_ret_valid`` is on the north edge, about
+150 um apart. A single pair is placed by its three AXI loads, and its wire to ``sh_ret_valid`` does not fit
+in the shader port's output budget. Synthesis keeps every register, so the pairs are not merged.
+
+The first flop of each pair is a reset crossing that feeds more than its second stage, since it also gates
+its port outputs. A late resolution of that flop reaches a port only at the edge after the one at which
+``rst_n`` changed. If ``rst_n`` fell, that edge either still samples ``rst_n`` low, so the L2 slice and the
+shader engine are in reset and take nothing, or the pulse is shorter than the minimum. If ``rst_n`` rose, the
+second flop has recorded the reset cleanly one edge earlier and holds the ports closed, and it takes the first
+flop's value with a whole period to resolve, as in any two-flop synchronizer. No guaranteed case therefore
+depends on the first flop resolving within its path to the ports, and the slack of that path is spare
+resolution time only. The crossing into each first flop is listed in the sign-off configuration with scheme
+other and this reason.
+
+No new path runs from the ``rst_n`` pin to an output. The pin reaches the port reset flops under the bound
+that it already has to the core's synchronizer (one core period, no hold check), and the flops reach the
+outputs as ordinary paths in ``clk`` under the output budgets of the two ports. No exception is added. A
+fabric reset, STATUS.CORE_RESET and the command handshake are unchanged. A pulse of the shortest length
+asserts ``core_rst`` for one cycle, which resets every core register, since all of them reset synchronously,
+and the reset sweep that follows lasts as long as after any other reset.
+
+The port reset flops are scan flops on the chains like every other register, and ``scan_mode`` does not
+bypass them. In scan shift (``scan_en`` at 1) they take chain data, and ``rst_n`` is held at 1 by case
+analysis, so the path from the pin is not timed in that mode and the valid outputs follow the shifted data. In
+scan capture (``scan_mode`` at 1, ``scan_en`` at 0) the first flops sample ``rst_n`` as in function, and the
+core's flops take the pin directly. The tester changes ``rst_n`` only between capture edges, and the pin
+reaches the first flops within the same one-period bound, so they sample a settled value and no resolution
+time is needed in test.
+
 A core reset alone empties both queues and clears the pipeline, the miss table, the fill and eviction engine
 and the core side of the crossings. When ``core_rst`` is released, the core runs a reset sweep that writes a
 cleared tag word to each of the 64 sets, which takes about 190 cycles. Nothing is written back, so the data

@@ -27,5 +27,5 @@ proc output_net {flop} {
 }
 
 proc first_stage {flop} {
-    regexp {(^|\.)stage1(\[\d+\])?(\$|$)} [string map {\\ {}} [$flop getName]]
+    regexp {(^|\.)(\w*port_rst_)?stage1(\[\d+\])?(\$|$)} [string map {\\ {}} [$flop getName]]
 }

@@ -77,6 +77,16 @@ module crummock_cc #(
     logic         core_rst;
     logic         fabric_rst;
     logic         assertions_off;
+    logic         axi_port_rst_stage1;
+    logic         axi_port_rst_stage2;
+    logic         ret_port_rst_stage1;
+    logic         ret_port_rst_stage2;
+    logic         axi_ports_open;
+    logic         ret_port_open;
+    logic         ret_valid;
+    logic         arvalid;
+    logic         awvalid;
+    logic         wvalid;
 
     logic         rdq_valid;
     logic [39:0]  rdq_addr;
@@ -134,6 +144,27 @@ module crummock_cc #(
     // the core's assertions also stop on the pin, because after power-up the synchronizer can show no reset
     // for two edges while the registers still hold their start values
     assign assertions_off = core_rst | ~rst_n;
+
+    // port reset flops
+    // They sample rst_n beside the core synchronizer and hold the valid outputs at 0 from the first edge after
+    // a sampled reset until the core's registers have been reset. The first flop of each pair gates its ports
+    // directly, which is safe because at any edge where its output can still be resolving either rst_n is low,
+    // so the L2 slice and the shader engine are in reset, or the second flop holds the ports closed. The AXI
+    // valids leave on the south edge and sh_ret_valid on the north edge, so each group has its own pair to keep
+    // within its output budget.
+    always_ff @(posedge clk) begin
+        axi_port_rst_stage1 <= rst_n;
+        axi_port_rst_stage2 <= axi_port_rst_stage1;
+        ret_port_rst_stage1 <= rst_n;
+        ret_port_rst_stage2 <= ret_port_rst_stage1;
+    end
+
+    assign axi_ports_open = axi_port_rst_stage1 & axi_port_rst_stage2;
+    assign ret_port_open = ret_port_rst_stage1 & ret_port_rst_stage2;
+    assign sh_ret_valid = ret_valid & ret_port_open;
+    assign axi_arvalid = arvalid & axi_ports_open;
+    assign axi_awvalid = awvalid & axi_ports_open;
+    assign axi_wvalid = wvalid & axi_ports_open;
 
     // shader port queues
     crummock_cc_rd_queue u_rd_queue (
@@ -195,11 +226,11 @@ module crummock_cc #(
         .wrq_be         (wrq_be),
         .wrq_prim       (wrq_prim),
         .wrq_pop        (wrq_pop),
-        .sh_ret_valid   (sh_ret_valid),
+        .sh_ret_valid   (ret_valid),
         .sh_ret_data    (sh_ret_data),
         .sh_ret_slot    (sh_ret_slot),
         .sh_ret_error   (sh_ret_error),
-        .axi_arvalid    (axi_arvalid),
+        .axi_arvalid    (arvalid),
         .axi_arready    (axi_arready),
         .axi_arid       (axi_arid),
         .axi_araddr     (axi_araddr),
@@ -212,14 +243,14 @@ module crummock_cc #(
         .axi_rdata      (axi_rdata),
         .axi_rresp      (axi_rresp),
         .axi_rlast      (axi_rlast),
-        .axi_awvalid    (axi_awvalid),
+        .axi_awvalid    (awvalid),
         .axi_awready    (axi_awready),
         .axi_awid       (axi_awid),
         .axi_awaddr     (axi_awaddr),
         .axi_awlen      (axi_awlen),
         .axi_awsize     (axi_awsize),
         .axi_awburst    (axi_awburst),
-        .axi_wvalid     (axi_wvalid),
+        .axi_wvalid     (wvalid),
         .axi_wready     (axi_wready),
         .axi_wdata      (axi_wdata),
         .axi_wstrb      (axi_wstrb),

@@ -100,6 +100,17 @@ from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into the two-flop reset synchronizer of its own domain"
 
+# the first flop of each port reset pair also gates its port outputs, so its crossing is not a plain
+# synchronizer. A late resolution reaches a port only at an edge at which rst_n is still low, so that the L2
+# slice and the shader engine are in reset, or at which the second flop holds the ports closed, as the
+# specification's Resets section sets out.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["axi_port_rst_stage1", "ret_port_rst_stage1"]
+modes = ["func"]
+reason = "first port reset flops: a late resolution reaches a port only where rst_n is still low or the second flop holds the ports closed"
+
 # fabric to core
 [[crossing]]
 scheme = "qualified"
