@@ -33,6 +33,20 @@ sdc = ["constraints/crummock_cc.func.sdc"]
 name = "shift"
 sdc = ["constraints/crummock_cc.shift.sdc"]
 
+# timing margins of the release, beyond the locked zero: the hold pass leaves output ports and setup-limited
+# endpoints short on purpose, so the margins are judged here
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.007
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.007
+
 # scan pins carry no data in the functional mode, but the stitched chains reach them, so they keep
 # half a period outside
 [[timing.port]]
