@@ -51,6 +51,26 @@ check-scan: $(MODELS)/asap7_cells.v
 		--out $(CHECKS)/scan/shift.f
 	$(call run_check,scan_shift,$(call run_netlist_simulation,scan_shift_tb,$(CHECKS)/scan/shift.f),$(CHECKS)/scan/shift.log)
 
+# a spare flop put to use off the chains, clocked from a leaf net and driving a spare inverter, which the
+# check must name
+
+SCAN_BAD := $(CHECKS)/scan_bad
+
+.PHONY: check-scan-bad
+
+check-scan-bad: $(MODELS)/asap7_cells.v
+	@mkdir -p $(SCAN_BAD)
+	python3 tests/used_spare_flop.py $(CHECK_NETLIST) $(SCAN_BAD)/used_spare.v > $(SCAN_BAD)/flop.txt
+	@flop=$$(cat $(SCAN_BAD)/flop.txt); status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan CHECK_NETLIST=$(SCAN_BAD)/used_spare.v \
+		> $(SCAN_BAD)/make.log 2>&1 || status=$$?; \
+	grep '^FAIL' $(SCAN_BAD)/make.log | cut -c1-300 || true; \
+	if [ $$status -eq 0 ]; then \
+		echo "FAIL check-scan-bad: the check passed with $$flop in use, see $(SCAN_BAD)/make.log"; exit 1; fi; \
+	if ! grep -qE "^FAIL scan_shift: [0-9]+ functional flops are on no scan chain: (.*, )?$$flop " $(SCAN_BAD)/make.log; then \
+		echo "FAIL check-scan-bad: the check did not name $$flop as on no scan chain, see $(SCAN_BAD)/make.log"; exit 1; fi; \
+	echo "PASS check-scan-bad: the check named $$flop, put to use, as a functional flop on no scan chain"
+
 # four-state run through both resets, on the rtl and on the netlist
 
 check-fourstate: $(MODELS)/asap7_cells.v

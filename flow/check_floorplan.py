@@ -352,6 +352,39 @@ class Netlist:
         entry = self.design.components.get(instance)
         return entry["master"] if entry else ""
 
+    # An idle spare flop has its clock and other inputs on nets that tie cells alone drive, and its outputs
+    # open. It is known by these connections, not by its name, so a spare put to use counts as a register.
+    def tie_net(self, net):
+        drivers = []
+        for instance, pin in self.design.nets.get(net, []):
+            master = self.master(instance) if instance != "PIN" else None
+            if master is None or pin not in master.pins:
+                return False
+            if master.pins[pin]["direction"] != "INPUT":
+                drivers.append(master.name)
+        return bool(drivers) and all(re.match(r"^TIE(LO|HI)", name) for name in drivers)
+
+    def in_use(self, instance):
+        master = self.master(instance)
+        if master is None:
+            return "no LEF for %s" % self.master_name(instance)
+        for pin, info in sorted(master.pins.items()):
+            if info["use"] in ("POWER", "GROUND"):
+                continue
+            net = self.net_of.get((instance, pin))
+            if info["direction"] == "INPUT":
+                if net is None:
+                    return "%s is open" % pin
+                if not self.tie_net(net):
+                    return "%s is on %s, which no tie cell drives" % (pin, net)
+            elif net is not None and self.loads.get(net):
+                return "%s drives %s" % (pin, net)
+        return None
+
+    def idle_flops(self):
+        return {name for name, entry in self.design.components.items()
+                if re.match(r"^(DFF|SDF)", entry["master"]) and self.in_use(name) is None}
+
     def is_repeater(self, instance):
         return re.match(r"^(BUF|INV|HB|CKINV)", self.master_name(instance)) is not None
 
@@ -619,8 +652,10 @@ def check_pins(report, placed):
 def check_chains(report, placed, masters):
     netlist = Netlist(placed, masters)
     faults = []
+    idle = netlist.idle_flops()
+    print("scan_chains: %d idle spare flops exempt (clock and inputs on tie nets, outputs open)" % len(idle))
     flops = {name for name, entry in placed.components.items()
-             if re.match(r"^(DFF|SDF)", entry["master"]) and not name.startswith("spare_")}
+             if re.match(r"^(DFF|SDF)", entry["master"]) and name not in idle}
     scan_flops = {name for name in flops if placed.components[name]["master"].startswith("SDF")}
     plain = sorted(flops - scan_flops)
     if plain:
@@ -758,8 +793,9 @@ def check_spares(report, placed, masters):
     reach = 0.0
     farthest = None
     registers = 0
+    idle = netlist.idle_flops()
     for name, entry in placed.components.items():
-        if not entry["master"].startswith("SDF") or name.startswith("spare_"):
+        if not entry["master"].startswith("SDF") or name in idle:
             continue
         registers += 1
         box = placed_box(entry, masters[entry["master"]])
@@ -773,7 +809,8 @@ def check_spares(report, placed, masters):
     if share > SPARE_AREA_PCT:
         faults.append("spare cells take %.2f%% of the standard-cell area" % share)
     report.result("spare_cells", faults, "%d groups, %.1f um2 (%.2f%% of %.1f um2), every one of %d registers within %.1f um "
-                  "of a group (%s)" % (len(groups), spare_area, share, cell_area, registers, reach, farthest))
+                  "of a group (%s), %d idle spare flops exempt (clock and inputs on tie nets, outputs open)" % (
+                      len(groups), spare_area, share, cell_area, registers, reach, farthest, len(idle)))
 
 
 def check_layers(report, placed, kit_lef, flow_dir):

@@ -1,7 +1,45 @@
 set block [ord::get_db_block]
+
+# An idle spare flop has every input on a tie cell's net and its output open, and is the only scan flop
+# left off the chains. It is known by these connections, so a spare that a change puts to use is counted.
+proc idle_spare_flop {inst} {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$mterm getIoType] ne "INPUT"} {
+            if {$net ne "NULL"} {
+                return 0
+            }
+            continue
+        }
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set tied 0
+        foreach driver [$net getITerms] {
+            if {[[$driver getMTerm] getIoType] eq "OUTPUT" && [regexp {^TIE(LO|HI)} [[[$driver getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set flops 0
+set idle_spares 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[idle_spare_flop $inst]} {
+        incr idle_spares
+    } else {
         incr flops
     }
 }
@@ -60,6 +98,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     incr traced $length
     puts "chains: chain $chain holds $length flops from scan_in to scan_out"
 }
+puts "chains: $idle_spares idle spare flops left off the chains"
 if {$traced != $flops} {
     lappend faults "the chains hold $traced of $flops scan flops"
 }

@@ -104,6 +104,25 @@ expect spare_input_floating spare_cells "spare_g05_nand2_0/A is not tied" check 
 edit "$placed" "$work/used_spare.def" '(\( PIN sh_rd_valid \))' '\1 ( spare_g05_inv_0 Y )'
 expect spare_output_used spare_cells "spare_g05_inv_0/Y drives" check "$floorplan" "$macros" "$work/used_spare.def" "$kit" "$sources"
 
+# a spare flop put to use as a metal-only change would, on clk and driving the spare inverter of its group,
+# which is then a register on no chain
+python3 - "$placed" "$work/used_spare_flop.def" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+for pin in ("spare_g05_flop_0 CLK", "spare_g05_inv_0 A"):
+    text, count = re.subn(r" \( %s \)" % pin, "", text, count=1)
+    if count != 1:
+        sys.exit("no %s in %s" % (pin, sys.argv[1]))
+text, clocked = re.subn(r"^([ \t]*- clk \( PIN clk \))", r"\1 ( spare_g05_flop_0 CLK )", text, count=1, flags=re.M)
+text, ended = re.subn(r"^END NETS", "    - used_spare_q ( spare_g05_flop_0 QN ) ( spare_g05_inv_0 A ) + USE SIGNAL ;\nEND NETS",
+                      text, count=1, flags=re.M)
+if clocked != 1 or ended != 1:
+    sys.exit("no clk net or no end of the nets in %s" % sys.argv[1])
+open(sys.argv[2], "w").write(text)
+EOF
+expect spare_flop_used scan_chains "in no chain (spare_g05_flop_0)" check "$floorplan" "$macros" "$work/used_spare_flop.def" "$kit" "$sources"
+
 # layers
 edit "$placed" "$work/high_strap.def" 'NEW M7 ' 'NEW M8 '
 expect strap_on_m8 routing_layers "design uses M8" check "$floorplan" "$macros" "$work/high_strap.def" "$kit" "$sources"

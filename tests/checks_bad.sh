@@ -63,6 +63,9 @@ flops = re.finditer(r"SDF\w+ (\S+)\s+\((.*?)\);", text, flags=re.S)
 pins = {}
 for flop in flops:
     connections = dict(re.findall(r"\.(\w+)\(([^()]*)\)", flop.group(2)))
+    # idle spare flops have an open output
+    if "QN" not in connections:
+        continue
     pins[flop.group(1)] = (connections["SI"], connections["QN"], flop.start(2), flop.end(2))
 by_input = {scan_in: name for name, (scan_in, _, _, _) in pins.items()}
 for name, (scan_in, scan_out, _, _) in pins.items():
