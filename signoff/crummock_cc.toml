@@ -107,23 +107,24 @@ names = [
 ]
 reason = "htrans bit 1 alone starts a transfer, registers use write data bits 2:0, write IDs are the 16 buffer slots, response bit 1 alone marks an error, and reads and writes move whole 32-byte rows"
 
-# resets, in the functional mode only, since scan_mode takes the synchronizers out in test
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "hresetn"]
-modes = ["func"]
-reason = "asynchronous reset pins, each into the two-flop reset synchronizer of its own domain"
-
 # the first flop of each port reset pair also gates its port outputs, so its crossing is not a plain
 # synchronizer. A late resolution reaches a port only at an edge at which rst_n is still low, so that the L2
 # slice and the shader engine are in reset, or at which the second flop holds the ports closed, as the
-# specification's Resets section sets out.
+# specification's Resets section sets out. It comes before the reset entry, which would take every crossing
+# from rst_n.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["axi_port_rst_stage1", "ret_port_rst_stage1"]
 modes = ["func"]
 reason = "first port reset flops: a late resolution reaches a port only where rst_n is still low or the second flop holds the ports closed"
+
+# resets, in the functional mode only, since scan_mode takes the synchronizers out in test
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into the two-flop reset synchronizer of its own domain"
 
 # fabric to core
 [[crossing]]
