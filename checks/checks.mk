@@ -27,7 +27,8 @@ CHECK_GDS ?= $(RESULTS)/final.gds
 CHECK_MACRO_VIEWS ?= $(KIT)
 KIT_LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-OWN_CHECKS := check-scan check-fourstate check-slvt check-grid-share check-gds-layers check-macro-views reset-pulse-netlist
+OWN_CHECKS := check-scan check-fourstate check-slvt check-grid-share check-gds-layers check-macro-views reset-window \
+	reset-pulse-netlist
 
 .PHONY: check-own $(OWN_CHECKS)
 
@@ -99,6 +100,43 @@ check-macro-views:
 	$(call run_check,macro_views,python3 flow/derive_macro_views.py --check --platform $(PLATFORM_DIR) \
 		--out $(CHECK_MACRO_VIEWS) --macros $(MACROS),$(CHECKS)/macro_views.log)
 
+# rst_n sampling window of the final layout on the sign-off extraction, at SS and FF, against the
+# interface's bound of 389 ps (1.5 ns less one period), over the core synchronizer's first stage and the
+# first port reset flops
+
+RESET_WINDOW_NETLIST ?= $(RESULTS)/final.v
+RESET_WINDOW_SPEF ?= $(RESULTS)/final_signoff.spef
+RESET_WINDOW_FLOPS ?= 3
+RESET_WINDOW_OUT ?= $(CHECKS)/reset_window
+
+.PHONY: reset-window reset-window-bad
+
+reset-window: $(RESET_WINDOW_NETLIST) $(RESET_WINDOW_SPEF)
+	@mkdir -p $(RESET_WINDOW_OUT)
+	$(call run_check,reset_window,env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" python3 checks/reset_window.py \
+		--netlist $(RESET_WINDOW_NETLIST) --spef $(RESET_WINDOW_SPEF) --design $(DESIGN) --flow $(FLOW) \
+		--timer "sta -no_splash -exit -threads $(THREADS)" --limit 389 --flops $(RESET_WINDOW_FLOPS) \
+		--log $(RESET_WINDOW_OUT)/timer,$(RESET_WINDOW_OUT)/reset_window.log)
+
+# A copy of the netlist without the port reset flops, where the synchronizer alone samples the pin, must be
+# refused on the count. A netlist that has no such flops already, such as that of release 1.2, is copied
+# as it is and must be refused the same way.
+RESET_WINDOW_BAD_NETLIST ?= $(RESET_WINDOW_NETLIST)
+RESET_WINDOW_BAD_PATTERN ?= *port_rst_stage*
+RESET_WINDOW_BAD := $(CHECKS)/reset_window_bad
+
+reset-window-bad: $(RESET_WINDOW_BAD_NETLIST) $(RESET_WINDOW_SPEF)
+	@rm -rf $(RESET_WINDOW_BAD) && mkdir -p $(RESET_WINDOW_BAD)
+	python3 tests/remove_port_reset_flops.py $(RESET_WINDOW_BAD_NETLIST) --top $(DESIGN) \
+		--pattern '$(RESET_WINDOW_BAD_PATTERN)' --out $(RESET_WINDOW_BAD)/netlist.v
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-window \
+		RESET_WINDOW_NETLIST=$(RESET_WINDOW_BAD)/netlist.v RESET_WINDOW_OUT=$(RESET_WINDOW_BAD)/check \
+		> $(RESET_WINDOW_BAD)/make.log 2>&1; then \
+		echo "FAIL reset-window-bad: the check passed without the port reset flops, see $(RESET_WINDOW_BAD)/make.log"; exit 1; fi
+	@grep -q '^FAIL reset_window: 1 flops sample rst_n' $(RESET_WINDOW_BAD)/make.log \
+		|| { echo "FAIL reset-window-bad: the check failed for another reason, see $(RESET_WINDOW_BAD)/make.log"; exit 1; }
+	@echo "PASS reset-window-bad: $$(grep -m1 '^FAIL reset_window' $(RESET_WINDOW_BAD)/make.log | cut -c6-)"
+
 # hold cells of a routed layout, by the endpoints that they pad
 # The layout is read as it is and never rebuilt. POWER_INSTANCES may name the sign-off command's power by
 # instance.
@@ -167,7 +205,7 @@ base-layers-bad:
 
 EXTRACTION_DEF ?= $(RESULTS)/final.def
 EXTRACTION_FIRST ?= $(RESULTS)/final.spef
-EXTRACTION_SECOND ?= $(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
+EXTRACTION_SECOND ?= $(RESULTS)/final_signoff.spef
 EXTRACTION_NAMES ?= flow signoff
 EXTRACTION_LEF ?= $(KIT)/tech.lef
 EXTRACTION_RULES ?= $(KIT)/rcx_patterns.rules
@@ -338,9 +376,9 @@ HANDOFF_FAST_SDC ?= $(HANDOFF)/$(DESIGN)_fast.sdc
 HANDOFF_SHIFT_SDC ?= $(HANDOFF)/$(DESIGN)_shift_slow.sdc $(HANDOFF)/$(DESIGN)_shift_fast.sdc
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)/report.json
 HANDOFF_TOLERANCE_PS ?= 5
-# slower lets the hand-off parasitics time the block slower than sign-off by any amount, both holds them to
-# the tolerance either way
-HANDOFF_BOUND ?= slower
+# both holds the hand-off parasitics to sign-off's within the tolerance either way, slower lets them time the
+# block slower by any amount
+HANDOFF_BOUND ?= both
 HANDOFF_LAYOUT_DEF ?= $(RESULTS)/final.def
 HANDOFF_CONSTRAINTS ?= constraints/$(DESIGN).func.sdc
 HANDOFF_PARENT := $(CHECKS)/handoff/parent.v

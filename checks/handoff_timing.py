@@ -207,9 +207,9 @@ parser.add_argument("--signoff", required=True, help="report.json of a sign-off 
 parser.add_argument("--layout", required=True, help="the DEF that the hand-off was written from")
 parser.add_argument("--constraints", required=True, help="the functional constraints")
 parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
-parser.add_argument("--handoff-bound", choices=("slower", "both"), default="slower",
-                    help="slower: the hand-off parasitics may time the block slower than sign-off by any amount; "
-                         "both: within the tolerance either way")
+parser.add_argument("--handoff-bound", choices=("slower", "both"), default="both",
+                    help="both: the hand-off parasitics must time the block within the tolerance either way; "
+                         "slower: they may time it slower than sign-off by any amount")
 parser.add_argument("--flow", default="flow")
 parser.add_argument("--timer", default="sta -no_splash -exit")
 parser.add_argument("--log", required=True, help="prefix of the timer's logs")
@@ -234,8 +234,8 @@ for sdc in args.shift_sdc:
     commands = check_text(sdc)
     print(f"PASS {NAME}: {sdc} holds {commands} SDC commands and nothing else: no source, variable or file path")
 
-# Each corner is timed twice: with the sign-off command's own parasitics, so that only the constraints
-# differ from sign-off, and with the hand-off parasitics, which come from the flow's extraction.
+# Each corner is timed twice: with the sign-off run's own parasitics, so that only the constraints differ
+# from sign-off, and with the hand-off parasitics.
 runs = []
 for corner, sdc in zip(("slow", "fast"), args.sdc):
     commands = check_text(sdc)
@@ -328,7 +328,7 @@ for corner, sdc, spef, parasitics, tag in runs:
         line = (f"{clock} worst {check} slack at {process} with the {parasitics} {value:.1f} ps (at {where}),"
                 f" sign-off {reference[clock]:.1f} ps, difference {gap:+.1f} ps")
         # With the sign-off parasitics the constraints alone differ, and must agree either way. The hand-off
-        # parasitics may time the block slower than sign-off, never faster, unless both bounds are asked for.
+        # parasitics must agree either way too, unless the one-sided bound lets them time the block slower.
         two_sided = tag == "signoff" or args.handoff_bound == "both"
         if (abs(gap) if two_sided else gap) > args.tolerance:
             over.append(f"{line}, over {args.tolerance:g} ps{' either way' if two_sided else ''}")

@@ -14,7 +14,7 @@ abstract                        ``crummock_cc.lef``: pins, supply straps, and ev
 timing model, SS 0.63 V 100 C   ``crummock_cc_slow.lib``
 timing model, FF                ``crummock_cc_fast.lib``
 netlist                         ``crummock_cc.v``, without fill cells
-parasitics                      ``crummock_cc.spef``
+parasitics                      ``crummock_cc.spef``, the sign-off command's extraction
 constraints, SS                 ``crummock_cc_slow.sdc``
 constraints, FF                 ``crummock_cc_fast.sdc``
 scan shift constraints          ``crummock_cc_shift_slow.sdc``, ``crummock_cc_shift_fast.sdc``
@@ -200,12 +200,12 @@ Clocks and timing models
 ------------------------
 
 ``clk`` (1111 ps) and ``hclk`` (2500 ps) are asynchronous to each other. Both models are written from the
-routed block with its extracted parasitics and propagated clocks, each corner in a session of its own, so
-that the fast model has only fast-corner delays. The port budgets of the *Specification of crummock-cc*,
-section Timing budgets, are the budgets that the parent must meet. Inside the block the clock reaches the
-registers of ``clk`` 249 to 321 ps after the pin at SS, with a mean of 265 ps, and 130 to 166 ps at FF, with a
-mean of 140 ps. The memory macros are clocked apart from the registers on purpose (*Specification of
-crummock-cc*, section Clock tree and hold):
+routed block with the sign-off command's extraction of its parasitics and propagated clocks, each corner
+in a session of its own, so that the fast model has only fast-corner delays. The port budgets of the
+*Specification of crummock-cc*, section Timing budgets, are the budgets that the parent must meet. Inside
+the block the clock reaches the registers of ``clk`` 249 to 321 ps after the pin at SS, with a mean of
+265 ps, and 130 to 166 ps at FF, with a mean of 140 ps. The memory macros are clocked apart from the
+registers on purpose (*Specification of crummock-cc*, section Clock tree and hold):
 
 =========================  ==============  ==============
 macros                     clock at SS     clock at FF
@@ -304,8 +304,13 @@ netlist, once with the sign-off command's own parasitics of the run and once wit
 ``check_setup`` finds no unconstrained endpoint, unclocked register, loop or pin with several clocks, and the
 worst slack of the paths that each clock captures is compared with the sign-off command's on the same
 layout, from the run of ``make signoff`` or the one that ``HANDOFF_SIGNOFF`` names. With the sign-off
-parasitics only the constraints differ, and the two must agree within 5 ps either way. With the hand-off
-SPEF the block may time slower than at sign-off, but not more than 5 ps faster.
+parasitics only the constraints differ. The hand-off SPEF is the sign-off command's own extraction of the
+final layout (``make signoff-parasitics``), so with either set of parasitics the slacks must agree with
+the run within 5 ps either way. ``HANDOFF_BOUND=slower`` lets parasitics from another extraction time the
+block slower than sign-off by any amount, but not more than 5 ps faster.
+
+In release 1.2 the hand-off SPEF was the flow's own extraction, and the table gives that release's
+figures:
 
 ========  ===========  ============  ============  ==========  ==============
 clock     check        sign-off      hand-off      sign-off    differences
@@ -317,12 +322,14 @@ clock     check        sign-off      hand-off      sign-off    differences
 ``hclk``  hold at FF   +9.5 ps       +9.6 ps       +9.4 ps     +0.1, +0.2 ps
 ========  ===========  ============  ============  ==========  ==============
 
-The flow's extraction, which writes the hand-off SPEF, gives about 13% more capacitance than the sign-off
-command's over the whole block (102.8 against 90.7 pF, run record *Extraction gap*), so a path reads slower
-with the hand-off SPEF. A
-parent that times the block with the hand-off SPEF is therefore a few ps pessimistic on setup and
-optimistic by 2.7 ps on hold, against the block's own hold margin of 7.7 ps at sign-off. The flow's last
-stage mends hold on the sign-off command's parasitics for this reason.
+The flow's extraction gives about 13% more capacitance than the sign-off command's over the whole block
+(102.8 against 90.7 pF, run record *Extraction gap*), so a path read slower with that hand-off SPEF. A
+parent that timed the block with it was a few ps pessimistic on setup and optimistic by 2.7 ps on hold,
+against the block's own hold margin of 7.7 ps at sign-off. The hand-off SPEF, the timing models and the
+standalone constraints are therefore written from the sign-off command's extraction, as for release 1.3.
+Its three corners are extracted with the same rules file and give the same SPEF, so one file serves
+both. The flow's ``final.spef`` stays for the flow's own stages and ``make extraction-compare``, and the
+flow's last stage mends hold on the sign-off command's parasitics of the filled layout.
 
 Scan
 ----

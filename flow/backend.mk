@@ -1,7 +1,7 @@
 BACKEND_SCRIPTS := $(FLOW)/backend_setup.tcl $(FLOW)/backend_sdc.tcl $(FLOW)/backend_timing.tcl
 BACKEND_SDC := $(SDC) $(subst .func.,.shift.,$(SDC))
 
-.PHONY: cts route eco final gds views
+.PHONY: cts route eco final gds signoff-parasitics views
 
 cts: $(RESULTS)/cts.odb
 route: $(RESULTS)/route.odb
@@ -90,6 +90,18 @@ $(RESULTS)/final.odb: $(RESULTS)/final.inputs
 
 $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef: $(RESULTS)/final.odb ;
 
+# the sign-off command's own extraction of the final layout, for the hand-off SPEF, the views and the
+# rst_n sampling window
+# The flow's final.spef stays for the flow's own stages. The sign-off corners share one rules file, so
+# SS.spef serves the fast views as well, and the hand-off read-back holds it to the run's FF.spef at FF.
+signoff-parasitics: $(RESULTS)/final_signoff.spef
+
+$(RESULTS)/final_signoff.spef: $(RESULTS)/final.def signoff/$(DESIGN).toml $(KIT)/rcx_patterns.rules
+	@mkdir -p $(LOGS)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only parasitics --out $(BUILD)/signoff-final-parasitics \
+		2>&1 | tee $(LOGS)/final_signoff.log
+	cp $(BUILD)/signoff-final-parasitics/parasitics/SS.spef $@
+
 # GDS from the final DEF, with the cells' layouts merged in; the memory macros have no layout
 
 GDS_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -102,38 +114,41 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def $(FLOW)/gds.py $(KIT)/kit.done
 
 # hand-off views: the abstract with the slow model, and the fast model, each corner in a session of its own
 
-views_inputs := $(RESULTS)/final.odb $(RESULTS)/final.spef $(SDC) $(FLOW)/views.tcl $(FLOW)/corner_libraries.tcl
+views_inputs := $(RESULTS)/final.odb $(RESULTS)/final_signoff.spef $(SDC) $(FLOW)/views.tcl $(FLOW)/corner_libraries.tcl
 
 $(RESULTS)/views.inputs: $(views_inputs) FORCE
 	$(call stamp,$(views_inputs),DESIGN MACROS)
 
 $(RESULTS)/views/$(DESIGN)_slow.lib $(RESULTS)/views/$(DESIGN).lef &: $(RESULTS)/views.inputs
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=slow $(call run_layout,$(FLOW)/views.tcl) 2>&1 | tee $(LOGS)/views_slow.log
+	VIEW_CORNER=slow VIEW_SPEF=$(RESULTS)/final_signoff.spef $(call run_layout,$(FLOW)/views.tcl) 2>&1 | tee $(LOGS)/views_slow.log
 
 $(RESULTS)/views/$(DESIGN)_fast.lib: $(RESULTS)/views.inputs
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=fast $(call run_layout,$(FLOW)/views.tcl) 2>&1 | tee $(LOGS)/views_fast.log
+	VIEW_CORNER=fast VIEW_SPEF=$(RESULTS)/final_signoff.spef $(call run_layout,$(FLOW)/views.tcl) 2>&1 | tee $(LOGS)/views_fast.log
 
 # standalone constraints of each corner, written from the functional ones on the routed block
 
-view_sdc_inputs := $(RESULTS)/final.odb $(RESULTS)/final.spef $(BACKEND_SDC) $(FLOW)/view_sdc.tcl $(FLOW)/corner_libraries.tcl
+view_sdc_inputs := $(RESULTS)/final.odb $(RESULTS)/final_signoff.spef $(BACKEND_SDC) $(FLOW)/view_sdc.tcl $(FLOW)/corner_libraries.tcl
 
 $(RESULTS)/view_sdc.inputs: $(view_sdc_inputs) FORCE
 	$(call stamp,$(view_sdc_inputs),DESIGN MACROS)
 
 $(RESULTS)/views/$(DESIGN)_slow.sdc $(RESULTS)/views/$(DESIGN)_fast.sdc: $(RESULTS)/views/$(DESIGN)_%.sdc: $(RESULTS)/view_sdc.inputs
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=$* VIEW_SDC=$(SDC) VIEW_NAME=$(DESIGN)_$* $(call run_layout,$(FLOW)/view_sdc.tcl) 2>&1 | tee $(LOGS)/view_sdc_$*.log
+	VIEW_CORNER=$* VIEW_SDC=$(SDC) VIEW_NAME=$(DESIGN)_$* VIEW_SPEF=$(RESULTS)/final_signoff.spef \
+		$(call run_layout,$(FLOW)/view_sdc.tcl) 2>&1 | tee $(LOGS)/view_sdc_$*.log
 
 $(RESULTS)/views/$(DESIGN)_shift_slow.sdc $(RESULTS)/views/$(DESIGN)_shift_fast.sdc: $(RESULTS)/views/$(DESIGN)_shift_%.sdc: $(RESULTS)/view_sdc.inputs
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=$* VIEW_SDC=$(subst .func.,.shift.,$(SDC)) VIEW_NAME=$(DESIGN)_shift_$* $(call run_layout,$(FLOW)/view_sdc.tcl) 2>&1 | tee $(LOGS)/view_sdc_shift_$*.log
+	VIEW_CORNER=$* VIEW_SDC=$(subst .func.,.shift.,$(SDC)) VIEW_NAME=$(DESIGN)_shift_$* VIEW_SPEF=$(RESULTS)/final_signoff.spef \
+		$(call run_layout,$(FLOW)/view_sdc.tcl) 2>&1 | tee $(LOGS)/view_sdc_shift_$*.log
 
 # hand-off for chip integration, collected from the build and read back as the parent reads it
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.lef _slow.lib _fast.lib _slow.sdc _fast.sdc _shift_slow.sdc _shift_fast.sdc)
-HANDOFF_LAYOUT := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .spef)
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v)
+HANDOFF_PARASITICS := $(HANDOFF)/$(DESIGN).spef
 HANDOFF_CHECKS := check-gds-layers check-handoff-lef check-handoff-models check-handoff-timing
 
 .PHONY: handoff handoff-bad
@@ -146,7 +161,11 @@ $(HANDOFF_LAYOUT): $(HANDOFF)/$(DESIGN).%: $(RESULTS)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)
+$(HANDOFF_PARASITICS): $(RESULTS)/final_signoff.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT) $(HANDOFF_PARASITICS)
 	@passed=; failed=; \
 	for check in $(HANDOFF_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check CHECK_GDS=$(HANDOFF)/$(DESIGN).gds; then \
@@ -159,7 +178,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)
 	[ -z "$$failed" ]
 
 # each hand-off check on inputs that it must refuse
-handoff-bad: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)
+handoff-bad: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT) $(HANDOFF_PARASITICS)
 	THREADS=$(THREADS) HANDOFF=$(HANDOFF) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) bash tests/handoff_bad.sh
 
 # metal-only change of the routed and filled build with spare cells and new wires, kept out of the

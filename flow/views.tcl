@@ -1,5 +1,8 @@
 # hand-off views of the routed block, one corner a session so that no corner's delays leak into another's
 set corner $::env(VIEW_CORNER)
+if {![info exists ::env(VIEW_SPEF)] || ![file isfile $::env(VIEW_SPEF)]} {
+    error "views: VIEW_SPEF must name the parasitics of the routed block"
+}
 source $::env(FLOW_DIR)/corner_libraries.tcl
 
 read_db $::env(RESULTS_DIR)/final.odb
@@ -20,7 +23,7 @@ close $source
 close $stripped
 set ::clock_tree_built 1
 read_sdc $views/model_$corner.sdc
-read_spef $::env(RESULTS_DIR)/final.spef
+read_spef $::env(VIEW_SPEF)
 
 set model $views/$::env(DESIGN)_$corner.lib
 write_timing_model -library_name $::env(DESIGN)_$corner $model
@@ -44,7 +47,7 @@ if {$cell < 0 || ![regexp -indices -start $cell {area\s*:\s*([0-9.eE+-]+)\s*;} $
 puts "views: cell area [string range $text {*}$old] um2 set to the die's $area um2"
 set text [string replace $text {*}$old $area]
 set handle [open $model w]
-puts $handle "/* written by flow/views.tcl at the $corner corner ($process), with the die's area */"
+puts $handle "/* written by flow/views.tcl at the $corner corner ($process) on [file tail $::env(VIEW_SPEF)], with the die's area */"
 puts -nonewline $handle $text
 close $handle
 

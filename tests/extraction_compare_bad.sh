@@ -6,7 +6,7 @@ results=${RESULTS_DIR:-build/crummock_cc}
 kit=${KIT_DIR:-build/kit}
 threads=${THREADS:-4}
 first=$results/final.spef
-second=${EXTRACTION_SECOND:-build/signoff/crummock_cc/parasitics/SS.spef}
+second=${EXTRACTION_SECOND:-$results/final_signoff.spef}
 work=build/checks/extraction_bad
 rm -rf "$work"
 mkdir -p "$work"

@@ -123,8 +123,10 @@ expect slow_as_fast check-handoff-models "in the fast model" HANDOFF_FAST_LIB="$
 expect missing_model check-handoff-models "no file" HANDOFF_FAST_LIB="$work/missing.lib"
 
 # constraints: the functional file itself, an output left without its budget, a reference pin and a port
-# that are not in the netlist; then a sign-off figure held to 1 ps, no sign-off report, and a sign-off run
-# of another layout
+# that are not in the netlist; then the sign-off figures held to 0 ps, no sign-off report, and a sign-off
+# run of another layout
+# The hand-off SPEF is sign-off's own extraction, so the figures agree to within a fraction of a ps, and
+# only a tolerance of 0 shows the bound failing.
 expect functional_sdc check-handoff-timing "no SDC command" HANDOFF_SLOW_SDC=constraints/crummock_cc.func.sdc
 expect shift_sdc check-handoff-timing "no SDC command" \
     HANDOFF_SHIFT_SDC="constraints/crummock_cc.shift.sdc $handoff/crummock_cc_shift_fast.sdc"
@@ -136,7 +138,7 @@ expect unknown_pin check-handoff-timing "unknown_pin.sdc line" HANDOFF_SLOW_SDC=
 { cat "$handoff/crummock_cc_fast.sdc"; echo 'set_load -pin_load 10.0000 [get_ports {no_such_port}]'; } \
     > "$work/unmatched_port.sdc"
 expect unmatched_port check-handoff-timing "port 'no_such_port' not found" HANDOFF_FAST_SDC="$work/unmatched_port.sdc"
-expect tight_tolerance check-handoff-timing "over 1 ps" HANDOFF_TOLERANCE_PS=1
+expect tight_tolerance check-handoff-timing "over 0 ps" HANDOFF_TOLERANCE_PS=0
 
 # netlist: a spare flop's clock cut, and a spare flop's output on logic while its clock stays tied
 sed 's/\(spare_g00_flop_0 (\.CLK(\)[^)]*)/\1)/' "$handoff/crummock_cc.v" > "$work/spare_unclocked.v"
@@ -153,13 +155,11 @@ expect spare_output_used check-handoff-timing "unclocked register spare_g00_flop
 scale_caps "$handoff/crummock_cc.spef" "$work/light.spef" 0.5
 expect light_parasitics check-handoff-timing "hand-off parasitics.*over 5 ps" HANDOFF_SPEF="$work/light.spef"
 
-# The sign-off command's own parasitics with 30% more capacitance time the block slower than sign-off. The
-# one-sided bound takes them and the two-sided one must not. They start from sign-off's rather than the
-# hand-off SPEF, which already differs from sign-off by more than 5 ps.
+# The sign-off run's own parasitics with 30% more capacitance time the block slower than sign-off. The
+# one-sided bound takes them and the two-sided one, the default, must not.
 scale_caps "$(dirname "$signoff")/parasitics/SS.spef" "$work/heavy.spef" 1.3
-accept heavy_parasitics_slower check-handoff-timing HANDOFF_SPEF="$work/heavy.spef"
-expect heavy_parasitics check-handoff-timing "hand-off parasitics.*over 5 ps either way" HANDOFF_SPEF="$work/heavy.spef" \
-    HANDOFF_BOUND=both
+accept heavy_parasitics_slower check-handoff-timing HANDOFF_SPEF="$work/heavy.spef" HANDOFF_BOUND=slower
+expect heavy_parasitics check-handoff-timing "hand-off parasitics.*over 5 ps either way" HANDOFF_SPEF="$work/heavy.spef"
 expect missing_report check-handoff-timing "no file" HANDOFF_SIGNOFF="$work/missing.json"
 expect other_layout check-handoff-timing "did not read" HANDOFF_LAYOUT_DEF="$results/detail.def"
 
