@@ -243,16 +243,15 @@ and the specification carries its fix. Runs named ``+test=NAME`` are runs of the
        which fails the assertion ``b_matches_one_entry``. No error is recorded. With ``rst_n`` low at two
        edges the valids are still driven at the first edge after it rises and fall without a handshake.
      - high
-     - Closed in release 1.3, which keeps release 1.2's base layers. Two port reset flops sample ``rst_n``
-       beside the core's synchronizer, and the AXI valid outputs and ``sh_ret_valid`` are ANDed with both,
-       so they are 0 from the first edge after ``rst_n`` is sampled low until the core's registers are
-       reset. The interface asks for a pulse of 1.5 ns. The RTL change is a patch applied to a copy of the
-       1.2 sources, and the layout change uses spare cells and metal alone (4 flops, 13 gates).
+     - Closed in release 1.3 as a metal-only change on release 1.2's base layers, and in the RTL from
+       release 2.0. Two pairs of port reset flops sample ``rst_n`` beside the core's synchronizer, one for
+       the AXI valid outputs and one for ``sh_ret_valid``, and each output is ANDed with both flops of its
+       pair, so it is 0 from the first edge after ``rst_n`` is sampled low until the core's registers are
+       reset. The interface asks for a pulse of 1.5 ns.
      - the reset-pulse test (``tests/reset_pulse_tb.sv``), which runs ``rst_n`` low at one to four edges
-       and below the minimum with traffic in flight at every port: ``make reset-pulse-miss`` (fails on
-       the 1.2 RTL, 16 of 19 runs, kept as release 1.2's listed miss), ``make reset-pulse-eco`` (passes on
-       the patched copy), and ``make eco-reset-pulse`` (passes on the netlist of the changed layout and
-       fails on the 1.2 routed netlist)
+       and below the minimum with traffic in flight at every port: ``make reset-pulse`` on the RTL (in CI)
+       and ``make reset-pulse-netlist`` on the routed netlist (an own check); release 1.2 fails it in 16 of
+       19 runs, its listed miss
    * - R1
      - ``rst_n`` is low at edge 1 only. At edge 2 only the synchronizer's first stage has recorded the
        reset, and the core resets at edge 3. Whatever holds the valids at edge 2 must read a first stage,
@@ -262,9 +261,10 @@ and the specification carries its fix. Runs named ``+test=NAME`` are runs of the
      - The first port reset flop of each port group holds the ports at edge 2. The specification (section
        Resets) shows that a late resolution of it reaches a port only at an edge where ``rst_n`` is low or
        the second flop holds the ports, so no guaranteed case depends on its resolution time. The crossing
-       is listed with scheme other and that reason in the configuration of the change.
-     - the reset-pulse runs with ``rst_n`` low at one edge, on the patched RTL and the changed netlist;
-       the crossings check of the change's sign-off run
+       is listed with scheme other and that reason in the sign-off configuration (the change's in 1.3,
+       the base's from 2.0).
+     - the reset-pulse runs with ``rst_n`` low at one edge, on the RTL and the routed netlist; the
+       crossings check of the sign-off run
    * - R2
      - Without the three-edge rule there is no minimum: a pulse that no edge samples resets an L2 slice
        that resets on the level and not the core, whose miss table then waits for R beats that never come.
@@ -279,9 +279,11 @@ and the specification carries its fix. Runs named ``+test=NAME`` are runs of the
      - high
      - The 1.2 flow is unchanged. The cause of the gap is recorded (run record *Extraction gap*) for the
        next build of all layers, and the hand-off of release 1.3 takes its parasitics and models from the
-       sign-off command's extraction.
+       sign-off command's extraction. Release 2.0 is that build: the sign-off command extracts with the
+       seven-layer rules, and the flow's last hold pass reads that extraction.
      - the release run's comparison of the rebuilt final DEF with release 1.2's, and the hand-off timing
-       check with the two-sided bound (``HANDOFF_BOUND=both``) in ``make eco-handoff``
+       check with the two-sided bound (``HANDOFF_BOUND=both``), in release 1.3's ``make eco-handoff`` and
+       from release 2.0 in ``make handoff``
    * - R4
      - A copy that masks the ports from the synchronizer still drives ``axi_arvalid`` at edges where
        ``rst_n`` is low. The L2 model holds ready low in reset and flags a valid only after three reset
@@ -290,15 +292,53 @@ and the specification carries its fix. Runs named ``+test=NAME`` are runs of the
      - The test fails on any of the four valid outputs at 1 at an edge where ``rst_n`` is low, other than
        the first edge of a pulse (allowed in the interface with its reason), or at the first edge after it
        rises.
-     - ``make reset-pulse-bad``, in which a copy of the patched RTL that leaves ``axi_arvalid`` unmasked
-       fails 16 runs on that rule
+     - ``make reset-pulse-bad``, in which a copy of the RTL that leaves ``axi_arvalid`` unmasked fails 16
+       runs on that rule
    * - R5
      - The fix changes behaviour that the locked testbench checks, and a listed item would leave the
        change's release run open.
      - medium
-     - The patched copy passes the locked testbench unchanged.
-     - the bench check of the change's sign-off configuration (``signoff run
-       signoff/crummock_cc_eco.toml --only lock,design,bench``), and ``make assertions`` on the copy
+     - The patched copy, and from release 2.0 the RTL, passes the locked testbench unchanged.
+     - the bench check of the sign-off run (in CI), and ``make assertions``
+   * - D1
+     - The ``rst_n`` sampling-window check runs only among the own checks of the 1.3 change. Without it the
+       only constraint on ``rst_n`` is a 1111 ps maximum delay without a hold check, so a synchronizer stage
+       by the east pin and port flops 230 um away could open a window over 389 ps and still pass sign-off,
+       which would make the 1.5 ns rule false.
+     - high
+     - The window check is one of the base build's own checks, on the final netlist and the sign-off
+       command's extraction, at SS and FF, with the three flops of the RTL's structure (the synchronizer's
+       first stage and the first flop of each port reset pair).
+     - ``make reset-window`` in ``make check-own`` of the release run, and ``make reset-window-bad``, which
+       refuses a netlist without the port reset flops
+   * - D2
+     - The +50 ps setup and +7 ps hold margins are goals of the 1.3 change's configuration only. The base
+       judges slack at 0, and the hold pass leaves output ports and setup-limited endpoints short on
+       purpose, so a shift endpoint at +3 ps would pass a release run.
+     - medium
+     - The three goals (``setup_slack_func_SS_ns``, ``hold_slack_func_FF_ns``, ``hold_slack_shift_FF_ns``)
+       are in the base configuration.
+     - the goals check of the release run, which lists the three
+   * - D3
+     - The 1.3 patch has one pair of port reset flops and the 1.3 layout one pair for each port group. Cloned
+       in a layout, registers exist that the RTL lacks, which breaks equivalence and the crossing entry. One
+       pair left to the placer sits by the three AXI loads on the south edge, about 150 um from
+       ``sh_ret_valid``, and misses the shader port's budget.
+     - medium
+     - The RTL has two named pairs, ``axi_port_rst_stage1/2`` and ``ret_port_rst_stage1/2``, with that
+       reason in the specification (section Resets). The crossing entry and the window check name the same
+       flops.
+     - setup at SS on ``sh_ret_valid`` and the AXI valid outputs in the release run; equivalence in CI; the
+       crossings check
+   * - D4
+     - The scan shift check and the floorplan check skip every ``spare_`` instance by name. A spare flop that
+       a metal-only change puts to use, as 1.3 did with four, reads as idle, and no functional flop off a
+       chain reads as met.
+     - medium
+     - Both checks, and the flow's chain trace, take a flop as an idle spare only when its clock and inputs
+       are on tie nets and its output is open.
+     - the scan check on the 1.3 changed netlist, which names its four used spare flops as off every chain;
+       ``make check-scan-bad`` and the floorplan check's bad input with a spare flop put to use
 
 Findings made later, by review or by the protocol models, are added to the table with the next number.
 Findings 14 to 18 came from a second reading of the plan. Each was already handled by the specification,
@@ -314,8 +354,12 @@ no failing case was found for it.
 
 Finding 24 came from a reading of the reset rule in the *Interface of crummock-cc* (section Reset), which
 allowed ``rst_n`` to be low at a single edge. The case was then run at the ports. Its fix is in release 1.3,
-whose interface and specification carry it. Release 1.2 keeps the case as a listed miss.
+as a metal-only change, and in the RTL from release 2.0. Release 1.2 keeps the case as a listed miss.
 
 Findings R1 to R5 came from a review of the plan for that fix as a metal-only change, read against the
 requirements, the interface's Reset section, the reset synchronizer, the constraints, the spare-cell plan and
 the testbench's models.
+
+Findings D1 to D4 came from a review of the plan for release 2.0, the next build of all layers, read against
+the requirements, the locked limits, the 1.3 patch and run record, the extraction study, both sign-off
+configurations, the constraints, the reset synchronizer, the kit script and the own checks.

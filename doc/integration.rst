@@ -24,14 +24,13 @@ The die is 255.744 x 159.840 um. Signal pins are on M5 on the north (shader port
 and on M4 on the east edge (AHB-Lite, clocks, resets and scan), as given in the *Specification of
 crummock-cc*, section Pins. The parent must keep M8 and M9 away from the block, since the chip has neither.
 
-The read-back figures in this document come from ``make handoff`` on the routed layout of release 1.2, in
-the whole run on commit ``4f33403`` and again in the release run on ``3e1ab18``, with the slacks compared
-against the sign-off command's in the same run (run record *ECO readiness*). Both runs gave the same layout
-and figures. The clock arrivals inside the block are those of the release 1.1 layout,
-since release 1.2 keeps its clock tree. ``make handoff-bad`` runs each
-read-back check on inputs that it must refuse, such as a pin buried under the obstruction, a model with the
-placed area, the functional constraints themselves and hand-off parasitics with their capacitance halved,
-and all 18 were refused.
+The read-back figures in this document come from ``make handoff`` on the routed layout of release 2.0, in
+the whole run on commit ``d332378``, with the slacks compared against the sign-off command's in the same run
+(run record *Release 2.0: the all-layer build*). The sections on releases 1.2 and 1.3 keep the
+figures of their own runs. ``make handoff-bad`` runs each read-back check on inputs that it must refuse,
+such as a pin buried under the obstruction, a model with the placed area, the functional constraints
+themselves and hand-off parasitics with their capacitance halved, and all 18 were refused on the 1.2
+build.
 
 Layout
 ------
@@ -94,10 +93,10 @@ apart.
 
 The grid takes 13.8% of the M5 tracks, 20.4% of the M6 tracks and 22.5% of the M7 tracks over the core
 (``make check-grid-share``). At these points the sign-off command measures a static drop inside the block
-of 2.27% on VDD and 2.63% on VSS against 3%, on the workload's 51.33 mW, of which 33.2 mW is macro power.
+of 2.19% on VDD and 2.62% on VSS against 3%, on the workload's 51.39 mW, of which 33.2 mW is macro power.
 The macros are taken at the specification's 1.6 mW for each 256x64 macro and 0.9 mW for each two-port
 macro (32.8 mW), and their timing views carry no power of their own (see `Seven-layer kit`_). The figures
-come from the whole sign-off run of the run record *ECO readiness*. A parent that adds its own drop
+come from the whole run of 2.0 on ``d332378``. A parent that adds its own drop
 must share the 3% with the block.
 
 Spare cells and metal-only changes
@@ -127,15 +126,15 @@ groups                 y               x
                                        248.292
 =====================  ==============  =======================================================================
 
-Each group is 3.348 um wide and two rows (0.54 um) high. Every register lies within 27.8 um of a group's
-centre, counted as the distance in x plus the distance in y. The spare cells take 84.7 um2, 0.92% of the
-standard-cell area, and draw 0.67 uW of leakage at TT (``make spare-report`` on the 1.2 layout, with the
-power of the sign-off command's whole run). The timing models carry no arc of a spare cell, and the
-netlist holds them with their tie nets.
+Each group is 3.348 um wide and two rows (0.54 um) high. Every register lies within 28.3 um of a group's
+centre, counted as the distance in x plus the distance in y (the floorplan check on the placed design of
+2.0). The spare cells take 84.7 um2, 0.91% of the standard-cell area, and draw 0.67 uW of leakage at TT
+(``make spare-report`` on the 2.0 layout, with the power of the sign-off command's whole run). The timing
+models carry no arc of a spare cell, and the netlist holds them with their tie nets.
 
-Every gap of the rows that takes one holds a decap cell, 60,352 of ``DECAPx1`` to ``DECAPx10`` with about
-117 pF in all, an estimate from their gate area. Plain fill cells take the narrower gaps. Neither is in the
-netlist, and both are in the GDS and the DEF.
+Every gap of the rows that takes one holds a decap cell, 60,456 of ``DECAPx1`` to ``DECAPx10`` in release
+2.0 with about 116 pF in all (the flow's decap report), an estimate from their gate area. Plain fill cells
+take the narrower gaps. Neither is in the netlist, and both are in the GDS and the DEF.
 
 A metal-only change is made by ``make metal-eco ECO=FILE`` on the routed build. The file holds one
 statement a line:
@@ -173,8 +172,8 @@ Release 1.3
 Release 1.3 changes the reset rule of ``rst_n`` and twelve routing masks of release 1.2, and nothing else
 that the parent sees. ``rst_n`` alone must now be low for at least 1.5 ns with ``clk`` running, in place of
 three rising edges, and ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid`` and ``sh_ret_valid`` are 0 from the
-first rising edge after ``rst_n`` is sampled low (the *Interface of crummock-cc* of release 1.3, section
-Reset, in ``build/eco/source/doc`` after ``make eco-source``). The pins, the outline, the supply straps and
+first rising edge after ``rst_n`` is sampled low (the *Interface of crummock-cc*, section Reset, which
+release 2.0 keeps). The pins, the outline, the supply straps and
 feed points, the cells and the clock tree are those of release 1.2. M1 is unchanged; M2 to M7 and V1 to V6
 carry new wires (run record *Reset-pulse fix as a metal-only change*, section Masks).
 
@@ -185,8 +184,9 @@ g43 and g03 form the AND terms. The four flops are clocked from the nearest leaf
 and are on no scan chain, so the chains keep their lengths; test patterns that pulse ``rst_n`` see the four
 valid outputs at 0 for two edges after it. 751 spare cells are left, 92 of them flops.
 
-``make eco-handoff`` collects the views of the changed layout into ``build/eco/handoff`` under the same
-names as above. Its SPEF and the timing models come from the sign-off command's extraction of the changed
+In release 1.3, ``make eco-handoff`` (in the commit of that release; the target left with the change's
+configuration) collected the views of the changed layout into ``build/eco/handoff`` under the same names
+as above. Its SPEF and the timing models come from the sign-off command's extraction of the changed
 layout, not the flow's, and its read-back holds the hand-off parasitics to sign-off within 5 ps in both
 directions (``HANDOFF_BOUND=both``). In the release run of ``3aa0c59``, as on the layout of the change's
 whole run, the read-back passed: the
@@ -196,6 +196,41 @@ flop), and the hand-off parasitics time the block within 0.1 ps of the sign-off 
 hold +7.7 ps at FF for ``clk``, 811.5 and 9.4 ps for ``hclk``. The read-back found 92 idle spare flops,
 each known by its tied clock and inputs and open output.
 
+Release 2.0
+-----------
+
+Release 2.0 is a build of every layer, so every mask differs from those of releases 1.2 and 1.3, from the
+wells up. The parent takes all of the views above anew: GDS, abstract, netlist, SPEF, both timing models
+and all constraints. The outline, the pins and their tracks, and the supply straps and feed points are
+those of the *Specification of crummock-cc*, as in every release, and the memory macros keep their names.
+
+The reset rule is that of release 1.3: ``rst_n`` alone must be low for at least 1.5 ns with ``clk``
+running, and ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid`` and ``sh_ret_valid`` are 0 from the first
+rising edge after ``rst_n`` is sampled low until the core's registers are reset (the *Interface of
+crummock-cc*, section Reset). The port reset flops are now registers of the RTL, two pairs that the
+netlist names ``axi_port_rst_stage1`` and ``axi_port_rst_stage2`` (by the AXI valid outputs on the south
+edge) and ``ret_port_rst_stage1`` and ``ret_port_rst_stage2`` (by ``sh_ret_valid`` on the north edge). The
+time between ``rst_n`` changing and a ``clk`` edge in which the three flops that sample it can disagree is
+183.1 ps at SS and 97.8 ps at FF, within the 0.389 ns that the 1.5 ns rule allows (``make
+reset-window``).
+
+The port reset flops are scan flops on the chains, so the chains are longer than in 1.2 and 1.3: 12,256
+flops in chains of 1,741, 1,742, 1,742, 1,741, 1,742, 1,742, 1,742 and 64 (12,252 before). Test patterns
+must be generated again from the 2.0 netlist; those of 1.2 and 1.3 do not fit. In scan capture
+(``scan_mode`` at 1, ``scan_en`` at 0) a pattern that takes ``rst_n`` low sees the four valid outputs at 0
+from the next edge, as in functional mode, and in shift ``rst_n`` must be held at 1.
+
+The hand-off SPEF, the timing models and the standalone constraints are written from the sign-off
+command's extraction of the final layout, which release 2.0 runs with the kit's seven-layer rules. Those
+read about 5% more wire capacitance than the platform's ten-layer rules of earlier releases (92.45 pF for
+the whole block), so a parent that kept the 1.x SPEF would time the block fast. The read-back holds the
+hand-off parasitics to the sign-off run within 5 ps in both directions. In the whole run on ``d332378``
+they timed ``clk`` within 0.7 ps of the run: setup +84.8 ps at SS against +84.1 ps, hold +8.0 ps at FF
+against +8.0 ps.
+
+The 48 spare groups are in place with all 768 cells free, 96 of them flops, since the fix that
+release 1.3 made with 17 of them is now in the RTL.
+
 Clocks and timing models
 ------------------------
 
@@ -203,21 +238,24 @@ Clocks and timing models
 routed block with the sign-off command's extraction of its parasitics and propagated clocks, each corner
 in a session of its own, so that the fast model has only fast-corner delays. The port budgets of the
 *Specification of crummock-cc*, section Timing budgets, are the budgets that the parent must meet. Inside
-the block the clock reaches the registers of ``clk`` 249 to 321 ps after the pin at SS, with a mean of
-265 ps, and 130 to 166 ps at FF, with a mean of 140 ps. The memory macros are clocked apart from the
-registers on purpose (*Specification of crummock-cc*, section Clock tree and hold):
+the block of release 2.0 the clock reaches the 12,192 registers of ``clk`` 255 to 314 ps after the pin at
+SS, with a mean of 269 ps, and 134 to 161 ps at FF, with a mean of 143 ps, and the 64 registers of
+``hclk`` 67 to 69 ps and 35 to 36 ps after theirs. The memory macros are clocked apart from the registers
+on purpose (*Specification of crummock-cc*, section Clock tree and hold):
 
 =========================  ==============  ==============
 macros                     clock at SS     clock at FF
 =========================  ==============  ==============
-tag (3)                    210 to 217 ps   115 to 116 ps
-banks (16)                 240 to 270 ps   129 to 144 ps
-wait list (1)              279 ps          147 ps
-write-back buffers (4)     280 to 289 ps   150 to 155 ps
+tag (3)                    218 to 226 ps   121 to 122 ps
+banks (16)                 247 to 267 ps   133 to 146 ps
+wait list (1)              258 ps          143 ps
+write-back buffers (4)     281 to 296 ps   150 to 158 ps
 =========================  ==============  ==============
 
-These figures come from the flow's timing of the routed layout. The parent sees them only through the
-models' arcs, which hold the block's clock tree.
+These figures come from the plain timer on the routed netlist of 2.0 with the hand-off constraints of each
+corner and the sign-off command's extraction, read at every register and macro clock pin (a one-off run on
+the build of the run record *Release 2.0: the all-layer build*, not a make target). The parent sees them
+only through the models' arcs, which hold the block's clock tree.
 
 The cell area in both models is the die's, 40,878.121 um2, since the parent places the block by its
 outline. The views script sets it after the model is written, in place of the area of the placed
@@ -237,8 +275,8 @@ figure                         ``crummock_cc_slow``    ``crummock_cc_fast``
 cell area                      40,878.121 um2          40,878.121 um2
 outputs, inputs on ``clk``     628, 677                628, 677
 outputs, inputs on ``hclk``    33, 20                  33, 20
-``clk`` to output              316.6 to 549.2 ps       189.7 to 307.5 ps
-``hclk`` to output             156.6 to 379.4 ps       88.4 to 205.5 ps
+``clk`` to output              314.6 to 471.6 ps       190.1 to 273.7 ps
+``hclk`` to output             153.7 to 353.8 ps       86.5 to 194.5 ps
 =============================  ======================  ======================
 
 The other 107 data ports have no arc. They are the inputs that the block does not read and the outputs that
@@ -262,16 +300,21 @@ case analysis        no arc on ``scan_en`` or ``scan_mode``      hold both pins 
 ``rst_n`` bound      a setup arc to ``clk`` that credits the     time ``rst_n`` as an asynchronous input,
                      block's clock latency, and no hold arc      with no hold check to the pin, and bound
                                                                  its own reset path to the pin so that,
-                                                                 with the block's 78 ps to the synchronizer
-                                                                 and 28 ps of setup at SS, it stays within
-                                                                 1111 ps without latency credit
+                                                                 with the block's 296 ps to the farthest
+                                                                 flop that samples it and 38 ps of setup
+                                                                 at SS, it stays within 1111 ps without
+                                                                 latency credit
 ``hresetn`` bound    a setup arc to ``hclk``, no hold arc        the same within 2500 ps, with the block's
-                                                                 26 ps and 25 ps of setup at SS
+                                                                 27 ps and 26 ps of setup at SS
 clock crossings      left out, since they end in ``-to``, as     declare ``clk`` and ``hclk`` asynchronous
                      the log of the views notes. No port arc     for its own paths. The crossings inside
                      crosses between the clocks, since each      the block are closed by the block's own
                      port's arcs refer to one clock only         timing (see `Constraints`_)
 ===================  ==========================================  ==========================================
+
+The block's delays from the reset pins come from the same run of the plain timer as the clock arrivals
+above. In release 2.0 ``rst_n`` reaches the synchronizer in 285 ps and the port reset flops in 225 ps (AXI
+pair) and 296 ps (shader return pair), since one buffered net serves all three from the east pin.
 
 Constraints
 -----------

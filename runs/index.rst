@@ -47,6 +47,15 @@ metal-only drill           (copy)    sign-off,     +74.2      0         +7.7    
 first run of the change    21f6761   sign-off      +74.4      0         +7.7    n/a       0      22,395
 change, whole run          eeac9e6   sign-off      +73.9      0         +7.7    n/a       0      22,395
 (release, same record)     3aa0c59   sign-off      +73.9      0         +7.7    n/a       0      22,395
+`release_2_0`_ runs:
+seven-layer rules, 1.2     5b1290a   sign-off,     +71.4      0         +8.8    n/a       n/a    22,395
+                                     part
+seven-layer rules, 1.3     5b1290a   sign-off,     +69.7      0         +8.8    n/a       n/a    22,395
+                                     part
+first whole run            (copy)    sign-off      n/a        n/a       n/a     n/a       n/a    n/a
+`release_2_0`_             d332378   sign-off      +84.1      0         +8.0    0         0      22,475
+metal-only drill           (copy)    sign-off,     +84.1      0         +8.0    n/a       0      n/a
+                                     part
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48
@@ -84,7 +93,17 @@ The two extractions of the release 1.2 layout, the flow's and the sign-off comma
 .. _eco_readiness: eco_readiness.rst
 .. _extraction_gap: extraction_gap.rst
 .. _reset_pulse_eco: reset_pulse_eco.rst
+.. _release_2_0: release_2_0.rst
 
 The runs of release 1.3 sign off the metal-only change on the release 1.2 layout with its own configuration.
 The first one failed electrical on the slew of the new ``rst_n`` branches and is recorded with that fix.
 Their area is release 1.2's, since the change adds no cell.
+
+The runs of release 2.0 start with the timing group of the sign-off command (``--only timing``) on the
+release layouts of 1.2 and 1.3, with the configurations of ``3aa0c59`` given the seven-layer rules
+(``5b1290a``), each in its own output folder. Their area is release 1.2's. The first whole run of 2.0 ran on
+a working copy before ``d332378`` and failed the crossings check on the first port reset flops, since the
+reset entry, listed ahead of theirs, took every crossing from ``rst_n``; its figures were not kept. The drill
+ran the timing, drc, lvs, rtl and frozen checks on a scratch copy of the 2.0 layout with the PARAM change
+made through a spare cell. The area of 2.0 is the standard-cell area of the sign-off run and the macros'
+13,155 um2.
