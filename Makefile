@@ -123,7 +123,8 @@ $(SOURCES): $(RESULTS)/grid.odb $(FLOW)/power_sources.py
 ci: ci-signoff assertions assertions-bad reset-pulse reset-pulse-bad table-index-bad ci-flow equivalence early \
 	floorplan-check
 
-ci-signoff:
+# the sign-off configuration names the kit's seven-layer rules, which must exist even for these checks
+ci-signoff: $(KIT)/kit.done
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 ci-flow: ci-checks sources
