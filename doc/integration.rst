@@ -25,12 +25,13 @@ and on M4 on the east edge (AHB-Lite, clocks, resets and scan), as given in the 
 crummock-cc*, section Pins. The parent must keep M8 and M9 away from the block, since the chip has neither.
 
 The read-back figures in this document come from ``make handoff`` on the routed layout of release 2.0, in
-the whole run on commit ``d332378``, with the slacks compared against the sign-off command's in the same run
-(run record *Release 2.0: the all-layer build*). The sections on releases 1.2 and 1.3 keep the
+the release run on commit ``8abbd71``, with the slacks compared against the sign-off command's in the same
+run (run record *Release 2.0: the all-layer build*). The whole run on ``d332378`` gave the same layout and
+figures. The sections on releases 1.2 and 1.3 keep the
 figures of their own runs. ``make handoff-bad`` runs each read-back check on inputs that it must refuse,
 such as a pin buried under the obstruction, a model with the placed area, the functional constraints
-themselves and hand-off parasitics with their capacitance halved, and all 18 were refused on the 1.2
-build.
+themselves and hand-off parasitics with their capacitance halved, and all 21 were refused on the build of
+the release run.
 
 Layout
 ------
@@ -76,7 +77,7 @@ step                     result
 load                     one macro of class BLOCK at the die's size, 1,467 signal pins, VDD
                          and VSS on M7
 pin access               4,401 access points, none of the 1,467 pins without one
-routing                  1,467 nets routed globally and in detail, 16,909 um of wire and 628
+routing                  1,467 nets routed globally and in detail, 16,908 um of wire and 592
                          vias, 0 violations, 0 wiring faults
 =======================  ====================================================================
 
@@ -96,7 +97,7 @@ The grid takes 13.8% of the M5 tracks, 20.4% of the M6 tracks and 22.5% of the M
 of 2.19% on VDD and 2.62% on VSS against 3%, on the workload's 51.39 mW, of which 33.2 mW is macro power.
 The macros are taken at the specification's 1.6 mW for each 256x64 macro and 0.9 mW for each two-port
 macro (32.8 mW), and their timing views carry no power of their own (see `Seven-layer kit`_). The figures
-come from the whole run of 2.0 on ``d332378``. A parent that adds its own drop
+come from the release run of 2.0. A parent that adds its own drop
 must share the 3% with the block.
 
 Spare cells and metal-only changes
@@ -129,7 +130,7 @@ groups                 y               x
 Each group is 3.348 um wide and two rows (0.54 um) high. Every register lies within 28.3 um of a group's
 centre, counted as the distance in x plus the distance in y (the floorplan check on the placed design of
 2.0). The spare cells take 84.7 um2, 0.91% of the standard-cell area, and draw 0.67 uW of leakage at TT
-(``make spare-report`` on the 2.0 layout, with the power of the sign-off command's whole run). The timing
+(``make spare-report`` on the 2.0 layout, with the power of the sign-off command's release run). The timing
 models carry no arc of a spare cell, and the netlist holds them with their tie nets.
 
 Every gap of the rows that takes one holds a decap cell, 60,456 of ``DECAPx1`` to ``DECAPx10`` in release
@@ -224,9 +225,20 @@ The hand-off SPEF, the timing models and the standalone constraints are written 
 command's extraction of the final layout, which release 2.0 runs with the kit's seven-layer rules. Those
 read about 5% more wire capacitance than the platform's ten-layer rules of earlier releases (92.45 pF for
 the whole block), so a parent that kept the 1.x SPEF would time the block fast. The read-back holds the
-hand-off parasitics to the sign-off run within 5 ps in both directions. In the whole run on ``d332378``
-they timed ``clk`` within 0.7 ps of the run: setup +84.8 ps at SS against +84.1 ps, hold +8.0 ps at FF
-against +8.0 ps.
+hand-off parasitics to the sign-off run within 5 ps in both directions. In the release run:
+
+========  ===========  ============  ============  ==========  ==============
+clock     check        sign-off      hand-off      sign-off    differences
+                       parasitics    SPEF          run
+========  ===========  ============  ============  ==========  ==============
+``clk``   setup at SS  +84.8 ps      +84.8 ps      +84.1 ps    +0.7, +0.7 ps
+``hclk``  setup at SS  +828.7 ps     +828.7 ps     +828.7 ps   0.0, 0.0 ps
+``clk``   hold at FF   +8.0 ps       +8.0 ps       +8.0 ps     0.0, 0.0 ps
+``hclk``  hold at FF   +9.1 ps       +9.1 ps       +9.1 ps     0.0, 0.0 ps
+========  ===========  ============  ============  ==========  ==============
+
+The 0.7 ps of ``clk`` setup is the plain timer's reading against the sign-off command's on the same
+parasitics, not the SPEF, which is the sign-off command's own.
 
 The 48 spare groups are in place with all 768 cells free, 96 of them flops, since the fix that
 release 1.3 made with 17 of them is now in the RTL.
@@ -330,10 +342,10 @@ variable or file name, and they differ only in the reference pins:
 ======  ========  ===================================================
 corner  clock     reference pin
 ======  ========  ===================================================
-SS      ``clk``   ``u_core.u_write_back.g_list_line[16].line[26]$_DFF_P_/CLK``
-SS      ``hclk``  ``u_regs.error_addr[28]$_SDFFE_PP0P_/CLK``
-FF      ``clk``   ``u_core.u_miss_table.has_list[1]$_SDFFE_PP0P_/CLK``
-FF      ``hclk``  ``u_regs.core_ready_history[1]$_DFF_P_/CLK``
+SS      ``clk``   ``u_core.u_tag_pipe.last_word[52]$_DFF_P_/CLK``
+SS      ``hclk``  ``u_regs.u_accept_sync.stage2$_DFF_P_/CLK``
+FF      ``clk``   ``u_core.u_miss_table.list_head[9][3]$_DFFE_PP_/CLK``
+FF      ``hclk``  ``u_regs.error_status[2]$_SDFF_PP0_/CLK``
 ======  ========  ===================================================
 
 The constraints name the block's ports and leaf pins, and time the block as the top design from its

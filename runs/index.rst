@@ -56,6 +56,7 @@ first whole run            (copy)    sign-off      n/a        n/a       n/a     
 `release_2_0`_             d332378   sign-off      +84.1      0         +8.0    0         0      22,475
 metal-only drill           (copy)    sign-off,     +84.1      0         +8.0    n/a       0      n/a
                                      part
+(release, same record)     8abbd71   sign-off      +84.1      0         +8.0    0         0      22,475
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48

@@ -210,7 +210,9 @@ all           1,782                  2,005
 The growth is in the register class. The guard held: sign-off reads hold +8.0 ps at FF in both modes and
 setup +84.1 ps at SS, so the trim's margins (hold + 3 ps, setup 55 ps) left no miss, and the last pass had
 only 5 endpoints under 8 ps to mend. Why the tree and route stages inserted more on this layout was not
-traced further; the hold cells take 1.5% of the standard-cell area and 1.6% of the workload power.
+traced further. In the release run's build the hold cells take 1.5% of the standard-cell area and draw
+0.293 mW, 1.6% of the 18.59 mW that the sign-off command's workload power gives the standard cells at TT
+(``make hold-report`` with its ``power/instances.tsv``).
 
 Extraction
 ----------
@@ -246,6 +248,13 @@ for the port reset crossing, so the synchronizer's scheme was applied to those f
 now comes first, as in the 1.3 change's configuration (commit ``d332378``), and the whole run with
 ``--record`` passed.
 
+The first CI run on the prepared release commit (``286bc88``, a fresh clone with an empty build folder)
+failed its sign-off checks (lock, design, bench, coverage and mutants): the corners now name the kit's
+rules, ``build/kit/rcx_patterns.rules``, and every check of the run reads the corners, but nothing had
+built the kit yet. The other CI targets passed. The sign-off checks of CI now wait for the kit (commit
+``8abbd71``), and the release run that had started on ``286bc88`` was stopped and started again on
+``8abbd71``.
+
 Metastability
 -------------
 
@@ -274,3 +283,59 @@ The flow was run again on ``2ba65d3`` into an empty build folder and gave the fi
 * ``make floorplan-check``: 9 checks passed, every one of the 12,256 registers lies within 28.3 um of a spare
   group (30 um allowed; ``u_core.u_tag_pipe.d_writeback_tags[34]`` is the farthest, 27.8 um in 1.2), and
   the 17 bad inputs of its own test were all caught, the spare flop put to use among them.
+
+Release run
+-----------
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` ran on a clean clone of ``8abbd71`` into an empty build
+folder, in 84 minutes 32 seconds, and gave a final DEF with the SHA-256 of the whole run's. The sign-off run
+ended::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 172 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS crummock_cc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The goals check listed the three margins of the base configuration: ``setup_slack_func_SS_ns`` 0.084079
+(at least 0.05), ``hold_slack_func_FF_ns`` 0.008027 and ``hold_slack_shift_FF_ns`` 0.008027 (at least
+0.007). Every figure of the record matched the whole run's. The project's own checks passed 8 of 8
+(``check-own: passed: check-scan check-fourstate check-slvt check-grid-share check-gds-layers
+check-macro-views reset-window reset-pulse-netlist``): scan shift through 8 chains and 12,256 flops in
+7,226 cycles, the ``rst_n`` window 183.1 ps at SS and 97.8 ps at FF, the reset-pulse test 19 of 19 on the
+routed netlist, SLVT 0 of 59,731 cells, grid M6 20.4% and M7 22.5%, no shape above M7. The hand-off
+read-back passed: the abstract loads and all 1,467 signal pins are routed to from the parent's edge, the
+models give ``clk`` to output 314.6 to 471.6 ps slow and 190.1 to 273.7 ps fast, and the hand-off SPEF
+times ``clk`` at +84.8 ps setup and +8.0 ps hold against the run's +84.1 and +8.0 ps, ``hclk`` at +828.7 and
++9.1 ps as the run. On the same build ``make handoff-bad`` saw 21 bad inputs refused, and ``make
+spare-report`` gave 768 spare cells, 84.7 um2 (0.91% of 9,320.1 um2) and 0.671 uW of leakage at TT.
+
+CI on a clean clone of ``8abbd71`` with an empty ``HOME`` passed in 17 minutes 29 seconds with the machine
+to itself, and in 17 minutes 57 seconds while the release run shared it (17 minutes 39 seconds for 1.3).
+Its longest parts are the sign-off command's mutants and early checks, about 5 minutes each; the room under
+20 minutes is the same as in 1.3, not more.
+
+Worst paths
+-----------
+
+``make worst-paths`` on the release run, with the four valid outputs named (``WORST_PATHS_PORTS``), gave
+these excerpts (sign-off slacks, ps)::
+
+    setup at SS, func
+    +84.1  sh_rd_valid                         -> u_rd_queue.ready$_SDFF_PP0_/D                 6 cells
+    +95.1  sh_wr_valid                         -> u_wr_queue.ready$_SDFF_PP0_/D                 7 cells
+    +95.3  u_core.u_tag_pipe.t_line[3]         -> u_core.u_tag_pipe.d_new_word[171]$_DFF_P_/D   24 cells
+    hold at FF, func and shift
+    +8.0   u_core.u_return.m_data[1]           -> g_bank[3].g_slice[0] macro wd_in[1]           4 cells
+    +8.7   u_core.u_tag_pipe.d_wdata[43]       -> g_bank[0].g_slice[0] macro wd_in[43]          3 cells
+    +9.1   ahb_hsize[0]                        -> u_regs.data_phase$_DFFE_PP_/D (hclk)          3 cells
+
+    port           setup SS, func   from                                    hold FF, func   from
+    sh_ret_valid   +206.7           u_core.u_return.sh_ret_valid            +54.3           ret_port_rst_stage2
+    axi_awvalid    +314.0           u_core.u_write_back.axi_awvalid         +77.7           axi_port_rst_stage2
+    axi_wvalid     +352.2           u_core.u_write_back.axi_wvalid          +78.9           axi_port_rst_stage2
+    axi_arvalid    +377.3           axi_port_rst_stage1                     +70.4           u_core.u_fill.axi_arvalid
+
+The worst setup path is an input path from the shader port, as in 1.2 and 1.3. The two worst hold paths
+of ``clk`` end on bank write-data pins. The plain timer read the
+port paths within 1.1 ps of the run in func mode and within 3.2 ps in shift mode, where it took another
+reference register for the budgets.
