@@ -19,6 +19,16 @@ TIME := /usr/bin/time -f '%e s wall, %M kB peak'
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(DESIGN).func.sdc
+
+# speed grades: each has a sign-off configuration of its own name and a core period in ps, which the
+# functional constraints read as CLK_PERIOD_PS. One layout serves both; it closes at the faster grade,
+# whose constraints are the tighter at every path, and the views are written for each.
+GRADES := crummock_cc crummock_cc_1g
+GRADE_PERIOD_PS_crummock_cc := 1111
+GRADE_PERIOD_PS_crummock_cc_1g := 1000
+FLOW_GRADE := crummock_cc_1g
+CLK_PERIOD_PS := $(GRADE_PERIOD_PS_$(FLOW_GRADE))
+export CLK_PERIOD_PS
 NETLIST ?= $(RESULTS)/synth.v
 
 # a value within 42 to 48 overrides the rtl's default
@@ -79,7 +89,7 @@ $(KIT_FILES) $(MACRO_VIEWS): $(KIT)/kit.done ;
 synth: $(RESULTS)/synth.v
 
 $(RESULTS)/synth.inputs: $(RTL) $(SDC) tools/synth.tcl $(KIT)/kit.done FORCE
-	$(call stamp,$(filter-out FORCE,$^),RTL_PARAMETERS MACROS)
+	$(call stamp,$(filter-out FORCE,$^),RTL_PARAMETERS MACROS CLK_PERIOD_PS)
 
 $(RESULTS)/synth.v: $(RESULTS)/synth.inputs
 	@mkdir -p $(LOGS)
@@ -99,7 +109,7 @@ detail_inputs := $(RESULTS)/global.odb $(SDC) $(FLOW)/libraries.tcl $(FLOW)/trac
 $(STAGES): %: $(RESULTS)/%.odb
 
 $(RESULTS)/%.inputs: $$($$*_inputs) $(FLOW)/%.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),DESIGN MACROS)
+	$(call stamp,$(filter-out FORCE,$^),DESIGN MACROS CLK_PERIOD_PS)
 
 $(RESULTS)/%.odb: $(RESULTS)/%.inputs
 	@mkdir -p $(LOGS) $(RESULTS)/reports
@@ -126,6 +136,7 @@ ci: ci-signoff assertions assertions-bad reset-pulse reset-pulse-bad table-index
 # the sign-off configuration names the kit's seven-layer rules, which must exist even for these checks
 ci-signoff: $(KIT)/kit.done
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/$(DESIGN)_1g.toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff-ci-1g
 
 ci-flow: ci-checks sources
 
@@ -180,15 +191,18 @@ clean-layout:
 
 FORCE:
 
-# whole sign-off from the committed files: kit, flow to GDS, the sign-off command, then the project's
-# own checks on the final netlist, DEF and GDS and the hand-off
+# whole sign-off from the committed files: kit, flow to GDS, the sign-off command for each speed grade, one
+# after the other, then the project's own checks on the final netlist, DEF and GDS and the hand-off
 
 .PHONY: signoff
 
 signoff: $(RESULTS)/final.gds views
 	@mkdir -p $(LOGS)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	for grade in $(GRADES); do \
+		signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$grade 2>&1 \
+			| tee $(LOGS)/signoff_$$grade.log || status=1; \
+	done; \
 	$(MAKE) check-own || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -23,19 +23,19 @@ final_inputs := $(RESULTS)/filled.odb $(RESULTS)/filled_signoff.spef $(BACKEND_S
 	$(FLOW)/decap.tcl $(FLOW)/hold_eco.tcl
 
 $(RESULTS)/cts.inputs: $(cts_inputs) FORCE
-	$(call stamp,$(cts_inputs),DESIGN MACROS CTS_ARGS)
+	$(call stamp,$(cts_inputs),DESIGN MACROS CTS_ARGS CLK_PERIOD_PS)
 
 $(RESULTS)/route.inputs: $(route_inputs) FORCE
-	$(call stamp,$(route_inputs),DESIGN MACROS)
+	$(call stamp,$(route_inputs),DESIGN MACROS CLK_PERIOD_PS)
 
 $(RESULTS)/eco.inputs: $(eco_inputs) FORCE
-	$(call stamp,$(eco_inputs),DESIGN MACROS)
+	$(call stamp,$(eco_inputs),DESIGN MACROS CLK_PERIOD_PS)
 
 $(RESULTS)/filled.inputs: $(filled_inputs) FORCE
-	$(call stamp,$(filled_inputs),DESIGN MACROS)
+	$(call stamp,$(filled_inputs),DESIGN MACROS CLK_PERIOD_PS)
 
 $(RESULTS)/final.inputs: $(final_inputs) FORCE
-	$(call stamp,$(final_inputs),DESIGN MACROS)
+	$(call stamp,$(final_inputs),DESIGN MACROS CLK_PERIOD_PS)
 
 $(RESULTS)/cts.odb: $(RESULTS)/cts.inputs
 	@mkdir -p $(LOGS) $(RESULTS)/reports
@@ -117,7 +117,7 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def $(FLOW)/gds.py $(KIT)/kit.done
 views_inputs := $(RESULTS)/final.odb $(RESULTS)/final_signoff.spef $(SDC) $(FLOW)/views.tcl $(FLOW)/corner_libraries.tcl
 
 $(RESULTS)/views.inputs: $(views_inputs) FORCE
-	$(call stamp,$(views_inputs),DESIGN MACROS)
+	$(call stamp,$(views_inputs),DESIGN MACROS CLK_PERIOD_PS)
 
 $(RESULTS)/views/$(DESIGN)_slow.lib $(RESULTS)/views/$(DESIGN).lef &: $(RESULTS)/views.inputs
 	@mkdir -p $(LOGS)
@@ -132,7 +132,7 @@ $(RESULTS)/views/$(DESIGN)_fast.lib: $(RESULTS)/views.inputs
 view_sdc_inputs := $(RESULTS)/final.odb $(RESULTS)/final_signoff.spef $(BACKEND_SDC) $(FLOW)/view_sdc.tcl $(FLOW)/corner_libraries.tcl
 
 $(RESULTS)/view_sdc.inputs: $(view_sdc_inputs) FORCE
-	$(call stamp,$(view_sdc_inputs),DESIGN MACROS)
+	$(call stamp,$(view_sdc_inputs),DESIGN MACROS CLK_PERIOD_PS)
 
 $(RESULTS)/views/$(DESIGN)_slow.sdc $(RESULTS)/views/$(DESIGN)_fast.sdc: $(RESULTS)/views/$(DESIGN)_%.sdc: $(RESULTS)/view_sdc.inputs
 	@mkdir -p $(LOGS)
