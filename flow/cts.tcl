@@ -114,14 +114,17 @@ proc add_clock_buffer {name master source x y} {
 # Each macro gets a buffer of its own at its clock pin, so that no register leaf carries its 25 fF a
 # pin. The buffer hangs on the net that feeds the nearest register leaf, or higher up the tree for
 # macros clocked ahead of the registers that write them. One level is about 20 ps at FF and 40 ps at
-# SS. The tag macros go two levels early: their write data come straight from registers, their
-# reads start slow paths, and their addresses kept 135 ps of setup at SS with one level. The
-# wait-list macro and the banks go one level early, since the bank addresses kept 96 ps with half a
-# level. The write-back buffers meet hold at register latency.
+# SS. The tag macros go two levels early: their write data come straight from registers and their
+# reads start slow paths; at 1.0 GHz, on the global routes after the tree, paths into them kept 40 ps
+# of setup at SS and paths out of them 82 ps. The wait-list macro goes one level early (81 ps into,
+# 336 ps out of it). The banks hang at register latency: one level early, their addresses, 28 cells
+# from the fill buffers, kept 15 ps at 1.0 GHz while paths out of them kept 517 ps, and their write
+# data meet the macro's hold through the late write-data registers below. The write-back buffers
+# meet hold at register latency.
 set macro_offsets {
     *u_tag_pipe.*   2 BUFx16f_ASAP7_75t_L
     *u_miss_table.* 1 BUFx16f_ASAP7_75t_L
-    *u_banks.*      1 BUFx12f_ASAP7_75t_L
+    *u_banks.*      0 BUFx12f_ASAP7_75t_L
     *               0 BUFx16f_ASAP7_75t_L
 }
 set count 0
