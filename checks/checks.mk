@@ -429,3 +429,31 @@ worst-paths:
 
 worst-paths-bad:
 	WORST_PATHS_SIGNOFF=$(WORST_PATHS_SIGNOFF) WORK=$(CHECKS)/worst_paths_bad bash tests/worst_paths_bad.sh
+
+# setup endpoints of a routed netlist under a slack threshold at SS in the functional mode, by class, with
+# the hold slack of the same endpoints at FF in the functional and shift modes, as an excerpt for the run
+# records and a table of every endpoint
+# The setup session takes every thread and the two hold sessions share them.
+
+ENDPOINT_CLASSES_NETLIST ?= $(RESULTS)/final.v
+ENDPOINT_CLASSES_SPEF ?= $(RESULTS)/final_signoff.spef
+ENDPOINT_CLASSES_THRESHOLD ?= 160
+ENDPOINT_CLASSES_DIR ?= $(CHECKS)/endpoint_classes
+ENDPOINT_CLASSES_OUT ?= $(ENDPOINT_CLASSES_DIR)/endpoint_classes_$(CLK_PERIOD_PS).rst
+ENDPOINT_CLASSES_TABLE ?= $(basename $(ENDPOINT_CLASSES_OUT)).tsv
+
+.PHONY: endpoint-classes
+
+endpoint-classes:
+	@mkdir -p $(ENDPOINT_CLASSES_DIR) $(dir $(ENDPOINT_CLASSES_OUT)) $(dir $(ENDPOINT_CLASSES_TABLE))
+	$(call run_check,endpoint_classes,env PLATFORM_DIR=$(PLATFORM_DIR) python3 checks/endpoint_classes.py \
+		--netlist $(ENDPOINT_CLASSES_NETLIST) --spef $(ENDPOINT_CLASSES_SPEF) \
+		--sdc constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc --period "$(CLK_PERIOD_PS)" \
+		--threshold $(ENDPOINT_CLASSES_THRESHOLD) --design $(DESIGN) --kit $(KIT) --macros $(MACROS) \
+		--timer "sta -no_splash -exit" --threads $(THREADS) --log $(ENDPOINT_CLASSES_DIR)/timer_$(CLK_PERIOD_PS) \
+		--out $(ENDPOINT_CLASSES_OUT) --table $(ENDPOINT_CLASSES_TABLE),$(ENDPOINT_CLASSES_DIR)/endpoint_classes_$(CLK_PERIOD_PS).log)
+
+.PHONY: endpoint-classes-bad
+
+endpoint-classes-bad:
+	THREADS=$(THREADS) RESULTS_DIR=$(RESULTS) KIT_DIR=$(KIT) WORK=$(CHECKS)/endpoint_classes_bad bash tests/endpoint_classes_bad.sh
