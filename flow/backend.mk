@@ -15,8 +15,8 @@ views: $(RESULTS)/views/$(DESIGN)_slow.lib $(RESULTS)/views/$(DESIGN).lef $(RESU
 # clock tree and its repair, global and detailed routing, the eco on the routed design, fill
 
 cts_inputs := $(RESULTS)/detail.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/cts.tcl $(FLOW)/restitch.tcl \
-	$(FLOW)/scan_common.tcl $(FLOW)/trace_chains.tcl
-route_inputs := $(RESULTS)/cts.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/route.tcl
+	$(FLOW)/scan_common.tcl $(FLOW)/trace_chains.tcl $(FLOW)/vt_swap.tcl
+route_inputs := $(RESULTS)/cts.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/route.tcl $(FLOW)/vt_swap.tcl
 eco_inputs := $(RESULTS)/route.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/eco.tcl
 filled_inputs := $(RESULTS)/eco.odb $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/trace_chains.tcl $(FLOW)/fill.tcl $(FLOW)/decap.tcl
 final_inputs := $(RESULTS)/filled.odb $(RESULTS)/filled_signoff.spef $(BACKEND_SDC) $(BACKEND_SCRIPTS) $(FLOW)/trace_chains.tcl \

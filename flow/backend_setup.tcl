@@ -1,12 +1,15 @@
-# libraries of the slow and the fast corner; the macros have a typical view only, so it serves both
+# libraries of the slow and the fast corner, LVT and SLVT; the macros have a typical view only, so it
+# serves both
 set libs $::env(PLATFORM_DIR)/lib/NLDM
 foreach {corner process} {slow SS fast FF} {
     set corner_libraries($corner) {}
-    foreach group [list AO_LVT_${process}_nldm_211120.lib.gz INVBUF_LVT_${process}_nldm_220122.lib.gz \
-                       OA_LVT_${process}_nldm_211120.lib.gz SEQ_LVT_${process}_nldm_220123.lib \
-                       SIMPLE_LVT_${process}_nldm_211120.lib.gz] {
-        read_liberty $libs/asap7sc7p5t_$group
-        lappend corner_libraries($corner) $libs/asap7sc7p5t_$group
+    foreach flavour {LVT SLVT} {
+        foreach group [list AO_${flavour}_${process}_nldm_211120.lib.gz INVBUF_${flavour}_${process}_nldm_220122.lib.gz \
+                           OA_${flavour}_${process}_nldm_211120.lib.gz SEQ_${flavour}_${process}_nldm_220123.lib \
+                           SIMPLE_${flavour}_${process}_nldm_211120.lib.gz] {
+            read_liberty $libs/asap7sc7p5t_$group
+            lappend corner_libraries($corner) $libs/asap7sc7p5t_$group
+        }
     }
 }
 foreach macro $::env(MACROS) {
@@ -18,6 +21,10 @@ set scenes {}
 
 # as in synthesis and placement
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*}
+
+# SLVT cells come only from the threshold swap of critical cells, never from repair, the tree builder or
+# hold repair, which would otherwise pick them wherever they are faster.
+set_dont_use {*_ASAP7_75t_SL}
 
 # hold cells
 # Hold repair strings up to six BUFx2 on a path where a single delay cell would do, so the library's

@@ -239,13 +239,19 @@ set stage cts_tree
 source $::env(FLOW_DIR)/backend_timing.tcl
 
 # repair, setup at SS and hold at FF, on the same margins as at global route
-# Hold repair keeps 65 ps of setup at SS, since its delay cells on the input paths cost about 2.5
-# times at SS what they give at FF, the release keeps 50 ps of setup, and these paths lost 7 ps to
-# the global route of the next stage and 3 ps to detailed routing.
+# After setup repair, the threshold swap puts SLVT on the slowest cells of the paths that stay under
+# 60 ps at SS, or 80 ps where the endpoint's hold at FF is under 15 ps, so that hold cells still fit
+# there (flow/vt_swap.tcl gives the rule). Hold repair then keeps 60 ps of setup at SS: its delay
+# cells on the input paths cost about 2.5 times at SS what they give at FF, the release keeps 50 ps
+# of setup, and paths lost about 7 ps to the global route of the next stage and 3 ps to detailed
+# routing at 900 MHz. At 1.0 GHz the 65 ps of that grade would leave hold cells out of every endpoint
+# that the swap brings to its aim.
+source $::env(FLOW_DIR)/vt_swap.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_aim -setup_margin 65
+vt_swap_critical -stage cts -reports $::env(RESULTS_DIR)/reports -aim 60 -hold_aim 80 -hold_critical 15 -hold_guard 25
+repair_timing -hold -hold_margin $hold_aim -setup_margin 60
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -42,6 +42,8 @@ foreach inst [$block getInsts] {
 # The router writes a congestion report only when edges end over their capacity less the reserve,
 # so an old report is removed before each route. It may stop with a track or two into the reserve at
 # the macros' pin edges, so an edge counts as overflow only when its usage passes the tracks there.
+# The report gives the capacity less the reserve in whole tracks, so the tracks of an edge are at least
+# that capacity over 0.85, rounded up: a capacity of 5 comes from 6 or 7 tracks, and 6 wires fit.
 set reserve 0.15
 proc overflow_edges {report reserve} {
     set into_reserve 0
@@ -57,7 +59,7 @@ proc overflow_edges {report reserve} {
         error "route: cannot read every edge of $report"
     }
     foreach {line capacity usage} $edges {
-        if {$usage > $capacity / (1.0 - $reserve)} {
+        if {$usage > ceil($capacity / (1.0 - $reserve) - 1e-6)} {
             incr overflow
         } else {
             incr into_reserve
@@ -77,14 +79,18 @@ set stage global_route
 source $::env(FLOW_DIR)/backend_timing.tcl
 
 # repair on the global routes
+# Setup repair leaves the SLVT cells of the tree stage alone (-skip_vt_swap; it would otherwise size
+# some of them onto LVT, as SLVT is dont_use), and the swap then mends what the new routes moved.
+source $::env(FLOW_DIR)/vt_swap.tcl
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_vt_swap
+vt_swap_critical -stage route -reports $reports -aim 60 -hold_aim 80 -hold_critical 15 -hold_guard 25
 
-# The tree stage repaired hold on global routes with the same margin, so this repair only mends what
+# The tree stage repaired hold on global routes with the same margins, so this repair only mends what
 # the new routes moved. Detailed routing took about 1 ps from the paths that global routing
 # estimated, and the eco stage mends what falls under 7 ps.
-repair_timing -hold -hold_margin 9 -setup_margin 65
+repair_timing -hold -hold_margin 9 -setup_margin 60
 detailed_placement
 check_placement -verbose
 file delete $reports/route_congestion.rpt
