@@ -139,6 +139,7 @@ puts $report [format "decap: %d cells, %.1f pF of %.1f pF aimed for" $count [exp
 close $report
 puts [format "fill: %d decap cells, %.1f pF" $count [expr {$placed_ff / 1000}]]
 
-# fill cells in the gaps that are left
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fill cells in the gaps that are left, of the threshold implant of their neighbours: the filler
+# placer takes SLVT fillers beside the swapped cells
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
