@@ -127,6 +127,18 @@ set macro_offsets {
     *u_banks.*      0 BUFx12f_ASAP7_75t_L
     *               0 BUFx16f_ASAP7_75t_L
 }
+# The buffer stands 6.5 um into the rows from the macro's pin edge, so that M5 straps of both nets feed
+# the rails on each side of it (5.4 um pitch). Legalized at the first site beside the macro, where the
+# rails reach the grid from one side only, a macro's BUFx16f read 21.9 mV of VSS drop at 1.0 GHz, 3.13%
+# of the supply, the worst point of the layout.
+proc buffer_x {macro pin_x} {
+    set box [$macro getBBox]
+    set step [expr {6.5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {$pin_x >= ([$box xMin] + [$box xMax]) / 2} {
+        return [expr {[$box xMax] + $step}]
+    }
+    return [expr {[$box xMin] - $step}]
+}
 set count 0
 foreach macro $macros {
     set pins {}
@@ -151,7 +163,7 @@ foreach macro $macros {
         }
     }
     set source [up_tree [[$nearest findITerm A] getNet] $levels]
-    set net [add_clock_buffer macro_clock_$count $master $source $pin_x $pin_y]
+    set net [add_clock_buffer macro_clock_$count $master $source [buffer_x $macro $pin_x] $pin_y]
     foreach iterm $pins {
         $iterm connect $net
     }
