@@ -457,3 +457,34 @@ endpoint-classes:
 
 endpoint-classes-bad:
 	THREADS=$(THREADS) RESULTS_DIR=$(RESULTS) KIT_DIR=$(KIT) WORK=$(CHECKS)/endpoint_classes_bad bash tests/endpoint_classes_bad.sh
+
+# workload power of a sign-off run by threshold voltage, from its power by instance; the macros' own draw,
+# which the limits give for IR, is not in that table
+
+POWER_VT_INSTANCES ?= $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
+POWER_VT_LABEL ?= $(DESIGN)
+POWER_VT_OUT ?= $(CHECKS)/power_by_vt/$(notdir $(patsubst %/power/instances.tsv,%,$(POWER_VT_INSTANCES))).txt
+
+.PHONY: power-by-vt power-by-vt-bad
+
+power-by-vt:
+	@mkdir -p $(dir $(POWER_VT_OUT))
+	$(call run_check,power_by_vt,python3 checks/power_by_vt.py $(POWER_VT_INSTANCES) --macros $(MACROS) \
+		--label "$(POWER_VT_LABEL)",$(POWER_VT_OUT))
+	@cat $(POWER_VT_OUT)
+
+# a copy whose one row names a cell that is neither a macro nor a cell of the kit, and one with a figure cut
+power-by-vt-bad:
+	@rm -rf $(CHECKS)/power_by_vt_bad && mkdir -p $(CHECKS)/power_by_vt_bad
+	@awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $$2 = "MYSTERY_CELL" } { print }' $(POWER_VT_INSTANCES) \
+		> $(CHECKS)/power_by_vt_bad/cell.tsv
+	@awk -F'\t' 'BEGIN { OFS = "\t" } NR == 3 { $$5 = "n/a" } { print }' $(POWER_VT_INSTANCES) \
+		> $(CHECKS)/power_by_vt_bad/figure.tsv
+	@for case in cell figure; do \
+		if python3 checks/power_by_vt.py $(CHECKS)/power_by_vt_bad/$$case.tsv --macros $(MACROS) \
+			> $(CHECKS)/power_by_vt_bad/$$case.log 2>&1; then \
+			echo "FAIL power-by-vt-bad: $$case.tsv passed"; exit 1; fi; \
+		grep -q '^FAIL power_by_vt:' $(CHECKS)/power_by_vt_bad/$$case.log \
+			|| { echo "FAIL power-by-vt-bad: $$case.tsv failed without a FAIL line"; exit 1; }; \
+	done
+	@echo "PASS power-by-vt-bad: an unknown cell and a cut figure were refused"
