@@ -20,12 +20,14 @@ TIME := /usr/bin/time -f '%e s wall, %M kB peak'
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(DESIGN).func.sdc
 
-# speed grades: each has a sign-off configuration of its own name and a core period in ps, which the
-# functional constraints read as CLK_PERIOD_PS. One layout serves both; it closes at the faster grade,
-# whose constraints are the tighter at every path, and the views are written for each.
+# speed grades: each has a sign-off configuration of its own name, a design description and a core period
+# in ps, which the functional constraints read as CLK_PERIOD_PS. One layout serves both; it closes at the
+# faster grade, whose constraints are the tighter at every path, and the views are written for each.
 GRADES := crummock_cc crummock_cc_1g
 GRADE_PERIOD_PS_crummock_cc := 1111
 GRADE_PERIOD_PS_crummock_cc_1g := 1000
+GRADE_DESIGN_crummock_cc := design.json
+GRADE_DESIGN_crummock_cc_1g := designs/crummock_cc_1g.json
 FLOW_GRADE := crummock_cc_1g
 CLK_PERIOD_PS := $(GRADE_PERIOD_PS_$(FLOW_GRADE))
 export CLK_PERIOD_PS
@@ -35,8 +37,9 @@ NETLIST ?= $(RESULTS)/synth.v
 MISS_ENTRIES ?=
 RTL_PARAMETERS := $(if $(MISS_ENTRIES),-parameter MISS_ENTRIES=$(MISS_ENTRIES))
 
-LIBERTY := $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
-	SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)) \
+LIBERTY := $(foreach flavour,LVT SLVT,$(foreach group,AO_$(flavour)_SS_nldm_211120.lib.gz \
+	INVBUF_$(flavour)_SS_nldm_220122.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib \
+	SIMPLE_$(flavour)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
 	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 export DESIGN THREADS PLATFORM_DIR MACROS RTL_PARAMETERS NETLIST
@@ -127,11 +130,12 @@ $(SOURCES): $(RESULTS)/grid.odb $(FLOW)/power_sources.py
 	python3 $(FLOW)/power_sources.py $(RESULTS)/grid.def $@
 
 # checks held in ci: sign-off's front end, the bench with the rtl's assertions and the table-index assertions
-# on and its two bad inputs, the reset-pulse test and its bad input, the flow through global placement,
-# equivalence of its netlist, sign-off's early checks of constraints and taps, and the floorplan targets
+# on and its two bad inputs, the reset-pulse test at both grades and its bad input, the flow through global
+# placement, the core clock's figures of each grade's constraints and their bad input, equivalence of the
+# placed netlist, sign-off's early checks of constraints and taps, and the floorplan targets
 
-ci: ci-signoff assertions assertions-bad reset-pulse reset-pulse-bad table-index-bad ci-flow equivalence early \
-	floorplan-check
+ci: ci-signoff assertions assertions-bad reset-pulse reset-pulse-bad table-index-bad ci-flow sdc-grade-check \
+	sdc-grade-check-bad equivalence early floorplan-check
 
 # the sign-off configuration names the kit's seven-layer rules, which must exist even for these checks
 ci-signoff: $(KIT)/kit.done

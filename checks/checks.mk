@@ -8,6 +8,14 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 MACROS ?= fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
 PYTHON_EXE ?= python3
 
+# speed grades and their core periods, as the Makefile gives them, for this file run on its own
+GRADES ?= crummock_cc crummock_cc_1g
+GRADE_PERIOD_PS_crummock_cc ?= 1111
+GRADE_PERIOD_PS_crummock_cc_1g ?= 1000
+GRADE_DESIGN_crummock_cc ?= design.json
+GRADE_DESIGN_crummock_cc_1g ?= designs/crummock_cc_1g.json
+FLOW_GRADE ?= crummock_cc_1g
+
 ifndef run_layout
 include tools/flow.mk
 endif
@@ -28,7 +36,7 @@ CHECK_MACRO_VIEWS ?= $(KIT)
 KIT_LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 OWN_CHECKS := check-scan check-fourstate check-slvt check-grid-share check-gds-layers check-macro-views reset-window \
-	reset-pulse-netlist
+	reset-pulse-netlist sdc-grade-check
 
 .PHONY: check-own $(OWN_CHECKS)
 
@@ -101,13 +109,16 @@ check-macro-views:
 		--out $(CHECK_MACRO_VIEWS) --macros $(MACROS),$(CHECKS)/macro_views.log)
 
 # rst_n sampling window of the final layout on the sign-off extraction, at SS and FF, against the
-# interface's bound of 389 ps (1.5 ns less one period), over the core synchronizer's first stage and the
-# first port reset flops
+# interface's bound of 389 ps (1.5 ns less the 900 MHz period), which holds for both grades, over the core
+# synchronizer's first stage and the first port reset flops
+# The window is the setup and hold slacks of rst_n timed against one edge, so the period cancels out of it.
+# It is timed at the period of the faster grade.
 
 RESET_WINDOW_NETLIST ?= $(RESULTS)/final.v
 RESET_WINDOW_SPEF ?= $(RESULTS)/final_signoff.spef
 RESET_WINDOW_FLOPS ?= 3
 RESET_WINDOW_OUT ?= $(CHECKS)/reset_window
+RESET_WINDOW_GRADE ?= $(FLOW_GRADE)
 
 .PHONY: reset-window reset-window-bad
 
@@ -115,8 +126,8 @@ reset-window: $(RESET_WINDOW_NETLIST) $(RESET_WINDOW_SPEF)
 	@mkdir -p $(RESET_WINDOW_OUT)
 	$(call run_check,reset_window,env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" python3 checks/reset_window.py \
 		--netlist $(RESET_WINDOW_NETLIST) --spef $(RESET_WINDOW_SPEF) --design $(DESIGN) --flow $(FLOW) \
-		--timer "sta -no_splash -exit -threads $(THREADS)" --limit 389 --flops $(RESET_WINDOW_FLOPS) \
-		--log $(RESET_WINDOW_OUT)/timer,$(RESET_WINDOW_OUT)/reset_window.log)
+		--timer "sta -no_splash -exit -threads $(THREADS)" --period $(GRADE_PERIOD_PS_$(RESET_WINDOW_GRADE)) --limit 389 \
+		--flops $(RESET_WINDOW_FLOPS) --log $(RESET_WINDOW_OUT)/timer,$(RESET_WINDOW_OUT)/reset_window.log)
 
 # A copy of the netlist without the port reset flops, where the synchronizer alone samples the pin, must be
 # refused on the count. A netlist that has no such flops already, such as that of release 1.2, is copied
@@ -139,11 +150,13 @@ reset-window-bad: $(RESET_WINDOW_BAD_NETLIST) $(RESET_WINDOW_SPEF)
 
 # hold cells of a routed layout, by the endpoints that they pad
 # The layout is read as it is and never rebuilt. POWER_INSTANCES may name the sign-off command's power by
-# instance.
+# instance. The functional constraints take the period of HOLD_GRADE, by default the grade that the flow
+# closes at.
 
 HOLD_DB ?= $(RESULTS)/final.odb
 HOLD_SPEF ?= $(RESULTS)/final.spef
 HOLD_SDC ?= constraints/$(DESIGN).func.sdc
+HOLD_GRADE ?= $(FLOW_GRADE)
 HOLD_OUT ?= $(RESULTS)/reports
 POWER_INSTANCES ?=
 
@@ -152,8 +165,9 @@ POWER_INSTANCES ?=
 hold-report:
 	@mkdir -p $(HOLD_OUT)
 	$(call run_check,hold_report,env HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_POWER=$(POWER_INSTANCES) \
-		HOLD_OUT=$(HOLD_OUT) SDC_FILE=$(HOLD_SDC) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" \
-		FLOW_DIR=$(FLOW) $(call run_layout,checks/hold_cells.tcl),$(HOLD_OUT)/hold_cells.log)
+		HOLD_OUT=$(HOLD_OUT) SDC_FILE=$(HOLD_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$(HOLD_GRADE)) KIT_DIR=$(KIT) \
+		PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" FLOW_DIR=$(FLOW) \
+		$(call run_layout,checks/hold_cells.tcl),$(HOLD_OUT)/hold_cells.log)
 
 hold-report-bad:
 	THREADS=$(THREADS) RESULTS_DIR=$(RESULTS) KIT_DIR=$(KIT) $(if $(POWER_INSTANCES),POWER_INSTANCES=$(POWER_INSTANCES)) \
@@ -301,8 +315,8 @@ table-index-bad: assertions
 
 # rst_n low at one to four rising edges of clk, each falling at three phases of the cycle, and for 0.3 ns
 # between two edges, with traffic in flight at every port, and FLUSH or INVALIDATE around a pulse of the
-# shortest length. It runs on RESET_PULSE_RTL, or on RESET_PULSE_NETLIST when that is set, and passes only
-# when every run passes.
+# shortest length. It runs on RESET_PULSE_RTL, or on RESET_PULSE_NETLIST when that is set, once for each
+# grade at the clk period of the grade's design description, and passes only when every run passes.
 
 RESET_PULSE ?= $(CHECKS)/reset_pulse
 RESET_PULSE_RTL ?= rtl
@@ -312,9 +326,19 @@ RESET_PULSE_JOBS ?= 3
 RESET_PULSE_TIMEOUT ?= $(if $(RESET_PULSE_NETLIST),1800,300)
 RESET_PULSE_RUN_TIMEOUT ?= $(if $(RESET_PULSE_NETLIST),600,120)
 
-.PHONY: reset-pulse reset-pulse-netlist reset-pulse-bad
+.PHONY: reset-pulse reset-pulse-run reset-pulse-netlist reset-pulse-bad
 
 reset-pulse: $(MODELS)/asap7_cells.v
+	@failed=; \
+	for pair in $(foreach grade,$(GRADES),$(grade):$(GRADE_DESIGN_$(grade))); do \
+		grade=$${pair%%:*}; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-pulse-run RESET_PULSE=$(RESET_PULSE)/$$grade \
+			RESET_PULSE_DESIGN=$${pair#*:} || failed="$$failed $$grade"; \
+	done; \
+	[ -z "$$failed" ] || { echo "FAIL reset_pulse: the runs failed for$$failed"; exit 1; }
+
+# one grade, by its design description
+reset-pulse-run: $(MODELS)/asap7_cells.v
 	python3 tests/reset_pulse.py prepare --design $(RESET_PULSE_DESIGN) --models $(MODELS) --out $(RESET_PULSE) \
 		$(if $(RESET_PULSE_NETLIST),--netlist $(RESET_PULSE_NETLIST),--rtl $(RESET_PULSE_RTL))
 	@status=0; started=$$(date +%s); \
@@ -323,7 +347,7 @@ reset-pulse: $(MODELS)/asap7_cells.v
 	echo $$status > $(RESET_PULSE)/simulator.exit; \
 	echo "reset-pulse: the runs ended after $$(( $$(date +%s) - started )) s with exit status $$status"; \
 	$(call collect_rtl_runs,$(RESET_PULSE)/simulator,$(RESET_PULSE)/runs) >> $(RESET_PULSE)/simulator.log 2>&1 || true
-	@status=0; timeout 60 python3 tests/reset_pulse.py judge --out $(RESET_PULSE) \
+	@status=0; timeout 60 python3 tests/reset_pulse.py judge --out $(RESET_PULSE) --design $(RESET_PULSE_DESIGN) \
 		$(if $(RESET_PULSE_NETLIST),,--rtl $(RESET_PULSE_RTL)) > $(RESET_PULSE)/judge.log 2>&1 || status=$$?; \
 	cut -c1-600 $(RESET_PULSE)/judge.log; \
 	if [ $$status -ne 0 ]; then grep -q '^FAIL reset_pulse:' $(RESET_PULSE)/judge.log \
@@ -346,7 +370,7 @@ reset-pulse-bad: $(MODELS)/asap7_cells.v
 	cp -r rtl $(RESET_PULSE_BAD)/rtl
 	patch --forward --silent -p1 -d $(RESET_PULSE_BAD) < $(RESET_PULSE_PATCH) \
 		|| { echo "FAIL reset-pulse-bad: $(RESET_PULSE_PATCH) does not apply to the sources"; exit 1; }
-	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-pulse RESET_PULSE_NETLIST= \
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-pulse-run RESET_PULSE_NETLIST= \
 		RESET_PULSE_RTL=$(RESET_PULSE_BAD)/rtl RESET_PULSE_DESIGN=design.json RESET_PULSE=$(RESET_PULSE_BAD)/results \
 		> $(RESET_PULSE_BAD)/make.log 2>&1 || status=$$?; \
 	grep -E '^run .*: FAIL' $(RESET_PULSE_BAD)/make.log | head -4 | cut -c1-300 || true; \
@@ -362,19 +386,22 @@ reset-pulse-bad: $(MODELS)/asap7_cells.v
 	echo "PASS reset-pulse-bad: $$caught runs failed on the valid rule for axi_arvalid"
 
 # hand-off read back as chip integration reads it: the abstract placed in a parent on the seven-layer kit
-# with every pin routed to, both timing models in a plain timer, and the netlist, parasitics and standalone
-# constraints timed there against a sign-off run on the same layout
+# with every pin routed to, both timing models of a grade in a plain timer, and the netlist, parasitics and
+# the grade's standalone constraints timed there against the grade's sign-off run on the same layout
+# HANDOFF_GRADE picks the grade. HANDOFF_SIGNOFF_<grade> may name another sign-off run of a grade.
 
 HANDOFF ?= $(RESULTS)/handoff
+HANDOFF_GRADE ?= $(DESIGN)
 HANDOFF_LEF ?= $(HANDOFF)/$(DESIGN).lef
-HANDOFF_SLOW_LIB ?= $(HANDOFF)/$(DESIGN)_slow.lib
-HANDOFF_FAST_LIB ?= $(HANDOFF)/$(DESIGN)_fast.lib
+HANDOFF_SLOW_LIB ?= $(HANDOFF)/$(HANDOFF_GRADE)_slow.lib
+HANDOFF_FAST_LIB ?= $(HANDOFF)/$(HANDOFF_GRADE)_fast.lib
 HANDOFF_NETLIST ?= $(HANDOFF)/$(DESIGN).v
 HANDOFF_SPEF ?= $(HANDOFF)/$(DESIGN).spef
-HANDOFF_SLOW_SDC ?= $(HANDOFF)/$(DESIGN)_slow.sdc
-HANDOFF_FAST_SDC ?= $(HANDOFF)/$(DESIGN)_fast.sdc
+HANDOFF_SLOW_SDC ?= $(HANDOFF)/$(HANDOFF_GRADE)_slow.sdc
+HANDOFF_FAST_SDC ?= $(HANDOFF)/$(HANDOFF_GRADE)_fast.sdc
 HANDOFF_SHIFT_SDC ?= $(HANDOFF)/$(DESIGN)_shift_slow.sdc $(HANDOFF)/$(DESIGN)_shift_fast.sdc
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)/report.json
+handoff_signoff = $(or $(HANDOFF_SIGNOFF_$(1)),$(BUILD)/signoff/$(1)/report.json)
+HANDOFF_SIGNOFF ?= $(call handoff_signoff,$(HANDOFF_GRADE))
 HANDOFF_TOLERANCE_PS ?= 5
 # both holds the hand-off parasitics to sign-off's within the tolerance either way, slower lets them time the
 # block slower by any amount
@@ -382,6 +409,8 @@ HANDOFF_BOUND ?= both
 HANDOFF_LAYOUT_DEF ?= $(RESULTS)/final.def
 HANDOFF_CONSTRAINTS ?= constraints/$(DESIGN).func.sdc
 HANDOFF_PARENT := $(CHECKS)/handoff/parent.v
+HANDOFF_LOGS := $(CHECKS)/handoff/$(HANDOFF_GRADE)
+grade_periods := $(foreach grade,$(GRADES),$(grade)=$(GRADE_PERIOD_PS_$(grade)))
 
 .PHONY: check-handoff-lef check-handoff-models check-handoff-timing
 
@@ -393,42 +422,89 @@ check-handoff-lef:
 		$(call run_layout,checks/handoff_lef.tcl),$(CHECKS)/handoff/lef.log)
 
 check-handoff-models:
-	@mkdir -p $(CHECKS)/handoff
+	@mkdir -p $(HANDOFF_LOGS)
 	@python3 checks/handoff_parent.py $(HANDOFF_NETLIST) --top $(DESIGN) --out $(HANDOFF_PARENT)
 	$(call run_check,handoff_models,python3 checks/handoff_models.py --slow $(HANDOFF_SLOW_LIB) --fast $(HANDOFF_FAST_LIB) \
-		--parent $(HANDOFF_PARENT) --design $(DESIGN) --flow $(FLOW) --timer "sta -no_splash -exit -threads $(THREADS)" \
-		--log $(CHECKS)/handoff/model,$(CHECKS)/handoff/models.log)
+		--parent $(HANDOFF_PARENT) --design $(DESIGN) --grade $(HANDOFF_GRADE) --period $(GRADE_PERIOD_PS_$(HANDOFF_GRADE)) \
+		--flow $(FLOW) --timer "sta -no_splash -exit -threads $(THREADS)" --log $(HANDOFF_LOGS)/model,$(HANDOFF_LOGS)/models.log)
 
 check-handoff-timing:
-	@mkdir -p $(CHECKS)/handoff
+	@mkdir -p $(HANDOFF_LOGS)
 	$(call run_check,handoff_timing,env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" python3 checks/handoff_timing.py \
 		--netlist $(HANDOFF_NETLIST) --spef $(HANDOFF_SPEF) --sdc $(HANDOFF_SLOW_SDC) $(HANDOFF_FAST_SDC) --shift-sdc $(HANDOFF_SHIFT_SDC) \
-		--design $(DESIGN) --signoff $(HANDOFF_SIGNOFF) --layout $(HANDOFF_LAYOUT_DEF) --constraints $(HANDOFF_CONSTRAINTS) \
+		--design $(DESIGN) --grade $(HANDOFF_GRADE)=$(GRADE_PERIOD_PS_$(HANDOFF_GRADE)) --others "$(grade_periods)" \
+		--signoff $(HANDOFF_SIGNOFF) --layout $(HANDOFF_LAYOUT_DEF) --constraints $(HANDOFF_CONSTRAINTS) \
 		--tolerance $(HANDOFF_TOLERANCE_PS) --handoff-bound $(HANDOFF_BOUND) --flow $(FLOW) --timer "sta -no_splash -exit -threads $(THREADS)" \
-		--log $(CHECKS)/handoff/timing,$(CHECKS)/handoff/timing.log)
+		--log $(HANDOFF_LOGS)/timing,$(HANDOFF_LOGS)/timing.log)
 
-# worst paths of a sign-off run, as an excerpt for the run records
+# the core clock's figures of the functional constraints as the timer reads them at each grade's period,
+# against that grade's figures: any figure of another grade on a command of clk, by port group, fails
+# Only the ports and the constraints are judged, so the synthesized netlist serves where the routed one is
+# not built yet.
+
+SDC_GRADES ?= $(GRADES)
+SDC_GRADE ?= $(FLOW_GRADE)
+SDC_GRADE_READ_PS ?= $(GRADE_PERIOD_PS_$(SDC_GRADE))
+SDC_GRADE_NETLIST ?= $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/synth.v)
+SDC_GRADE_OUT ?= $(CHECKS)/sdc_grade/$(SDC_GRADE)
+
+.PHONY: sdc-grade-check sdc-grade-run sdc-grade-check-bad
+
+sdc-grade-check:
+	@failed=; \
+	for grade in $(SDC_GRADES); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sdc-grade-run SDC_GRADE=$$grade || failed="$$failed $$grade"; \
+	done; \
+	[ -z "$$failed" ] || { echo "FAIL sdc_grade: the constraints failed for$$failed"; exit 1; }
+
+sdc-grade-run:
+	@mkdir -p $(SDC_GRADE_OUT)
+	$(call run_check,sdc_grade,env CLK_PERIOD_PS=$(SDC_GRADE_READ_PS) PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" \
+		python3 checks/sdc_grade.py --grade $(SDC_GRADE)=$(GRADE_PERIOD_PS_$(SDC_GRADE)) --others "$(grade_periods)" \
+		--netlist $(SDC_GRADE_NETLIST) --sdc constraints/$(DESIGN).func.sdc --design $(DESIGN) --flow $(FLOW) \
+		--timer "sta -no_splash -exit -threads $(THREADS)" --out $(SDC_GRADE_OUT),$(SDC_GRADE_OUT)/sdc_grade.log)
+
+# the constraints read at the 900 MHz period and judged as those of the 1.0 GHz grade, which must fail on every
+# figure of the core clock
+SDC_GRADE_BAD := $(CHECKS)/sdc_grade_bad
+
+sdc-grade-check-bad:
+	@mkdir -p $(SDC_GRADE_BAD)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sdc-grade-run SDC_GRADE=crummock_cc_1g \
+		SDC_GRADE_READ_PS=$(GRADE_PERIOD_PS_crummock_cc) SDC_GRADE_OUT=$(SDC_GRADE_BAD) > $(SDC_GRADE_BAD)/make.log 2>&1; then \
+		echo "FAIL sdc-grade-check-bad: the 900 MHz figures passed as those of crummock_cc_1g, see $(SDC_GRADE_BAD)/make.log"; exit 1; fi
+	@for figure in 'clk period' 'clk setup uncertainty' 'shader port budget' 'AXI port budget' 'core scan port budget' \
+		'core clock bound'; do \
+		grep -q "^sdc_grade: $$figure: .* a figure of the crummock_cc grade" $(SDC_GRADE_BAD)/sdc_grade.log \
+			|| { echo "FAIL sdc-grade-check-bad: the check did not name the $$figure, see $(SDC_GRADE_BAD)/make.log"; exit 1; }; \
+	done
+	@echo "PASS sdc-grade-check-bad: $$(grep -m1 '^FAIL sdc_grade' $(SDC_GRADE_BAD)/make.log | cut -c6-400)"
+
+# worst paths of a grade's sign-off run, as an excerpt for the run records
 # Named ports whose paths the run's reports lack are timed in a plain timer on the run's own netlist and
-# parasitics, and the excerpt gives the difference to the run's figure.
+# parasitics, at the grade's period, and the excerpt gives the difference to the run's figure.
 
-WORST_PATHS_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
+WORST_PATHS_GRADE ?= $(DESIGN)
+WORST_PATHS_SIGNOFF ?= $(BUILD)/signoff/$(WORST_PATHS_GRADE)
 WORST_PATHS_PORTS ?=
 WORST_PATHS_NETLIST ?= $(WORST_PATHS_SIGNOFF)/layout/final.v
 WORST_PATHS_SDC ?= constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
-WORST_PATHS_DIR ?= $(CHECKS)/worst_paths
+WORST_PATHS_DIR ?= $(CHECKS)/worst_paths/$(WORST_PATHS_GRADE)
 WORST_PATHS_OUT ?= $(WORST_PATHS_DIR)/worst_paths.rst
 
 .PHONY: worst-paths worst-paths-bad
 
 worst-paths:
 	@mkdir -p $(WORST_PATHS_DIR) $(dir $(WORST_PATHS_OUT))
-	$(call run_check,worst_paths,env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" python3 checks/worst_paths.py \
+	$(call run_check,worst_paths,env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" \
+		CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$(WORST_PATHS_GRADE)) python3 checks/worst_paths.py \
 		--signoff $(WORST_PATHS_SIGNOFF) --ports "$(WORST_PATHS_PORTS)" --netlist $(WORST_PATHS_NETLIST) \
 		--sdc $(WORST_PATHS_SDC) --design $(DESIGN) --flow $(FLOW) --timer "sta -no_splash -exit -threads $(THREADS)" \
 		--log $(WORST_PATHS_DIR)/timer --out $(WORST_PATHS_OUT),$(WORST_PATHS_DIR)/worst_paths.log)
 
 worst-paths-bad:
-	WORST_PATHS_SIGNOFF=$(WORST_PATHS_SIGNOFF) WORK=$(CHECKS)/worst_paths_bad bash tests/worst_paths_bad.sh
+	WORST_PATHS_SIGNOFF=$(WORST_PATHS_SIGNOFF) CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$(WORST_PATHS_GRADE)) \
+		WORK=$(CHECKS)/worst_paths_bad bash tests/worst_paths_bad.sh
 
 # setup endpoints of a routed netlist under a slack threshold at SS in the functional mode, by class, with
 # the hold slack of the same endpoints at FF in the functional and shift modes, as an excerpt for the run

@@ -22,8 +22,8 @@ link_design $::env(DESIGN)_parent
 puts "model pins [llength [get_pins u_block/*]] ports [llength [get_ports *]]"
 
 # Every data port gets a zero budget against both clocks, so that each arc of the model shows as a path
-# of the clock it belongs to.
-create_clock -name clk -period 1111 [get_ports clk]
+# of the clock it belongs to. clk runs at the grade's period.
+create_clock -name clk -period $::env(HANDOFF_PERIOD_PS) [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_propagated_clock [all_clocks]
 set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] {^(clk|hclk)$}]

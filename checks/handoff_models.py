@@ -19,6 +19,8 @@ parser.add_argument("--slow", required=True)
 parser.add_argument("--fast", required=True)
 parser.add_argument("--parent", required=True, help="netlist of a parent that holds the block once")
 parser.add_argument("--design", required=True)
+parser.add_argument("--grade", required=True, help="the speed grade that the models are for")
+parser.add_argument("--period", type=float, required=True, help="the grade's clk period, ps")
 parser.add_argument("--flow", default="flow")
 parser.add_argument("--timer", default="sta -no_splash -exit")
 parser.add_argument("--log", required=True, help="prefix of the timer's logs")
@@ -26,8 +28,23 @@ args = parser.parse_args()
 
 figures = {}
 for corner, model in (("slow", args.slow), ("fast", args.fast)):
+    # the model must name the grade and corner as its library, and the period that it was written for
+    try:
+        with open(model) as handle:
+            head = handle.read(4096)
+    except OSError as error:
+        fail(f"no file {model}: {error.strerror}")
+    library = re.search(r"^\s*library\s*\(\s*\"?([^\s\")]+)\"?\s*\)", head, re.M)
+    if not library or library.group(1) != f"{args.grade}_{corner}":
+        fail(f"{model}: library {library.group(1) if library else 'not found'}, not the {corner} model of grade"
+             f" {args.grade} ({args.grade}_{corner})")
+    written = re.search(r"for a clk period of (\S+) ps", head)
+    if not written or abs(float(written.group(1)) - args.period) > 0.01:
+        fail(f"{model}: written for a clk period of {written.group(1) if written else 'no stated'} ps, not the"
+             f" {args.period:g} ps of grade {args.grade}")
+
     environment = dict(os.environ, HANDOFF_MODEL=model, HANDOFF_PARENT=args.parent, DESIGN=args.design,
-                       FLOW_DIR=args.flow)
+                       FLOW_DIR=args.flow, HANDOFF_PERIOD_PS=f"{args.period:g}")
     try:
         run = subprocess.run(shlex.split(args.timer) + ["checks/handoff_model.tcl"], env=environment,
                              capture_output=True, text=True, timeout=600)
@@ -75,8 +92,8 @@ for corner, model in (("slow", args.slow), ("fast", args.fast)):
     figures[corner] = found
     arcs = ", ".join(f"{clock} {found[(clock, 'max')][0]} outputs and {found[(clock, 'max')][1]} inputs"
                      for clock in ("clk", "hclk"))
-    print(f"PASS {NAME}: {model} ({found['cell']}) loads and links to all {found['ports']} ports of the parent,"
-          f" area {found['area']:.3f} um2 as the die's, arcs of {arcs}")
+    print(f"PASS {NAME}: {model} ({found['cell']}, library {args.grade}_{corner}, clk at {args.period:g} ps) loads and"
+          f" links to all {found['ports']} ports of the parent, area {found['area']:.3f} um2 as the die's, arcs of {arcs}")
 
 # the same arcs at both corners, each clock's outputs earlier at the fast one
 for key in figures["slow"]:

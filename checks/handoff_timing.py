@@ -8,7 +8,11 @@ import shlex
 import subprocess
 import sys
 
+import sdc_grade
+
 NAME = "handoff_timing"
+# what the grade check can't read fails this check
+sdc_grade.NAME = NAME
 CORNERS = {"slow": ("SS", "setup", "max"), "fast": ("FF", "hold", "min")}
 
 # what a standalone constraint file may run: SDC commands and the object queries inside them
@@ -203,7 +207,9 @@ parser.add_argument("--sdc", nargs=2, required=True, metavar=("SLOW", "FAST"))
 parser.add_argument("--shift-sdc", nargs=2, required=True, metavar=("SLOW", "FAST"),
                     help="scan shift constraints, checked for SDC commands alone")
 parser.add_argument("--design", required=True)
-parser.add_argument("--signoff", required=True, help="report.json of a sign-off run on the same layout")
+parser.add_argument("--grade", required=True, help="grade=period in ps, the speed grade of the models and constraints")
+parser.add_argument("--others", required=True, help="grade=period of the other grades, separated by spaces")
+parser.add_argument("--signoff", required=True, help="report.json of the grade's sign-off run on the same layout")
 parser.add_argument("--layout", required=True, help="the DEF that the hand-off was written from")
 parser.add_argument("--constraints", required=True, help="the functional constraints")
 parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
@@ -223,6 +229,16 @@ try:
 except (OSError, ValueError) as error:
     fail(f"{args.signoff} can't be read: {error}")
 
+grades = sdc_grade.read_grades(args.grade)
+if len(grades) != 1:
+    fail(f"--grade names {len(grades)} grades, not one")
+(grade, period), = grades.items()
+others = {name: value for name, value in sdc_grade.read_grades(args.others).items() if name != grade}
+if not others:
+    fail("no other grade to tell this one from")
+if signoff.get("name") != grade:
+    fail(f"sign-off run {args.signoff} is of configuration {signoff.get('name')}, not of grade {grade}")
+
 # the sign-off run must have read this layout and these constraints
 hashes = set(signoff.get("inputs", {}).values())
 for path in (args.layout, args.constraints):
@@ -240,6 +256,16 @@ runs = []
 for corner, sdc in zip(("slow", "fast"), args.sdc):
     commands = check_text(sdc)
     print(f"PASS {NAME}: {sdc} holds {commands} SDC commands and nothing else: no source, variable or file path")
+    problems, counts, wrong, expected = sdc_grade.judge(open(sdc).read(), sdc, period, others)
+    if wrong:
+        figure, found = next(iter(wrong.items()))
+        value, other, what, where = found[0]
+        fail(f"{sdc}: {what} is {value:g} ps, the {other} grade's {figure}, not the {expected[figure]:g} ps of {grade}"
+             f" ({sum(len(found) for found in wrong.values())} figures of another grade, the first at {where})")
+    if problems:
+        fail(f"{problems[0]} ({len(problems)} problems with the figures of grade {grade})")
+    print(f"PASS {NAME}: {sdc} gives the core clock's figures of grade {grade} at {period:g} ps"
+          f" ({sum(counts.values())} commands judged)")
     process = CORNERS[corner][0]
     signoff_spef = os.path.join(os.path.dirname(args.signoff), "parasitics", f"{process}.spef")
     if not os.path.isfile(signoff_spef):
@@ -339,5 +365,6 @@ for corner, sdc, spef, parasitics, tag in runs:
 if over:
     sys.exit(1)
 
-print(f"PASS {NAME}: netlist, both sets of parasitics and both constraint files read into a plain timer with check_setup clean,"
-      f" against sign-off run {args.signoff} ({signoff.get('verdict', '?')}) on the same layout and constraints")
+print(f"PASS {NAME}: netlist, both sets of parasitics and both constraint files of grade {grade} read into a plain timer with"
+      f" check_setup clean, against sign-off run {args.signoff} ({signoff.get('verdict', '?')}) on the same layout and"
+      f" constraints")

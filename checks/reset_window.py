@@ -22,7 +22,7 @@ parser.add_argument("--spef", required=True)
 parser.add_argument("--design", required=True)
 parser.add_argument("--flow", required=True)
 parser.add_argument("--timer", required=True, help="the timer's command line, without the script")
-parser.add_argument("--period", type=float, default=1111.0)
+parser.add_argument("--period", type=float, required=True, help="the clk period that the timer takes, ps")
 parser.add_argument("--limit", type=float, required=True, help="the specification's bound on the window, ps")
 parser.add_argument("--flops", type=int, required=True, help="the number of flops that must sample rst_n")
 parser.add_argument("--log", required=True)
@@ -31,7 +31,7 @@ args = parser.parse_args()
 widths = {}
 for corner in ("slow", "fast"):
     env = {**os.environ, "WINDOW_CORNER": corner, "WINDOW_NETLIST": args.netlist, "WINDOW_SPEF": args.spef,
-           "DESIGN": args.design, "FLOW_DIR": args.flow}
+           "WINDOW_PERIOD_PS": f"{args.period:g}", "DESIGN": args.design, "FLOW_DIR": args.flow}
     try:
         run = subprocess.run(args.timer.split() + ["checks/reset_window.tcl"], env=env, capture_output=True,
                              text=True, timeout=1800)
@@ -46,6 +46,10 @@ for corner in ("slow", "fast"):
             sys.exit(1)
     if run.returncode != 0:
         fail(f"the timer ended with {run.returncode} at the {corner} corner (see {args.log}_{corner}.log)")
+    period = re.search(rf"^window {corner} period (\S+)$", run.stdout, re.M)
+    if not period or abs(float(period.group(1)) - args.period) > 0.01:
+        fail(f"the timer gave clk a period of {period.group(1) if period else 'nothing'} at the {corner} corner,"
+             f" not {args.period:g} ps (see {args.log}_{corner}.log)")
     rows = re.findall(rf"^window {corner} (\S+) (-?[0-9.]+) (-?[0-9.]+)$", run.stdout, re.M)
     if len(rows) != args.flops:
         fail(f"{len(rows)} flops sample rst_n at the {corner} corner, {args.flops} expected"
@@ -64,4 +68,4 @@ worst = max(widths.values())
 if worst > args.limit:
     fail(f"the window is {worst:.1f} ps wide, over the specification's {args.limit:g} ps")
 print(f"PASS {NAME}: the window is at most {worst:.1f} ps wide (slow {widths['slow']:.1f}, fast {widths['fast']:.1f}),"
-      f" within the specification's {args.limit:g} ps, over {args.flops} flops")
+      f" within the specification's {args.limit:g} ps, over {args.flops} flops, timed at a clk period of {args.period:g} ps")

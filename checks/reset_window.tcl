@@ -12,7 +12,7 @@ link_design $::env(DESIGN)
 
 # The pin is timed as an input at the clock edge without its exception, so that each flop's setup slack
 # gives how long before the edge rst_n must change and its hold slack how long after.
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $::env(WINDOW_PERIOD_PS) [get_ports clk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
@@ -23,6 +23,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 read_spef $::env(WINDOW_SPEF)
+puts "window $corner period [get_property [get_clocks clk] period]"
 
 set flops {}
 foreach path [find_timing_paths -from [get_ports rst_n] -path_delay max -group_path_count 100 -endpoint_path_count 1] {

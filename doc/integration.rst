@@ -11,13 +11,15 @@ view                            file in ``build/crummock_cc/handoff``
 layout                          ``crummock_cc.gds``, with the memory macros as empty cells
 abstract                        ``crummock_cc.lef``: pins, supply straps, and every layer from M1 to
                                 M7 blocked over the die
-timing model, SS 0.63 V 100 C   ``crummock_cc_slow.lib``
-timing model, FF                ``crummock_cc_fast.lib``
+timing model, SS 0.63 V 100 C   ``crummock_cc_slow.lib``, and ``crummock_cc_1g_slow.lib`` for the
+                                1.0 GHz grade
+timing model, FF                ``crummock_cc_fast.lib``, ``crummock_cc_1g_fast.lib``
 netlist                         ``crummock_cc.v``, without fill cells
 parasitics                      ``crummock_cc.spef``, the sign-off command's extraction
-constraints, SS                 ``crummock_cc_slow.sdc``
-constraints, FF                 ``crummock_cc_fast.sdc``
-scan shift constraints          ``crummock_cc_shift_slow.sdc``, ``crummock_cc_shift_fast.sdc``
+constraints, SS                 ``crummock_cc_slow.sdc``, ``crummock_cc_1g_slow.sdc``
+constraints, FF                 ``crummock_cc_fast.sdc``, ``crummock_cc_1g_fast.sdc``
+scan shift constraints          ``crummock_cc_shift_slow.sdc``, ``crummock_cc_shift_fast.sdc``, for
+                                both grades
 ==============================  ===================================================================
 
 The die is 255.744 x 159.840 um. Signal pins are on M5 on the north (shader ports) and south (AXI4) edges
@@ -246,14 +248,14 @@ release 1.3 made with 17 of them is now in the RTL.
 Clocks and timing models
 ------------------------
 
-``clk`` (1111 ps) and ``hclk`` (2500 ps) are asynchronous to each other. Both models are written from the
-routed block with the sign-off command's extraction of its parasitics and propagated clocks, each corner
-in a session of its own, so that the fast model has only fast-corner delays. The port budgets of the
-*Specification of crummock-cc*, section Timing budgets, are the budgets that the parent must meet. Inside
-the block of release 2.0 the clock reaches the 12,192 registers of ``clk`` 255 to 314 ps after the pin at
-SS, with a mean of 269 ps, and 134 to 161 ps at FF, with a mean of 143 ps, and the 64 registers of
-``hclk`` 67 to 69 ps and 35 to 36 ps after theirs. The memory macros are clocked apart from the registers
-on purpose (*Specification of crummock-cc*, section Clock tree and hold):
+``clk`` (1111 ps in the 900 MHz grade, see `Speed grades`_) and ``hclk`` (2500 ps) are asynchronous to each
+other. Both models are written from the routed block with the sign-off command's extraction of its parasitics
+and propagated clocks, each corner in a session of its own, so that the fast model has only fast-corner
+delays. The port budgets of the *Specification of crummock-cc*, section Timing budgets, are the budgets that
+the parent must meet. Inside the block of release 2.0 the clock reaches the 12,192 registers of ``clk`` 255 to
+314 ps after the pin at SS, with a mean of 269 ps, and 134 to 161 ps at FF, with a mean of 143 ps, and the 64
+registers of ``hclk`` 67 to 69 ps and 35 to 36 ps after theirs. The memory macros are clocked apart from the
+registers on purpose (*Specification of crummock-cc*, section Clock tree and hold):
 
 =========================  ==============  ==============
 macros                     clock at SS     clock at FF
@@ -357,12 +359,12 @@ times the block from the functional files only.
 ``make handoff`` reads each file into a plain timer with the corner's cell and macro Liberty files and the
 netlist, once with the sign-off command's own parasitics of the run and once with the hand-off SPEF.
 ``check_setup`` finds no unconstrained endpoint, unclocked register, loop or pin with several clocks, and the
-worst slack of the paths that each clock captures is compared with the sign-off command's on the same
-layout, from the run of ``make signoff`` or the one that ``HANDOFF_SIGNOFF`` names. With the sign-off
+worst slack of the paths that each clock captures is compared with the sign-off command's on the same layout,
+from the grade's run of ``make signoff`` or the one that ``HANDOFF_SIGNOFF_<grade>`` names. With the sign-off
 parasitics only the constraints differ. The hand-off SPEF is the sign-off command's own extraction of the
-final layout (``make signoff-parasitics``), so with either set of parasitics the slacks must agree with
-the run within 5 ps either way. ``HANDOFF_BOUND=slower`` lets parasitics from another extraction time the
-block slower than sign-off by any amount, but not more than 5 ps faster.
+final layout (``make signoff-parasitics``), so with either set of parasitics the slacks must agree with the
+run within 5 ps either way. ``HANDOFF_BOUND=slower`` lets parasitics from another extraction time the block
+slower than sign-off by any amount, but not more than 5 ps faster.
 
 In release 1.2 the hand-off SPEF was the flow's own extraction, and the table gives that release's
 figures:
@@ -385,6 +387,59 @@ standalone constraints are therefore written from the sign-off command's extract
 Its three corners are extracted with the same rules file and give the same SPEF, so one file serves
 both. The flow's ``final.spef`` stays for the flow's own stages and ``make extraction-compare``, and the
 flow's last stage mends hold on the sign-off command's parasitics of the filled layout.
+
+Speed grades
+------------
+
+One layout serves two speed grades, which differ in the period of ``clk`` alone: ``crummock_cc`` at 900 MHz
+and ``crummock_cc_1g`` at 1.0 GHz. ``hclk`` runs at 400 MHz in both. Each grade has a sign-off configuration
+and a design description of its own, and the functional constraints take the grade's period from
+``CLK_PERIOD_PS``. The figures that follow the core clock are:
+
+================================================  =======  =======
+figure                                            900 MHz  1.0 GHz
+================================================  =======  =======
+``clk`` period                                    1111 ps  1000 ps
+``clk`` setup uncertainty                         33.4 ps  30.0 ps
+budget of the shader ports (``sh_*``)             723 ps   650 ps
+budget of the AXI ports (``axi_*``)               500 ps   450 ps
+budget of ``scan_in[6:0]`` and ``scan_out[6:0]``  556 ps   500 ps
+bound of ``rst_n`` and of the clock crossings     1111 ps  1000 ps
+================================================  =======  =======
+
+The timing models and the functional constraints are written for each grade, named after it. A model's
+library is named after the grade and corner (``crummock_cc_1g_slow``), its cell is ``crummock_cc`` in both
+grades, and its first line gives the period that it was written for. The abstract, GDS, netlist and SPEF
+are common to both grades, and so are the shift constraints, which hold no core period. The two grades'
+models of one corner differ only in the minimum period of ``clk``, which holds the setup uncertainty. For
+release 2.0 it is 1020.1 ps in ``crummock_cc_slow.lib`` and 1016.7 ps in ``crummock_cc_1g_slow.lib``. The
+parent must take the models and constraints of one grade together.
+
+``make handoff`` reads each grade's models and constraints back against the sign-off run of that grade,
+``build/signoff/<grade>/report.json``. A model must carry the grade's library name and period, the run must
+be one of the grade's configuration, and a constraint file that holds any core clock figure of the other
+grade is refused, by the port group that the figure belongs to. ``make sdc-grade-check`` judges the
+functional constraints in the same way as the plain timer reads them at each grade's period. ``make
+handoff-bad`` hands the 900 MHz models, constraints and sign-off run in as those of the 1.0 GHz grade, and
+each must be refused.
+
+Release 2.0 was closed at 900 MHz. Its views of both grades were read back on its routed layout against
+runs of the sign-off command's timing checks alone (``--only timing``), one for each configuration:
+
+========  ===========  ==============  ===============  ==============  ===============
+clock     check        900 MHz         900 MHz run      1.0 GHz         1.0 GHz run
+                       hand-off SPEF                    hand-off SPEF
+========  ===========  ==============  ===============  ==============  ===============
+``clk``   setup at SS  +83.8 ps        +83.1 ps         -12.3 ps        -12.3 ps
+``hclk``  setup at SS  +828.7 ps       +828.7 ps        +794.8 ps       +794.8 ps
+``clk``   hold at FF   +8.0 ps         +8.0 ps          +8.0 ps         +8.0 ps
+``hclk``  hold at FF   +9.1 ps         +9.1 ps          +9.1 ps         +9.1 ps
+========  ===========  ==============  ===============  ==============  ===============
+
+The 1.0 GHz run fails: 40 of 26,389 setup endpoints at SS miss by up to 12.3 ps, the worst from
+``u_core.u_tag_pipe.t_line[3]`` to ``u_core.u_tag_pipe.d_new_word[171]``. Release 2.0 is therefore no
+1.0 GHz part, and its 1.0 GHz views only show that the read-back works. At 900 MHz the ``clk`` setup slack
+is 1 ps less than in the release run, since the shader port budget is now rounded up to 723 ps.
 
 Scan
 ----

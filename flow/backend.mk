@@ -8,9 +8,13 @@ route: $(RESULTS)/route.odb
 eco: $(RESULTS)/eco.odb
 final: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
-VIEW_SDCS := $(addprefix $(RESULTS)/views/$(DESIGN)_,slow.sdc fast.sdc shift_slow.sdc shift_fast.sdc)
 
-views: $(RESULTS)/views/$(DESIGN)_slow.lib $(RESULTS)/views/$(DESIGN).lef $(RESULTS)/views/$(DESIGN)_fast.lib $(VIEW_SDCS)
+# the abstract and the shift constraints serve every grade, the timing models and functional constraints are
+# written for each, named after it
+VIEW_FILES := $(addprefix $(DESIGN),.lef _shift_slow.sdc _shift_fast.sdc) \
+	$(foreach grade,$(GRADES),$(addprefix $(grade)_,slow.lib fast.lib slow.sdc fast.sdc))
+
+views: $(addprefix $(RESULTS)/views/,$(VIEW_FILES))
 
 # clock tree and its repair, global and detailed routing, the eco on the routed design, fill
 
@@ -112,44 +116,69 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def $(FLOW)/gds.py $(KIT)/kit.done
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --no-layout 'fake(ram|regfile)_.*' \
 		--out $@ 2>&1 | tee $(LOGS)/gds.log
 
-# hand-off views: the abstract with the slow model, and the fast model, each corner in a session of its own
+# abstract of the routed block
+
+abstract_inputs := $(RESULTS)/final.odb $(FLOW)/abstract.tcl
+
+$(RESULTS)/abstract.inputs: $(abstract_inputs) FORCE
+	$(call stamp,$(abstract_inputs),DESIGN)
+
+$(RESULTS)/views/$(DESIGN).lef: $(RESULTS)/abstract.inputs
+	@mkdir -p $(LOGS)
+	$(call run_layout,$(FLOW)/abstract.tcl) 2>&1 | tee $(LOGS)/abstract.log
+
+# timing models and standalone functional constraints of one speed grade, each corner in a session of its own
+# Each recipe gives the grade's period to the constraints, and the stamp holds it, so that a grade's views
+# are rebuilt only when its own inputs change.
 
 views_inputs := $(RESULTS)/final.odb $(RESULTS)/final_signoff.spef $(SDC) $(FLOW)/views.tcl $(FLOW)/corner_libraries.tcl
+view_sdc_inputs := $(RESULTS)/final.odb $(RESULTS)/final_signoff.spef $(SDC) $(FLOW)/view_sdc.tcl $(FLOW)/corner_libraries.tcl
 
-$(RESULTS)/views.inputs: $(views_inputs) FORCE
-	$(call stamp,$(views_inputs),DESIGN MACROS CLK_PERIOD_PS)
+define grade_views
+$(RESULTS)/views_$(1).inputs: $(views_inputs) FORCE
+	$$(call stamp,$(views_inputs),DESIGN MACROS GRADE_PERIOD_PS_$(1))
 
-$(RESULTS)/views/$(DESIGN)_slow.lib $(RESULTS)/views/$(DESIGN).lef &: $(RESULTS)/views.inputs
+$(RESULTS)/views/$(1)_slow.lib $(RESULTS)/views/$(1)_fast.lib: $(RESULTS)/views/$(1)_%.lib: $(RESULTS)/views_$(1).inputs
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=slow VIEW_SPEF=$(RESULTS)/final_signoff.spef $(call run_layout,$(FLOW)/views.tcl) 2>&1 | tee $(LOGS)/views_slow.log
+	CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$(1)) VIEW_CORNER=$$* VIEW_NAME=$(1)_$$* VIEW_SPEF=$(RESULTS)/final_signoff.spef \
+		$$(call run_layout,$(FLOW)/views.tcl) 2>&1 | tee $(LOGS)/views_$(1)_$$*.log
 
-$(RESULTS)/views/$(DESIGN)_fast.lib: $(RESULTS)/views.inputs
+$(RESULTS)/view_sdc_$(1).inputs: $(view_sdc_inputs) FORCE
+	$$(call stamp,$(view_sdc_inputs),DESIGN MACROS GRADE_PERIOD_PS_$(1))
+
+$(RESULTS)/views/$(1)_slow.sdc $(RESULTS)/views/$(1)_fast.sdc: $(RESULTS)/views/$(1)_%.sdc: $(RESULTS)/view_sdc_$(1).inputs
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=fast VIEW_SPEF=$(RESULTS)/final_signoff.spef $(call run_layout,$(FLOW)/views.tcl) 2>&1 | tee $(LOGS)/views_fast.log
+	CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$(1)) VIEW_CORNER=$$* VIEW_SDC=$(SDC) VIEW_NAME=$(1)_$$* \
+		VIEW_SPEF=$(RESULTS)/final_signoff.spef $$(call run_layout,$(FLOW)/view_sdc.tcl) 2>&1 | tee $(LOGS)/view_sdc_$(1)_$$*.log
+endef
 
-# standalone constraints of each corner, written from the functional ones on the routed block
+$(foreach grade,$(GRADES),$(eval $(call grade_views,$(grade))))
 
-view_sdc_inputs := $(RESULTS)/final.odb $(RESULTS)/final_signoff.spef $(BACKEND_SDC) $(FLOW)/view_sdc.tcl $(FLOW)/corner_libraries.tcl
+# shift constraints, which hold no core period
+# The period is taken out of the environment, so that nothing of a grade can reach these files.
 
-$(RESULTS)/view_sdc.inputs: $(view_sdc_inputs) FORCE
-	$(call stamp,$(view_sdc_inputs),DESIGN MACROS CLK_PERIOD_PS)
+shift_sdc_inputs := $(RESULTS)/final.odb $(RESULTS)/final_signoff.spef $(subst .func.,.shift.,$(SDC)) $(FLOW)/view_sdc.tcl \
+	$(FLOW)/corner_libraries.tcl
 
-$(RESULTS)/views/$(DESIGN)_slow.sdc $(RESULTS)/views/$(DESIGN)_fast.sdc: $(RESULTS)/views/$(DESIGN)_%.sdc: $(RESULTS)/view_sdc.inputs
+$(RESULTS)/view_sdc_shift.inputs: $(shift_sdc_inputs) FORCE
+	$(call stamp,$(shift_sdc_inputs),DESIGN MACROS)
+
+SHIFT_VIEW_SDCS := $(RESULTS)/views/$(DESIGN)_shift_slow.sdc $(RESULTS)/views/$(DESIGN)_shift_fast.sdc
+
+$(SHIFT_VIEW_SDCS): $(RESULTS)/views/$(DESIGN)_shift_%.sdc: $(RESULTS)/view_sdc_shift.inputs
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=$* VIEW_SDC=$(SDC) VIEW_NAME=$(DESIGN)_$* VIEW_SPEF=$(RESULTS)/final_signoff.spef \
-		$(call run_layout,$(FLOW)/view_sdc.tcl) 2>&1 | tee $(LOGS)/view_sdc_$*.log
-
-$(RESULTS)/views/$(DESIGN)_shift_slow.sdc $(RESULTS)/views/$(DESIGN)_shift_fast.sdc: $(RESULTS)/views/$(DESIGN)_shift_%.sdc: $(RESULTS)/view_sdc.inputs
-	@mkdir -p $(LOGS)
-	VIEW_CORNER=$* VIEW_SDC=$(subst .func.,.shift.,$(SDC)) VIEW_NAME=$(DESIGN)_shift_$* VIEW_SPEF=$(RESULTS)/final_signoff.spef \
-		$(call run_layout,$(FLOW)/view_sdc.tcl) 2>&1 | tee $(LOGS)/view_sdc_shift_$*.log
+	env -u CLK_PERIOD_PS VIEW_CORNER=$* VIEW_SDC=$(subst .func.,.shift.,$(SDC)) VIEW_NAME=$(DESIGN)_shift_$* \
+		VIEW_SPEF=$(RESULTS)/final_signoff.spef $(call run_layout,$(FLOW)/view_sdc.tcl) 2>&1 | tee $(LOGS)/view_sdc_shift_$*.log
 
 # hand-off for chip integration, collected from the build and read back as the parent reads it
+# The abstract, GDS, netlist, parasitics and shift constraints serve both grades and are checked once. The
+# models and functional constraints of each grade are checked against that grade's sign-off run.
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.lef _slow.lib _fast.lib _slow.sdc _fast.sdc _shift_slow.sdc _shift_fast.sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(VIEW_FILES))
 HANDOFF_LAYOUT := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v)
 HANDOFF_PARASITICS := $(HANDOFF)/$(DESIGN).spef
-HANDOFF_CHECKS := check-gds-layers check-handoff-lef check-handoff-models check-handoff-timing
+HANDOFF_CHECKS := check-gds-layers check-handoff-lef
+HANDOFF_GRADE_CHECKS := check-handoff-models check-handoff-timing
 
 .PHONY: handoff handoff-bad
 
@@ -174,12 +203,22 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT) $(HANDOFF_PARASITICS)
 			failed="$$failed $$check"; \
 		fi; \
 	done; \
+	for grade in $(GRADES); do \
+		for check in $(HANDOFF_GRADE_CHECKS); do \
+			if $(MAKE) --no-print-directory $$check HANDOFF_GRADE=$$grade; then \
+				passed="$$passed $$check($$grade)"; \
+			else \
+				failed="$$failed $$check($$grade)"; \
+			fi; \
+		done; \
+	done; \
 	echo "handoff: passed:$${passed:- none}; failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
-# each hand-off check on inputs that it must refuse
+# each hand-off check on inputs that it must refuse, the grade checks for both grades
 handoff-bad: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT) $(HANDOFF_PARASITICS)
-	THREADS=$(THREADS) HANDOFF=$(HANDOFF) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) bash tests/handoff_bad.sh
+	THREADS=$(THREADS) HANDOFF=$(HANDOFF) $(foreach grade,$(GRADES),HANDOFF_SIGNOFF_$(grade)=$(call handoff_signoff,$(grade))) \
+		bash tests/handoff_bad.sh
 
 # metal-only change of the routed and filled build with spare cells and new wires, kept out of the
 # normal build

@@ -20,7 +20,9 @@ set written $views/$::env(VIEW_NAME).sdc
 write_sdc -digits 4 $written.body
 set body [open $written.body]
 set handle [open $written w]
-puts $handle "# written by flow/view_sdc.tcl from $::env(VIEW_SDC) on the routed block at the $corner corner ($process) with [file tail $::env(VIEW_SPEF)]"
+set period [expr {[info exists ::env(CLK_PERIOD_PS)] ? " for a clk period of $::env(CLK_PERIOD_PS) ps" : ""}]
+puts $handle "# written by flow/view_sdc.tcl from $::env(VIEW_SDC)$period on the routed block at the $corner corner\
+    ($process) with [file tail $::env(VIEW_SPEF)]"
 puts -nonewline $handle [read $body]
 close $body
 close $handle

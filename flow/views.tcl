@@ -1,4 +1,5 @@
-# hand-off views of the routed block, one corner a session so that no corner's delays leak into another's
+# timing model of the routed block for one speed grade, one corner a session so that no corner's delays
+# leak into another's
 set corner $::env(VIEW_CORNER)
 if {![info exists ::env(VIEW_SPEF)] || ![file isfile $::env(VIEW_SPEF)]} {
     error "views: VIEW_SPEF must name the parasitics of the routed block"
@@ -13,7 +14,7 @@ source $::env(KIT_DIR)/setRC.tcl
 set views $::env(RESULTS_DIR)/views
 file mkdir $views
 set source [open $::env(SDC_FILE)]
-set stripped [open $views/model_$corner.sdc w]
+set stripped [open $views/model_$::env(VIEW_NAME).sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* $line]} {
         puts $stripped $line
@@ -22,11 +23,11 @@ foreach line [split [read $source] \n] {
 close $source
 close $stripped
 set ::clock_tree_built 1
-read_sdc $views/model_$corner.sdc
+read_sdc $views/model_$::env(VIEW_NAME).sdc
 read_spef $::env(VIEW_SPEF)
 
-set model $views/$::env(DESIGN)_$corner.lib
-write_timing_model -library_name $::env(DESIGN)_$corner $model
+set model $views/$::env(VIEW_NAME).lib
+write_timing_model -library_name $::env(VIEW_NAME) $model
 
 # The model carries the area of the placed cells and macros. The parent places the block by its outline,
 # so the cell's area is replaced by the die's.
@@ -47,18 +48,7 @@ if {$cell < 0 || ![regexp -indices -start $cell {area\s*:\s*([0-9.eE+-]+)\s*;} $
 puts "views: cell area [string range $text {*}$old] um2 set to the die's $area um2"
 set text [string replace $text {*}$old $area]
 set handle [open $model w]
-puts $handle "/* written by flow/views.tcl at the $corner corner ($process) on [file tail $::env(VIEW_SPEF)], with the die's area */"
+puts $handle "/* written by flow/views.tcl for a clk period of $::env(CLK_PERIOD_PS) ps at the $corner corner ($process) on\
+    [file tail $::env(VIEW_SPEF)], with the die's area */"
 puts -nonewline $handle $text
 close $handle
-
-if {$corner eq "slow"} {
-    set abstract $views/$::env(DESIGN).lef
-    write_abstract_lef -bloat_occupied_layers $abstract
-    set handle [open $abstract]
-    set text [read $handle]
-    close $handle
-    set handle [open $abstract w]
-    puts $handle "# written by flow/views.tcl"
-    puts -nonewline $handle $text
-    close $handle
-}

@@ -4,7 +4,8 @@ cd "$(dirname "$0")/.."
 
 results=${RESULTS_DIR:-build/crummock_cc}
 handoff=${HANDOFF:-$results/handoff}
-signoff=${HANDOFF_SIGNOFF:-build/signoff/crummock_cc/report.json}
+signoff=${HANDOFF_SIGNOFF_crummock_cc:-build/signoff/crummock_cc/report.json}
+signoff_1g=${HANDOFF_SIGNOFF_crummock_cc_1g:-build/signoff/crummock_cc_1g/report.json}
 threads=${THREADS:-3}
 work=build/checks/handoff_bad
 rm -rf "$work"
@@ -14,29 +15,34 @@ caught=0
 passed=0
 missed=0
 
+# the grade whose models, constraints and sign-off run the cases take
+grade=crummock_cc
+grade_signoff=$signoff
+
 check() {
     local target=$1
     shift
-    make --no-print-directory -f checks/checks.mk THREADS="$threads" HANDOFF="$handoff" HANDOFF_SIGNOFF="$signoff" \
-        CHECK_GDS="$handoff/crummock_cc.gds" \
+    make --no-print-directory -f checks/checks.mk THREADS="$threads" HANDOFF="$handoff" HANDOFF_GRADE="$grade" \
+        HANDOFF_SIGNOFF="$grade_signoff" CHECK_GDS="$handoff/crummock_cc.gds" \
         "$target" "$@"
 }
 
-# a case is shown only where its check passes on the good hand-off and fails with the expected words
+# a case is shown only where its check passes on the good hand-off of the grade and fails with the expected
+# words
 declare -A good
 expect() {
     local name=$1 target=$2 says=$3
     shift 3
-    if [ -z "${good[$target]:-}" ]; then
-        if check "$target" > "$work/good_$target.txt" 2>&1; then
-            good[$target]=pass
-            echo "good $target: $(grep '^PASS' "$work/good_$target.txt" | tail -1 | cut -c1-160)"
+    if [ -z "${good[$grade/$target]:-}" ]; then
+        if check "$target" > "$work/good_${grade}_$target.txt" 2>&1; then
+            good[$grade/$target]=pass
+            echo "good $target ($grade): $(grep '^PASS' "$work/good_${grade}_$target.txt" | tail -1 | cut -c1-160)"
         else
-            good[$target]=fail
+            good[$grade/$target]=fail
         fi
     fi
-    if [ "${good[$target]}" != pass ]; then
-        echo "bad $name: not shown, $target does not pass on the good hand-off"
+    if [ "${good[$grade/$target]}" != pass ]; then
+        echo "bad $name: not shown, $target does not pass on the good hand-off of $grade"
         missed=$((missed + 1))
         return
     fi
@@ -116,10 +122,13 @@ expect m8_pin check-handoff-lef "lacks: M8" HANDOFF_LEF="$work/m8_pin.lef"
 expect lost_pin check-handoff-lef "without a pin: axi_arvalid" HANDOFF_LEF="$work/lost_pin.lef"
 expect missing_lef check-handoff-lef "no file" HANDOFF_LEF="$work/missing.lef"
 
-# timing models: the placed area left in, the slow model handed over as the fast one
+# timing models: the placed area left in, the slow model handed over as the fast one, as it is and under the
+# fast model's library name
 sed 's/^\(    area : \)[0-9.]*;/\122720.365;/' "$handoff/crummock_cc_slow.lib" > "$work/placed_area.lib"
 expect placed_area check-handoff-models "not the die's" HANDOFF_SLOW_LIB="$work/placed_area.lib"
-expect slow_as_fast check-handoff-models "in the fast model" HANDOFF_FAST_LIB="$handoff/crummock_cc_slow.lib"
+expect slow_as_fast check-handoff-models "not the fast model" HANDOFF_FAST_LIB="$handoff/crummock_cc_slow.lib"
+sed 's/^library (crummock_cc_slow)/library (crummock_cc_fast)/' "$handoff/crummock_cc_slow.lib" > "$work/slow_renamed.lib"
+expect slow_renamed_as_fast check-handoff-models "in the fast model" HANDOFF_FAST_LIB="$work/slow_renamed.lib"
 expect missing_model check-handoff-models "no file" HANDOFF_FAST_LIB="$work/missing.lib"
 
 # constraints: the functional file itself, an output left without its budget, a reference pin and a port
@@ -161,7 +170,30 @@ scale_caps "$(dirname "$signoff")/parasitics/SS.spef" "$work/heavy.spef" 1.3
 accept heavy_parasitics_slower check-handoff-timing HANDOFF_SPEF="$work/heavy.spef" HANDOFF_BOUND=slower
 expect heavy_parasitics check-handoff-timing "hand-off parasitics.*over 5 ps either way" HANDOFF_SPEF="$work/heavy.spef"
 expect missing_report check-handoff-timing "no file" HANDOFF_SIGNOFF="$work/missing.json"
-expect other_layout check-handoff-timing "did not read" HANDOFF_LAYOUT_DEF="$results/detail.def"
+
+# the final DEF with one component moved, so that the case needs no other stage of the build
+python3 - "$results/final.def" "$work/other_layout.def" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+moved = re.sub(r"(\+ PLACED \( )(\d+)", lambda found: f"{found.group(1)}{int(found.group(2)) + 54}", text, count=1)
+open(sys.argv[2], "w").write(moved)
+EOF
+expect other_layout check-handoff-timing "did not read" HANDOFF_LAYOUT_DEF="$work/other_layout.def"
+
+# the 1.0 GHz grade: its checks on the 900 MHz models, constraints and sign-off run, each handed in as the
+# 1.0 GHz one, and on a 900 MHz model renamed as the 1.0 GHz one
+grade=crummock_cc_1g
+grade_signoff=$signoff_1g
+expect model_900_as_1g check-handoff-models "not the slow model of grade crummock_cc_1g" \
+    HANDOFF_SLOW_LIB="$handoff/crummock_cc_slow.lib"
+sed 's/^library (crummock_cc_fast)/library (crummock_cc_1g_fast)/' "$handoff/crummock_cc_fast.lib" > "$work/fast_900_renamed.lib"
+expect model_900_renamed_as_1g check-handoff-models "written for a clk period of 1111 ps" \
+    HANDOFF_FAST_LIB="$work/fast_900_renamed.lib"
+expect slow_sdc_900_as_1g check-handoff-timing "the crummock_cc grade's" HANDOFF_SLOW_SDC="$handoff/crummock_cc_slow.sdc"
+expect fast_sdc_900_as_1g check-handoff-timing "the crummock_cc grade's" HANDOFF_FAST_SDC="$handoff/crummock_cc_fast.sdc"
+expect signoff_900_as_1g check-handoff-timing "not of grade crummock_cc_1g" HANDOFF_SIGNOFF="$signoff"
+expect tight_tolerance_1g check-handoff-timing "over 0 ps" HANDOFF_TOLERANCE_PS=0
 
 echo "handoff_bad: $caught caught, $passed good passed, $missed missed"
 [ "$missed" -eq 0 ]

@@ -14,7 +14,6 @@ VIEWS = ("views/fakeregfile_64x64.v", "views/fakeregfile_128x64.v")
 BENCH_MODELS = ("tb/crummock_cc_shader_engine.sv", "tb/crummock_cc_l2_slice.sv", "tb/crummock_cc_ahb_manager.sv")
 BENCH = "tests/reset_pulse_tb.sv"
 
-PERIOD_NS = 1.111
 SHORT_NS = 0.3
 
 # limits taken from the Interface of crummock-cc, section Reset, widened by one STATUS read (two hclk cycles)
@@ -46,9 +45,21 @@ def fail(message):
     sys.exit(1)
 
 
+def clock_period(path):
+    """The core clock's period in ns, from the grade's design description."""
+    try:
+        clocks = json.load(open(path))["clocks"]
+        periods = [float(clock["period_ns"]) for clock in clocks if clock["port"] == "clk"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"{path} gives no clocks ({error})")
+    if len(periods) != 1 or periods[0] <= 0:
+        fail(f"{path} gives {len(periods)} periods of clk, not one")
+    return periods[0]
+
+
 # edges of clk that sample rst_n low (0 for a pulse between two edges), the phase of the fall after an edge,
-# the all-valid edge to take (0 for the first), and the command around the pulse
-def planned_runs():
+# the all-valid edge to take (0 for the first), and the command around the pulse, at one clk period
+def planned_runs(period):
     runs = []
     for edges in (1, 2, 3, 4):
         for index, phase in enumerate((0.1, 0.3, 0.6)):
@@ -58,7 +69,8 @@ def planned_runs():
     for edges, command in ((1, "flush"), (1, "invalidate"), (1, "held"), (4, "flush")):
         runs.append({"edges": edges, "phase": 0.3, "skip": 0, "command": command})
     for run in runs:
-        run["plusargs"] = (f"+edges={run['edges']} +phase={run['phase']:.2f} +skip={run['skip']}"
+        run["period"] = period
+        run["plusargs"] = (f"+period_ns={period:.3f} +edges={run['edges']} +phase={run['phase']:.2f} +skip={run['skip']}"
                            f" +command={run['command']}" + ("" if run["edges"] else f" +short_ns={SHORT_NS}"))
         if run["edges"]:
             name = f"{run['edges']} edge{'s' if run['edges'] > 1 else ''}, fall at {run['phase']:.2f}"
@@ -84,13 +96,15 @@ def prepare(args):
         design_files = [os.path.join(args.rtl, os.path.basename(path)) if os.path.basename(os.path.dirname(path)) == "rtl"
                         else path for path in design_files]
         view = f"rtl {args.rtl}"
+    period = clock_period(args.design)
+    view += f" at a clk period of {period:.3f} ns"
     sources = ([os.path.join(args.models, name) for name in MODELS] + list(VIEWS) + design_files + [model]
                + list(BENCH_MODELS) + [BENCH])
     for path in sources:
         if not os.path.isfile(path):
             fail(f"no file {path}")
 
-    runs = planned_runs()
+    runs = planned_runs(period)
     shutil.rmtree(args.out, ignore_errors=True)
     os.makedirs(args.out)
     with open(os.path.join(args.out, "files.f"), "w") as out:
@@ -149,7 +163,7 @@ def parse_run(out, index, run, labels):
     lines = log.splitlines()
     facts = {"messages_first": [], "messages_interval": [], "messages_after": [], "assertions": [],
              "valid_lines": [], "crossed_lines": [], "ready_lines": [], "stale_lines": [], "in_flight_text": "",
-             "limit": False}
+             "clock_lines": [], "limit": False}
     results = []
     intervals = []
     stage = "first"
@@ -183,8 +197,19 @@ def parse_run(out, index, run, labels):
             facts["ready_lines"].append(line[len("READY "):])
         elif line.startswith("STALE "):
             facts["stale_lines"].append(line[len("STALE "):])
+        elif line.startswith("CLOCK "):
+            facts["clock_lines"].append(line)
         elif line == "BENCH LIMIT":
             facts["limit"] = True
+
+    # the bench must have run at the planned period
+    if len(facts["clock_lines"]) != 1:
+        return None, f"{len(facts['clock_lines'])} CLOCK lines, expected one"
+    clock, problem = fields_of(facts["clock_lines"][0], ("period_ns",), "CLOCK")
+    if problem:
+        return None, problem
+    if abs(clock["period_ns"] - run["period"]) > 0.0005:
+        return None, f"the bench ran clk at {clock['period_ns']} ns, not {run['period']:.3f} ns"
     if facts["limit"]:
         facts["hang"] = "the run passed its limit of 60000 cycles"
         return facts, None
@@ -291,7 +316,7 @@ def status_faults(run, facts):
         if facts["core_reset_again"]:
             faults.append(("status", "STATUS.CORE_RESET read 1 again after it had cleared"))
         if first >= 0 and cleared >= 0 and max(run["edges"], 1) == 1:
-            cycles = (cleared - first) / PERIOD_NS
+            cycles = (cleared - first) / run["period"]
             if abs(cycles - SWEEP_CYCLES) > SWEEP_TOLERANCE * SWEEP_CYCLES:
                 faults.append(("status", f"STATUS.CORE_RESET read 1 for {cycles:.0f} clk cycles after a pulse of the "
                                          f"shortest length, not about {SWEEP_CYCLES}"))
@@ -351,7 +376,7 @@ def interval_text(facts):
 
 
 def judge(args):
-    runs = planned_runs()
+    runs = planned_runs(clock_period(args.design))
     runs_path = os.path.join(args.out, "runs.txt")
     if not os.path.isfile(runs_path):
         fail(f"no file {runs_path}")
@@ -425,13 +450,14 @@ def command_text(run, facts):
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 prepare_parser = commands.add_parser("prepare", help="argument file and runs")
-prepare_parser.add_argument("--design", default="design.json")
+prepare_parser.add_argument("--design", required=True, help="the grade's design description")
 prepare_parser.add_argument("--rtl", default="rtl", help="folder that takes the place of rtl/")
 prepare_parser.add_argument("--netlist", help="gate netlist that takes the place of the rtl")
 prepare_parser.add_argument("--models", required=True, help="folder of the generated cell and memory models")
 prepare_parser.add_argument("--out", required=True)
 judge_parser = commands.add_parser("judge", help="verdict from the runs' logs")
 judge_parser.add_argument("--out", required=True)
+judge_parser.add_argument("--design", required=True, help="the grade's design description, for the clk period")
 judge_parser.add_argument("--rtl", help="the rtl that ran, for the labels of its assertions; none for a netlist")
 args = parser.parse_args()
 

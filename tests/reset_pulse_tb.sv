@@ -85,8 +85,16 @@ module crummock_cc_reset_pulse_tb;
 
     crummock_cc_ahb_manager u_ahb (.*);
 
+    // the grade's core clock period, read before any process starts
+    function automatic real clock_period_ns();
+        real value;
+        if (!$value$plusargs("period_ns=%f", value))
+            value = 0.0;
+        return value;
+    endfunction
+
     crummock_cc_model model;
-    real          period_ns = 1.111;
+    real          period_ns = clock_period_ns();
     longint       cycle = 0;
     int           errors = 0;
     bit [11:0]    prim_counter = 0;
@@ -159,6 +167,11 @@ module crummock_cc_reset_pulse_tb;
     // clocks
     initial begin
         real high_ns;
+        if (period_ns <= 0.0) begin
+            $display("ERROR pulse: no core clock period, give it as +period_ns");
+            $finish;
+        end
+        $display("CLOCK period_ns=%.3f", period_ns);
         high_ns = real'(longint'(period_ns * 500.0)) / 1000.0;
         forever begin
             #(high_ns) clk = 1;
