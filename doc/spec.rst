@@ -515,9 +515,13 @@ Clocks and crossings
 ==========  ==========  =============  ==========================================================
 clock       port        period         logic
 ==========  ==========  =============  ==========================================================
-core        ``clk``     1111 ps        queues, tag pipeline, miss table, banks, fill and eviction
+core        ``clk``     1111 ps or     queues, tag pipeline, miss table, banks, fill and eviction
+                        1000 ps
 fabric      ``hclk``    2500 ps        AHB-Lite subordinate and registers
 ==========  ==========  =============  ==========================================================
+
+The core clock has two speed grades on one layout: 900 MHz (1111 ps), the grade of the requirements, and
+1.0 GHz (1000 ps) for the GPU's top bin, both at SS. Cycle counts are the same in both.
 
 The two clocks are asynchronous. A signal that crosses passes a two-flop synchronizer (``crummock_cc_sync``)
 with no reset. Events cross as toggle handshakes, in which a phase flop is flipped for each event and the
@@ -898,28 +902,38 @@ interface, and what is left inside it for setup, are:
 ===============  ===========  ============  ================  =============
 interface        period (ps)  outside (ps)  uncertainty (ps)  inside (ps)
 ===============  ===========  ============  ================  =============
-``sh_``          1111         722           33                356
-``axi_``         1111         500           33                578
+``sh_``          1111         723           33.4              355
+                 1000         650           30                320
+``axi_``         1111         500           33.4              578
+                 1000         450           30                520
 ``ahb_``         2500         1250          75                1175
 every port,      10000        5000          300               4700
 ``shift``
 ===============  ===========  ============  ================  =============
 
+The functional constraints are written once for both grades: the core period is a variable of the mode
+(``CLK_PERIOD_PS``, set by each sign-off configuration and by the flow), and every figure that follows the
+core clock is a share of it, rounded up to the picosecond (0.1 ps for the uncertainty): 3% uncertainty, 65%
+outside at the shader ports, 45% at the AXI port, 50% at the scan ports in ``func`` and one period on the
+asynchronous bounds below. At 900 MHz the rounding gives 723 and 556 ps where the earlier constraints gave
+722 and 555. The layout closes at 1.0 GHz, whose constraints are the tighter on every path.
+
 The budgets count from the mean arrival of the clock at the registers, so they follow the clock tree. In
-``func`` the scan ports carry half a period outside (555 ps on ``clk`` for chains 0 to 6, 1250 ps on
+``func`` the scan ports carry half a period outside (556 or 500 ps on ``clk`` for chains 0 to 6, 1250 ps on
 ``hclk`` for chain 7), since the specification gives them no budget of their own and they only reach the
 first and last flop of a chain. The reset pins ``rst_n`` and ``hresetn`` feed only the reset synchronizers.
 They are given a zero input delay to name their clock, and each path from them is bounded by one period
-(1111 ps and 2500 ps) with no hold check, because the pins are asynchronous. The paths between ``clk`` and
-``hclk`` are bounded the same way by 1111 ps in ``func`` and by 10000 ps in ``shift``, and every one of them
-ends at a synchronizer or at a register that a synchronized handshake qualifies.
+(1111 or 1000 ps, and 2500 ps) with no hold check, because the pins are asynchronous. The paths between
+``clk`` and ``hclk`` are bounded the same way by one core period in ``func`` and by 10000 ps in ``shift``,
+and every one of them ends at a synchronizer or at a register that a synchronized handshake qualifies.
 
 The inside figure holds a register's clock-to-output and the wire to the pin, or the wire from the pin and a
 register's setup, with 5% on-chip variation on top. The shader ports therefore go straight into registers
 and come straight out of registers placed under the pins. At the AXI port, inputs go to registers or to very
 short logic, and outputs are driven from registers.
 
-Inside the block a register-to-register path has 1111 - 33 = 1078 ps. The macro views are typical only, so
+Inside the block a register-to-register path has 1111 - 33 = 1078 ps at 900 MHz and 1000 - 30 = 970 ps
+at 1.0 GHz. The macro views are typical only, so
 their clock-to-output of 218 ps and setup of 50 ps are taken with 10% derate, 240 ps and 55 ps. A path from
 a bank or tag macro to a register therefore has about 780 ps left for logic, wire and setup, which holds the
 way select and merge of B and the tag compare, bypass and order check of T. The miss-table match of T (a
@@ -932,29 +946,37 @@ The tree of ``clk`` is built for the registers. Each memory macro then gets a cl
 hung on the tree above the register leaves near it, so that it is clocked ahead of the registers that write
 it. A macro input has a hold time of 50 ps against a register's clock-to-output of about 34 ps at FF, and the
 macro's early clock pays the difference out of the setup slack of its inputs, while its reads gain the same.
-The groups and their clock at SS, against the registers' mean of 265 ps, are:
+The groups and their clock at SS, against the registers' mean of 264.2 ps, with the setup slack at SS of
+the paths into and out of them at 1.0 GHz (the flow's extraction of the release 3.0 layout), are:
 
 ==============================  =======================  ==========  ====================================
-macros                          buffer hung              clock at    setup left at SS
+macros                          buffer hung              clock at    setup left at SS, 1.0 GHz
                                                          SS (ps)
 ==============================  =======================  ==========  ====================================
-tag                             two levels up            210 to 217  addresses 105 ps, reads out 102 ps
-banks                           one level up             240 to 270  addresses 66 ps
-wait list                       one level up             279         addresses 213 ps
-write-back buffers              at the leaves' net       280 to 289  no padding of their own
+tag                             two levels up            205 to 217  into 100 ps, out of 103 ps
+wait list                       one level up             244 to 245  into 129 ps, out of 385 ps
+banks                           at the leaves' net       253 to 287  into 59 ps, out of 493 ps
+write-back buffers              at the leaves' net       273 to 281  into 132 ps, out of 655 ps
 ==============================  =======================  ==========  ====================================
 
 A level of the tree is about 20 ps at FF and 40 ps at SS, but a macro's buffer drives its 25 fF clock pin
 about as slowly as a leaf drives its registers, so a macro hung one level up lands near the registers' mean.
-Registers that write a macro through little logic are clocked one level late where their own inputs allow
-it. The figures are those of the release 1.1 layout.
+Until release 2.0 the banks hung one level up as well. At 1.0 GHz their addresses, 27 to 28 cells from the
+fill buffers, were the worst paths of the tree stage (+15 ps at SS on global routes against +517 ps out of
+the banks), so they now hang at the leaves' net, and their write data take hold cells instead (1,125
+of the 2,490 hold cells reach ``wd_in`` of the banks). Registers that write a macro through little logic are
+clocked one level late where their own inputs allow it. Each macro's clock buffer stands 6.5 um into the rows
+from the macro's pin edge: on the first site beside a macro the rails reach the M5 straps from one side
+only, and a BUFx16f there read the layout's worst VSS drop at 1.0 GHz (3.13%).
 
 An input arrives at the mean clock arrival with no minimum delay, while the register that captures it is
 timed with the late derate on its whole clock path. The input registers therefore keep hold padding of
 about 10 to 30 ps at FF, placed by the repair. Hold is repaired at FF on estimates from global routes, to
 9 ps at the clock tree and at global routing, and after detailed routing to 7 ps, the margin that a
-parent's flat timing needs over the block alone. Hold repair keeps 65 ps of setup at SS, because its delay
-cells cost about 2.5 times at SS what they give at FF.
+parent's flat timing needs over the block alone. Hold repair keeps 60 ps of setup at SS at the tree and
+global routing (65 ps until release 2.0), because its delay cells cost about 2.5 times at SS what they give
+at FF, the release keeps 50 ps, and detailed routing takes up to 10 ps; with 65 ps no endpoint that the
+threshold swap brings to its aim of 60 ps could take a hold cell.
 
 The repairs before routing pad on estimates, and most padded paths end far above the margin on the
 extracted routes. The eco stage therefore takes out each hold cell, or swaps it for a smaller delay cell,
@@ -970,6 +992,33 @@ median over the 31,318 endpoints under 30 ps is 0.6 ps). The last stage therefor
 command's own extraction of the filled layout and gives every endpoint under 8 ps on it a delay cell, with
 the fill and decap cells taken out and placed again around the new cells. On the release 1.2 layout this
 added 88 cells, and hold at sign-off rose from +5.9 to +7.7 ps.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+LVT is the block's flavour: synthesis, placement, repair, the tree and hold repair use LVT cells alone, and
+SLVT is dont_use for all of them. SLVT goes only onto cells of paths that need it at SS, by a swap of its own
+(``flow/vt_swap.tcl``) after setup repair and before hold repair, at the tree stage and again on global
+routes. Its rule:
+
+* An endpoint asks for SLVT when its setup slack at SS in ``func`` is under its aim: 60 ps, or 80 ps where
+  its hold slack at FF (``func`` or ``shift``) is under 15 ps, so that the hold cells that it still needs
+  fit under the 60 ps that hold repair keeps.
+* On the worst path into such an endpoint, the LVT cell with the largest delay that has an SLVT twin of the
+  same footprint is swapped, one cell a round for each endpoint, until no endpoint under its aim has one
+  left or the SLVT share would pass 15% of the standard cells.
+* Never swapped: registers and every cell on a clock net, hold and delay cells, spare, tie, tap, fill and
+  decap cells, and any cell whose output carries a hold path at FF with less than 25 ps of slack, since a
+  faster cell on a path that carries setup and hold gains some delay g at SS and loses about g/2 at FF.
+
+Each stage writes the swapped cells with the endpoint that asked for each (``reports/cts_vt_swap.rpt`` and
+``reports/route_vt_swap.rpt`` in the build), and later setup repair runs with ``-skip_vt_swap`` so that it
+does not size them back. On the release 3.0 layout the swap took 140 cells at the tree stage and 42 on
+global routes: 182 of 60,004 standard cells (0.30%), mostly buffers and OR and AND-OR cells, asked for by the
+bank inputs (83), the tag pipeline (40) and the fill buffers (35). Two endpoints stayed under their aim with
+no cell left, both at the shader port: ``sh_wr_valid`` into its queue's ready register at the tree stage,
+where four cells are guarded for hold, and the core reset to ``sh_rd_ready`` on global routes. The fillers
+beside SLVT cells are SLVT fillers.
 
 Power grid
 ----------
