@@ -564,3 +564,31 @@ power-by-vt-bad:
 			|| { echo "FAIL power-by-vt-bad: $$case.tsv failed without a FAIL line"; exit 1; }; \
 	done
 	@echo "PASS power-by-vt-bad: an unknown cell and a cut figure were refused"
+
+# the static IR drop of a sign-off run as a text map of each net, for the run records
+
+IR_MAP_DIR ?= $(BUILD)/signoff/$(DESIGN)/ir
+IR_MAP_SCALE_MV ?= 22
+IR_MAP_OUT ?= $(CHECKS)/ir_map/$(notdir $(patsubst %/ir,%,$(IR_MAP_DIR))).txt
+
+.PHONY: ir-map ir-map-bad
+
+ir-map:
+	@mkdir -p $(dir $(IR_MAP_OUT))
+	$(call run_check,ir_map,python3 checks/ir_map.py $(IR_MAP_DIR) --scale-mv $(IR_MAP_SCALE_MV),$(IR_MAP_OUT))
+	@cat $(IR_MAP_OUT)
+
+# a copy whose one instance lies off the die, and one whose VSS file is missing
+ir-map-bad:
+	@rm -rf $(CHECKS)/ir_map_bad && mkdir -p $(CHECKS)/ir_map_bad/off_die $(CHECKS)/ir_map_bad/missing
+	@cp $(IR_MAP_DIR)/VSS.voltage.csv $(CHECKS)/ir_map_bad/off_die/
+	@awk -F, 'BEGIN { OFS = "," } NR == 2 { $$4 = "999.0" } { print }' $(IR_MAP_DIR)/VDD.voltage.csv \
+		> $(CHECKS)/ir_map_bad/off_die/VDD.voltage.csv
+	@cp $(IR_MAP_DIR)/VDD.voltage.csv $(CHECKS)/ir_map_bad/missing/
+	@for case in off_die missing; do \
+		if python3 checks/ir_map.py $(CHECKS)/ir_map_bad/$$case > $(CHECKS)/ir_map_bad/$$case.log 2>&1; then \
+			echo "FAIL ir-map-bad: $$case passed"; exit 1; fi; \
+		grep -q '^FAIL ir_map:' $(CHECKS)/ir_map_bad/$$case.log \
+			|| { echo "FAIL ir-map-bad: $$case failed without a FAIL line"; exit 1; }; \
+	done
+	@echo "PASS ir-map-bad: an instance off the die and a missing net were refused"
