@@ -27,6 +27,10 @@ UNITS = [
 ]
 CLOCK_TREE = re.compile(r"clk(buf|load|inv)_")
 PHYSICAL = re.compile(r"(FILLER|TAPCELL|DECAP)")
+SLVT_SUFFIX = "_ASAP7_75t_SL"
+SLVT_COLOUR = 0xFF00FF
+# an SLVT cell is smaller than a pixel, so it gets a square marker of this width centred on it
+MARKER_PIXELS = 7
 # nets with more pins than this (clocks, resets, scan enable) are not followed
 LARGEST_NET = 32
 
@@ -140,7 +144,16 @@ def draw(die, placed, sizes, macros, label, out, width):
     macro_layer = layout.layer(100, 0)
     die_layer = layout.layer(101, 0)
     text_layer = layout.layer(102, 0)
+    slvt_layer = layout.layer(103, 0)
     counts = collections.Counter()
+    slvt = 0
+    markers = db.Region()
+
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    frame = db.DBox(die[0] - 0.01 * die_width, die[1] - 0.02 * die_height,
+                    die[2] + 0.42 * die_width, die[3] + 0.02 * die_height)
+    marker = MARKER_PIXELS * frame.width() / width
 
     def box(x, y, w, h):
         return db.DBox(x, y, x + w, y + h)
@@ -157,20 +170,24 @@ def draw(die, placed, sizes, macros, label, out, width):
         unit = label.get(name, len(UNITS) - 1)
         counts[unit] += 1
         top.shapes(layers[unit]).insert(box(x, y, w, h))
+        if master.endswith(SLVT_SUFFIX):
+            slvt += 1
+            markers.insert(box(x + (w - marker) / 2, y + (h - marker) / 2, marker, marker).to_itype(layout.dbu))
+
+    # Overlapping markers are merged to avoid a cluster of neighbours drawing as a black patch of outlines.
+    top.shapes(slvt_layer).insert(markers.merged())
     top.shapes(die_layer).insert(db.DBox(*die))
 
     # legend to the right of the die
-    die_width = die[2] - die[0]
-    die_height = die[3] - die[1]
     left = die[2] + 0.04 * die_width
-    shown = [index for index in range(len(UNITS)) if counts[index]]
+    shown = [(layers[index], UNITS[index][0]) for index in range(len(UNITS)) if counts[index]]
+    if slvt:
+        shown.append((slvt_layer, f"SLVT cells, marked ({slvt})"))
     step = die_height / max(len(shown), 1)
-    for row, index in enumerate(shown):
+    for row, (layer, text) in enumerate(shown):
         y = die[3] - (row + 0.75) * step
-        top.shapes(layers[index]).insert(box(left, y, 0.6 * step, 0.6 * step))
-        top.shapes(text_layer).insert(db.DText(UNITS[index][0], left + 0.9 * step, y + 0.3 * step))
-    frame = db.DBox(die[0] - 0.01 * die_width, die[1] - 0.02 * die_height,
-                    die[2] + 0.42 * die_width, die[3] + 0.02 * die_height)
+        top.shapes(layer).insert(box(left, y, 0.6 * step, 0.6 * step))
+        top.shapes(text_layer).insert(db.DText(text, left + 0.9 * step, y + 0.3 * step))
 
     with tempfile.TemporaryDirectory() as folder:
         path = os.path.join(folder, "picture.oas")
@@ -201,11 +218,18 @@ def draw(die, placed, sizes, macros, label, out, width):
             node.dither_pattern = 1
             node.width = 1
             view.insert_layer(view.end_layers(), node)
+        node = lay.LayerPropertiesNode()
+        node.source = "103/0"
+        node.fill_color = SLVT_COLOUR
+        node.frame_color = 0x000000
+        node.dither_pattern = 0
+        node.width = 1
+        view.insert_layer(view.end_layers(), node)
         view.max_hier()
         height = round(width * frame.height() / frame.width())
         view.save_image_with_options(out, width, height, 0, 2, 0, frame, False)
     label_png(out, "Comment", "drawn by flow/readme_picture.py")
-    return counts
+    return counts, slvt
 
 
 def label_png(path, key, value):
@@ -233,13 +257,14 @@ def main():
         sys.exit(f"readme_picture: no LEF size for {', '.join(missing[:5])}")
     nets = read_connections(args.netlist)
     label, named = assign_units(placed, nets, set(args.macros))
-    counts = draw(die, placed, sizes, set(args.macros), label, args.out, args.width)
+    counts, slvt = draw(die, placed, sizes, set(args.macros), label, args.out, args.width)
 
     total = sum(counts.values())
     print(f"readme_picture: {args.out}, {total} cells, {named} of them named by their unit or clock tree")
     for index, (name, _, colour) in enumerate(UNITS):
         if counts[index]:
             print(f"readme_picture: #{colour:06x} {name}: {counts[index]} cells")
+    print(f"readme_picture: #{SLVT_COLOUR:06x} SLVT cells ({SLVT_SUFFIX}), marked on top of their unit: {slvt} cells")
 
 if __name__ == "__main__":
     main()
