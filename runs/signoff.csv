@@ -25,6 +25,32 @@ crummock_cc,setup_slack_ns,0.084079
 crummock_cc,synth_cells,50321
 crummock_cc,timed_endpoints,54093
 crummock_cc,wire_length_um,578015
+crummock_cc_1g,bench_copy_steering_rready_low_cycles,6
+crummock_cc_1g,bench_cycles,8633
+crummock_cc_1g,bench_hit_latency_cycles,6
+crummock_cc_1g,bench_miss_entries,43
+crummock_cc_1g,bench_miss_lines_per_cycle,0.25
+crummock_cc_1g,bench_narrow_spread_reads_per_cycle,0.7805
+crummock_cc_1g,bench_narrow_spread_ready_low_cycles,18
+crummock_cc_1g,bench_narrow_strip_cycles_per_4_lines,190.8
+crummock_cc_1g,bench_narrow_strip_reads_per_cycle,0.0473
+crummock_cc_1g,bench_narrow_strip_ready_low_cycles,1289
+crummock_cc_1g,bench_steady_end_ns,4913
+crummock_cc_1g,bench_steady_start_ns,1713
+crummock_cc_1g,cell_area_um2,9351.45
+crummock_cc_1g,core_area_um2,39101.5
+crummock_cc_1g,die_area_um2,40878.1
+crummock_cc_1g,excepted_endpoints,192
+crummock_cc_1g,exceptions,18
+crummock_cc_1g,hold_slack_ns,0.007995
+crummock_cc_1g,max_delays_ns,13.5
+crummock_cc_1g,miss_throughput_ratio,1
+crummock_cc_1g,period_ns,1
+crummock_cc_1g,power_mw,57.1113
+crummock_cc_1g,setup_slack_ns,0.068324
+crummock_cc_1g,synth_cells,50283
+crummock_cc_1g,timed_endpoints,54093
+crummock_cc_1g,wire_length_um,590055
 crummock_cc_eco,bench_copy_steering_rready_low_cycles,6
 crummock_cc_eco,bench_cycles,8631
 crummock_cc_eco,bench_hit_latency_cycles,6
