@@ -592,3 +592,11 @@ ir-map-bad:
 			|| { echo "FAIL ir-map-bad: $$case failed without a FAIL line"; exit 1; }; \
 	done
 	@echo "PASS ir-map-bad: an instance off the die and a missing net were refused"
+
+# the threshold swap's rule check on the routed layout: the swap with its defaults must pass it, and ten
+# reports that break the rule or its form must be refused
+
+.PHONY: vt-rule-bad
+
+vt-rule-bad:
+	RESULTS_DIR=$(RESULTS) KIT_DIR=$(KIT) FLOW_DIR=$(FLOW) LAYOUT_COMMAND="$(call run_layout,)" bash tests/vt_swap_bad.sh
