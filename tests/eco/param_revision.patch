@@ -33,10 +33,9 @@ index fb57966..c2eb313 100644
          endcase
      end
 diff --git a/tb/crummock_cc_tb.sv b/tb/crummock_cc_tb.sv
-index fd5c8a4..8870acb 100644
 --- a/tb/crummock_cc_tb.sv
 +++ b/tb/crummock_cc_tb.sv
-@@ -498,8 +498,8 @@ module crummock_cc_tb;
+@@ -498,8 +498,8 @@
          reg_expect(STATUS, 32'd0, "start-up");
          reg_read(PARAM, param);
          miss_entries = int'(param[7:0]);
@@ -47,3 +46,21 @@ index fd5c8a4..8870acb 100644
          u_l2.miss_entries = miss_entries;
          reg_write(CTRL, 32'd1);
          wait_cycles(30);
+@@ -621,7 +621,7 @@
+         reg_expect(ERR_STATUS, 32'd0, "ERR_STATUS clears only set bits");
+         reg_expect(8'h1C, 32'd0, "unused address ignores writes");
+         reg_read(PARAM, data);
+-        if (int'(data[7:0]) != miss_entries || data[31:8] != 24'h04_40)
++        if (int'(data[7:0]) != miss_entries || data[31:8] != 24'h00_14_40)
+             fail($sformatf("PARAM changed to %h after a write", data));
+ 
+         // only selected 32-bit NONSEQ or SEQ transfers count
+@@ -645,7 +645,7 @@
+             u_ahb.transfer_behind_other(1, CMD, 32'd0, wait_states, data);
+             reg_expect(STATUS, 32'd0, "STATUS after a CMD write of 0 behind another subordinate's wait states");
+             u_ahb.transfer_behind_other(0, PARAM, 32'd0, wait_states, data);
+-            if (int'(data[7:0]) != miss_entries || data[31:8] != 24'h04_40)
++            if (int'(data[7:0]) != miss_entries || data[31:8] != 24'h00_14_40)
+                 fail($sformatf("PARAM read behind another subordinate's wait states gave %h", data));
+         end
+     endtask
