@@ -11,20 +11,20 @@ crummock_cc,bench_narrow_strip_reads_per_cycle,0.0473
 crummock_cc,bench_narrow_strip_ready_low_cycles,1289
 crummock_cc,bench_steady_end_ns,5457.2
 crummock_cc,bench_steady_start_ns,1902
-crummock_cc,cell_area_um2,9320.06
+crummock_cc,cell_area_um2,9351.45
 crummock_cc,core_area_um2,39101.5
 crummock_cc,die_area_um2,40878.1
 crummock_cc,excepted_endpoints,192
 crummock_cc,exceptions,18
-crummock_cc,hold_slack_ns,0.008027
+crummock_cc,hold_slack_ns,0.007995
 crummock_cc,max_delays_ns,13.611
 crummock_cc,miss_throughput_ratio,1
 crummock_cc,period_ns,1.111
-crummock_cc,power_mw,51.3899
-crummock_cc,setup_slack_ns,0.084079
-crummock_cc,synth_cells,50321
+crummock_cc,power_mw,51.3869
+crummock_cc,setup_slack_ns,0.108304
+crummock_cc,synth_cells,50283
 crummock_cc,timed_endpoints,54093
-crummock_cc,wire_length_um,578015
+crummock_cc,wire_length_um,590055
 crummock_cc_1g,bench_copy_steering_rready_low_cycles,6
 crummock_cc_1g,bench_cycles,8633
 crummock_cc_1g,bench_hit_latency_cycles,6
