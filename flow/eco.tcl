@@ -23,7 +23,9 @@ proc worst_slack {kind} {
 # Hold keeps 7 ps at sign-off, the block's own margin for the few ps that a parent's flat timing reads
 # worse than the block alone. The sign-off timer read hold 0.9 ps under this stage's extraction on the
 # layout with spare cells and decap (6.9 against 7.8 ps), so the trim and the endpoint pass aim at 8 ps,
-# and the repair runs only below 7.
+# and the repair runs only below 7. The setup guard is the release's margin of 50 ps at SS and 5 ps for
+# the routes that change around the edits; it follows that margin, not the period, so it stays 55 ps
+# at 1.0 GHz, where the tree and route stages leave endpoints from about 60 ps.
 set hold_margin 8
 set repair_margin 7
 set setup_margin 55

@@ -24,7 +24,8 @@ proc pin_slack {pin kind} {
 }
 
 # Hold keeps 8 ps here, 7 ps for the block and 1 ps for the gap between this timer and sign-off's on
-# the same parasitics. A delay cell costs setup at SS about 2.5 times what it gives at FF.
+# the same parasitics. A delay cell costs setup at SS about 2.5 times what it gives at FF. The setup
+# guard, 55 ps, is the release's margin of 50 ps and 5 ps, as in the eco stage, at either grade.
 set hold_target 8
 set setup_margin 55
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
