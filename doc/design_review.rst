@@ -339,6 +339,48 @@ and the specification carries its fix. Runs named ``+test=NAME`` are runs of the
        are on tie nets and its output is open.
      - the scan check on the 1.3 changed netlist, which names its four used spare flops as off every chain;
        ``make check-scan-bad`` and the floorplan check's bad input with a spare flop put to use
+   * - E1
+     - A 1.0 GHz configuration that names ``design.json`` runs the bench and the power workload at its
+       1.111 ns, while the power check asks for the constraints' period within 1%, so power fails at
+       1.0 GHz and IR with it; let through, IR would read cell power about 10% low.
+     - high
+     - Each grade has its own design description: ``signoff/crummock_cc_1g.toml`` names
+       ``designs/crummock_cc_1g.json``, whose ``clk`` runs at 1.0 ns.
+     - the power and IR checks of the 1.0 GHz configuration, whose workload runs at the 1.0 ns period
+       (power 57.1 mW, IR 2.57% on VSS on the release 3.0 layout)
+   * - E2
+     - One functional SDC feeds synthesis, every stage, the views and both configurations, so one grade's
+       sdc check fails, and figures tied to ``clk`` (the one-period bounds on ``rst_n`` and between ``clk``
+       and ``hclk``, the scan ports' budgets, the parent's ``rst_n`` bound) would stay at 900 MHz unseen.
+     - high
+     - The functional constraints take the core period as a variable of the mode (``CLK_PERIOD_PS``) and
+       derive the 3% uncertainty, the 65%, 45% and 50% budgets and the one-period bounds from it; each
+       configuration, the flow and each grade's views give the period.
+     - the sdc and constrained checks of both configurations; ``make sdc-grade-check`` (in CI and among the
+       own checks), which reads the constraints at each grade's period and fails on a figure of the other
+       grade, and its bad input ``make sdc-grade-check-bad``
+   * - E3
+     - At 1.0 GHz every endpoint loses about 108 ps (36 ps at the shader inputs), while hold repair keeps
+       55 to 90 ps of setup, so an endpoint brought to about +52 ps by SLVT takes no hold cell and may end
+       under +7 ps at FF; a faster cell on a path that carries setup and hold loses about half its gain at FF.
+     - high
+     - The 2.0 layout was timed at 1.0 GHz first and its endpoints under +160 ps sorted by class with
+       their hold at FF. The threshold swap aims at 80 ps where an endpoint's hold at FF is under 15 ps and
+       never touches a cell that carries a hold path under 25 ps; hold repair keeps 60 ps at the tree and
+       global routing; the banks hang at register latency and the macro clock buffers stand off the rail
+       ends.
+     - ``make endpoint-classes`` (run record *Release 3.0: the 1.0 GHz speed grade*, section The 2.0 layout
+       at 1.0 GHz); setup and hold at both grades, and the goals check with its three margins, in the release
+       run
+   * - E4
+     - Once the 1.0 GHz limits are locked, the lock check fails on main until the copy lands, the new layout
+       moves the 900 MHz record past 2%, the new name has no rows and CI cannot record, and an earlier
+       release's commit fails the lock check.
+     - medium
+     - The lock copy, both configurations and the design description landed together; ``make signoff`` runs
+       both grades; CI runs the 1.0 GHz lock and design checks; both names were recorded by whole runs
+       with ``--record``; the README says how an earlier release passes the lock check.
+     - CI on the first landing; the record check of both names in the release run
 
 Findings made later, by review or by the protocol models, are added to the table with the next number.
 Findings 14 to 18 came from a second reading of the plan. Each was already handled by the specification,
@@ -363,3 +405,9 @@ the testbench's models.
 Findings D1 to D4 came from a review of the plan for release 2.0, the next build of all layers, read against
 the requirements, the locked limits, the 1.3 patch and run record, the extraction study, both sign-off
 configurations, the constraints, the reset synchronizer, the kit script and the own checks.
+
+Findings E1 to E4 came from a review of the plan for a 1.0 GHz speed grade on the 2.0 design, read against
+the requirements, both locked limits files, the design description, the sign-off configuration, both
+constraint files, the flow's hold repair settings, the reset-window and reset-pulse tests, the
+specification's clocking, reset, decoupling and grid sections and the 2.0 run record. It found the reset
+window, the reset-pulse test and the IR budget sound for the new grade.

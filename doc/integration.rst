@@ -245,6 +245,40 @@ parasitics, not the SPEF, which is the sign-off command's own.
 The 48 spare groups are in place with all 768 cells free, 96 of them flops, since the fix that
 release 1.3 made with 17 of them is now in the RTL.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new build of every layer for the two speed grades of `Speed grades`_, so every mask
+differs from those of release 2.0, from the wells up; the parent takes all of the views anew. The outline,
+the pins and their tracks, the macros and their names, the supply straps and the feed points are those of
+release 2.0. One GDS, abstract, netlist and SPEF serve both grades. A parent that runs ``clk`` at 900 MHz
+takes ``crummock_cc_slow.lib``, ``crummock_cc_fast.lib``, ``crummock_cc_slow.sdc`` and
+``crummock_cc_fast.sdc``; one that runs it at 1.0 GHz takes the ``crummock_cc_1g_`` models and constraints.
+Either takes the shift constraints, which are common. The block is signed off at both periods; it is not
+timed at any other.
+
+The layout holds 182 SLVT cells on its critical paths (0.30% of the standard cells; masters ending
+``_ASAP7_75t_SL``) and SLVT fillers beside them. Their implant layers are in the GDS, and the parent's
+netlist reader and timer need the kit's SLVT cells and Liberty at each corner.
+
+=============================================  ===================  ===================
+figure (whole sign-off run of each grade)      900 MHz              1.0 GHz
+=============================================  ===================  ===================
+setup at SS, ``func``                          +108.3 ps            +68.3 ps
+hold at FF, ``func`` and ``shift``             +8.0 ps, +8.0 ps     +8.0 ps, +8.0 ps
+mean ``clk`` arrival at the registers, SS      244.7 ps             244.7 ps
+mean ``clk`` arrival, TT and FF                185.0 ps, 151.4 ps   185.0 ps, 151.4 ps
+mean ``hclk`` arrival, SS and FF               64.9 ps, 40.0 ps     64.9 ps, 40.0 ps
+workload power at TT                           51.39 mW             57.11 mW
+static IR drop, VDD and VSS                    1.85%, 2.31%         2.06%, 2.57%
+=============================================  ===================  ===================
+
+The port budgets of each grade count from the mean arrival above. The time between ``rst_n`` changing and a
+``clk`` edge in which the three flops that sample it can disagree is 120.3 ps at SS and 70.2 ps at FF
+(``make reset-window``), within the 0.389 ns that the 1.5 ns rule leaves at either grade; the rule at the pins
+is unchanged. The chains keep their lengths (1,741, 1,742, 1,742, 1,741, 1,742, 1,742, 1,742 and 64 flops),
+but their order follows the new tree, so test patterns must be generated again from the 3.0 netlist.
+
 Clocks and timing models
 ------------------------
 

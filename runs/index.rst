@@ -57,6 +57,20 @@ first whole run            (copy)    sign-off      n/a        n/a       n/a     
 metal-only drill           (copy)    sign-off,     +84.1      0         +8.0    n/a       0      n/a
                                      part
 (release, same record)     8abbd71   sign-off      +84.1      0         +8.0    0         0      22,475
+`release_3_0`_ runs, at 1.0 GHz:
+2.0 layout at 1.0 GHz      345ee2e   sign-off,     -12.3      -157.2    +8.0    n/a       n/a    22,475
+                                     part
+LVT only                   345ee2e   clock tree    +10.5      0         +10.2   n/a       n/a    n/a
+LVT only, stopped          345ee2e   global route  -18.9      -18.9     +8.0    2         n/a    n/a
+banks at register latency  86570cf   clock tree    +33.3      0         +9.0    n/a       n/a    n/a
+threshold swap             (copy)    clock tree    +55.7      0         +9.0    n/a       n/a    n/a
+swap, stopped              (copy)    global route  +57.2      0         +2.2    2         n/a    n/a
+tracks rounded up          (copy)    route         +58.5      0         +9.4    0         0      n/a
+first whole run, IR        494a2c0   sign-off      +66.3      0         +8.2    0         0      22,506
+buffers off rail ends      1c0c3c4   sign-off,     n/a        n/a       n/a     n/a       n/a    n/a
+                                     part
+`release_3_0`_ 1.0 GHz     86d333e   sign-off      +68.3      0         +8.0    0         0      22,507
+`release_3_0`_ 900 MHz     PENDING900
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48
@@ -95,6 +109,7 @@ The two extractions of the release 1.2 layout, the flow's and the sign-off comma
 .. _extraction_gap: extraction_gap.rst
 .. _reset_pulse_eco: reset_pulse_eco.rst
 .. _release_2_0: release_2_0.rst
+.. _release_3_0: release_3_0.rst
 
 The runs of release 1.3 sign off the metal-only change on the release 1.2 layout with its own configuration.
 The first one failed electrical on the slew of the new ``rst_n`` branches and is recorded with that fix.
@@ -107,4 +122,14 @@ a working copy before ``d332378`` and failed the crossings check on the first po
 reset entry, listed ahead of theirs, took every crossing from ``rst_n``; its figures were not kept. The drill
 ran the timing, drc, lvs, rtl and frozen checks on a scratch copy of the 2.0 layout with the PARAM change
 made through a spare cell. The area of 2.0 is the standard-cell area of the sign-off run and the macros'
+13,155 um2.
+
+The runs of release 3.0 time at 1.0 GHz unless the row says 900 MHz. The first is the timing group of the
+1.0 GHz configuration on release 2.0's final layout, whose TNS is the plain timer's on the same netlist and
+parasitics (``make endpoint-classes``). The flow rows give the flow's own timing; the rows marked stopped ended
+on the route stage's overflow count before detailed routing, with hold before the stage's hold repair, and
+the copies were the working tree before ``e06fdde``. The first whole run failed IR only; the partial run on
+``1c0c3c4`` ran the power and IR checks of the new layout (VSS 2.57%). The whole runs with ``--record`` of
+both grades ran on the same layout; the 1.0 GHz one started on ``86d333e`` with the specification's edits of
+``dd6100d`` not yet committed. The area of 3.0 is the standard-cell area of the sign-off run and the macros'
 13,155 um2.
