@@ -273,7 +273,21 @@ workload power at TT                           51.39 mW             57.11 mW
 static IR drop, VDD and VSS                    1.85%, 2.31%         2.06%, 2.57%
 =============================================  ===================  ===================
 
-The port budgets of each grade count from the mean arrival above. The time between ``rst_n`` changing and a
+``make handoff`` read both grades' views back against the whole runs above, with the hand-off SPEF (the
+sign-off command's extraction of the final layout) in a plain timer:
+
+========  ===========  ==============  ==============  ==============  ==============
+clock     check        900 MHz         900 MHz run     1.0 GHz         1.0 GHz run
+                       hand-off SPEF                   hand-off SPEF
+========  ===========  ==============  ==============  ==============  ==============
+``clk``   setup at SS  +106.4 ps       +108.3 ps       +68.3 ps        +68.3 ps
+``hclk``  setup at SS  +818.6 ps       +818.6 ps       +815.9 ps       +818.6 ps
+``clk``   hold at FF   +8.0 ps         +8.0 ps         +8.0 ps         +8.0 ps
+``hclk``  hold at FF   +10.1 ps        +10.1 ps        +10.1 ps        +10.1 ps
+========  ===========  ==============  ==============  ==============  ==============
+
+Each difference is the plain timer's reading against the sign-off command's, on the same parasitics, and
+within the 5 ps of the read-back. The port budgets of each grade count from the mean arrival above. The time between ``rst_n`` changing and a
 ``clk`` edge in which the three flops that sample it can disagree is 120.3 ps at SS and 70.2 ps at FF
 (``make reset-window``), within the 0.389 ns that the 1.5 ns rule leaves at either grade; the rule at the pins
 is unchanged. The chains keep their lengths (1,741, 1,742, 1,742, 1,741, 1,742, 1,742, 1,742 and 64 flops),
