@@ -70,7 +70,9 @@ first whole run, IR        494a2c0   sign-off      +66.3      0         +8.2    
 buffers off rail ends      1c0c3c4   sign-off,     n/a        n/a       n/a     n/a       n/a    n/a
                                      part
 `release_3_0`_ 1.0 GHz     86d333e   sign-off      +68.3      0         +8.0    0         0      22,507
-`release_3_0`_ 900 MHz     PENDING900
+`release_3_0`_ 900 MHz     6e9b00d   sign-off      +108.3     0         +8.0    0         0      22,507
+(release, same record)     7c7c46a   sign-off      +68.3      0         +8.0    0         0      22,507
+                                     (1.0 GHz)
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48
@@ -131,5 +133,5 @@ on the route stage's overflow count before detailed routing, with hold before th
 the copies were the working tree before ``e06fdde``. The first whole run failed IR only; the partial run on
 ``1c0c3c4`` ran the power and IR checks of the new layout (VSS 2.57%). The whole runs with ``--record`` of
 both grades ran on the same layout; the 1.0 GHz one started on ``86d333e`` with the specification's edits of
-``dd6100d`` not yet committed. The area of 3.0 is the standard-cell area of the sign-off run and the macros'
-13,155 um2.
+``dd6100d`` not yet committed. The release run signed off both grades on ``7c7c46a`` with the same
+figures. The area of 3.0 is the standard-cell area of the sign-off run and the macros' 13,155 um2.

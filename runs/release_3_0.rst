@@ -365,9 +365,32 @@ clean clone of ``86d333e`` in 17 min 31 s, with two sign-off runs and the drill 
 Not run
 -------
 
-* The release run of 3.0, from a clean checkout into an empty build folder, and so the record check of both
-  grades against the whole runs.
 * CI alone on the machine.
 * The threshold swap's rule check on the swap reports of the release layout's own tree and route stages
   (it ran on a swap of the routed layout, above).
 * A timing run at any period between the grades, or of the 2.0 layout with SLVT alone.
+
+Release run
+-----------
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` ran on a clean clone of ``7c7c46a`` into an empty build
+folder, from 16:51 to 18:47 (1 h 56 min). It built the kit and the flow to the GDS and the views, whose final
+DEF has the SHA-256 of the whole runs' (``012c8878fbdc85f8...``), and then:
+
+=======================  ===================================================================
+part                     result
+=======================  ===================================================================
+``crummock_cc``          SIGNOFF PASS, 30 checks passed, record 28 of 28, goals 7 of 7;
+(900 MHz)                setup +108.3 ps at SS, hold +8.0 ps at FF in func and shift
+``crummock_cc_1g``       SIGNOFF PASS, 30 checks passed, record 28 of 28, goals 7 of 7;
+(1.0 GHz)                setup +68.3 ps at SS, hold +8.0 ps at FF in func and shift
+own checks               9 of 9 passed (scan, four-state, SLVT share, grid share, GDS layers,
+                         macro views, ``rst_n`` window, reset pulse on the routed netlist at
+                         both periods, grade check of the constraints)
+hand-off                 passed for both grades: ``clk`` setup +106.4 ps (run +108.3 ps) and
+                         +68.3 ps (+68.3 ps), hold +8.0 ps (+8.0 ps) at both; ``hclk`` within
+                         2.7 ps
+=======================  ===================================================================
+
+Frozen, antenna, rebuilt and levels had nothing to judge in either run. The figures of both runs equal the
+whole runs' with ``--record``.
