@@ -36,6 +36,8 @@ port                   dir    width  function
 ``sh_rd_slot``         in     7      return slot, given back with the data
 =====================  =====  =====  ===================================================================
 
+A request that has not been accepted may change or be withdrawn.
+
 Quad write (``sh_wr_``)
 -----------------------
 
@@ -49,6 +51,8 @@ port                   dir    width  function
 ``sh_wr_be``           in     32     byte enables of the row
 ``sh_wr_prim``         in     12     primitive sequence number of the read that this write answers
 =====================  =====  =====  ===================================================================
+
+A write that has not been accepted may change or be withdrawn.
 
 Read return (``sh_ret_``)
 -------------------------
@@ -120,7 +124,7 @@ AHB-Lite subordinate (``ahb_``)
 -------------------------------
 
 Transfers complete with no wait state. ``ahb_hresp`` is always OKAY. Only 32-bit transfers to the addresses
-below have an effect; other addresses read as 0 and ignore writes.
+below have an effect. Other addresses, and transfers narrower than 32 bits, read as 0 and ignore writes.
 
 =====================  =====  =====  ===================================================================
 port                   dir    width  function
@@ -147,10 +151,14 @@ CTRL         0x00    RW      bit 0 ENABLE, reset 0. While 0 the read port is clo
 CMD          0x04    W       bit 0 FLUSH, bit 1 INVALIDATE (INVALIDATE wins if both are set). Ignored while STATUS.BUSY is 1. Reads as 0
 STATUS       0x08    RO      bit 0 BUSY (a command is held, in transit or running), bit 1 CORE_RESET (the core is in reset or in its reset sweep)
 ERR_STATUS   0x0C    W1C     bit 0 READ_ERROR (RRESP error on a fill), bit 1 WRITE_ERROR (BRESP error on a write-back), bit 2 WRITE_DROPPED (a write found no line pinned by its primitive)
-ERR_ADDR     0x10    RO      bits 31:7 of the line address of the first error recorded while ERR_STATUS was 0
+ERR_ADDR     0x10    RO      bits 31:7 of the line address of the first error recorded while ERR_STATUS was 0, in bits 31:7. Bits 6:0 read 0
 ERR_ADDR_HI  0x14    RO      bits 39:32 of that address in bits 7:0
 PARAM        0x18    RO      bits 7:0 MISS_ENTRIES, bits 15:8 sets (64), bits 19:16 ways (4)
 ===========  ======  ======  ===========================================================================
+
+Bits that the table does not name read as 0 and ignore writes. A write takes effect at the end of its data
+phase, so a read in the next transfer returns the new value. STATUS.BUSY, for example, reads 1 in the
+transfer after an accepted CMD write.
 
 Obligations of the shader engine
 --------------------------------
@@ -245,13 +253,15 @@ STATUS.CORE_RESET                   1, from about 3 ``clk`` and 3 ``hclk`` cycle
 After ``rst_n`` rises the core clears every line in a sweep over the 64 sets, and the data of dirty lines
 is lost. ``sh_wr_ready`` rises one cycle after the sweep ends, and ``sh_rd_ready`` with it if CTRL.ENABLE
 is 1. A transfer can be made in the first cycle in which a ready output is 1. A pulse of the shortest length
-resets the core for one cycle and runs the whole sweep, so STATUS.CORE_RESET reads 1 for about 190 ``clk``
-cycles, and a command in flight is ended as after a longer reset.
+resets the core for one cycle and runs the whole sweep, and a command in flight is ended as after a longer
+reset. ``sh_wr_ready`` is first 1 at the 195th rising edge of ``clk`` after the first edge that samples
+``rst_n`` high, at both speed grades.
 
 After ``hresetn`` CTRL.ENABLE is 0, and ``sh_rd_ready`` falls within about three ``clk`` cycles. Reads already
 accepted are returned, and ``sh_wr_ready`` stays 1, so the writes that answer them are accepted.
 ``ahb_hreadyout`` is 1 throughout. A transfer can be made in the first cycle after ``hresetn`` rises. A
-write in the first two cycles takes effect, and a read there returns the reset values. The port reset flops
+write in the first two cycles takes effect. A read in the first two cycles returns CTRL, ERR_STATUS,
+ERR_ADDR and ERR_ADDR_HI at their reset values and STATUS as it stands. The port reset flops
 do not take part in a fabric reset.
 
 ==============================  ============================  ===============================================
@@ -262,10 +272,13 @@ a command taken by CMD          discarded unless the core     ended if running o
                                 has started it                STATUS.CORE_RESET reads 1
 STATUS.BUSY                     1 while the core runs a       0 unless a command is held
                                 command it had started
-ERR_STATUS, ERR_ADDR,           0, and events raised until    kept, and events raised before the reset are
-ERR_ADDR_HI                     about 11 ns after             recorded, each once
-                                ``hresetn`` rises are
-                                dropped
+ERR_STATUS, ERR_ADDR,           0. Events raised while        kept, and events raised before the reset are
+ERR_ADDR_HI                     ``hresetn`` is low are        recorded, each once
+                                dropped, except in its last
+                                5 ns, and an event raised
+                                from then until about 11 ns
+                                after ``hresetn`` rises is
+                                recorded or dropped
 ==============================  ============================  ===============================================
 
 Where requests meet
@@ -282,7 +295,8 @@ Returns
 A read and a write to one line
   A read of primitive Q to a line that is pinned by primitive P waits until the last write of P to that
   line has been written, and then returns the line with every such write in it. A read of P to a line
-  pinned by P is taken at once. A write and a read accepted in the same cycle are handled in that order.
+  pinned by P is taken at once, and its return may or may not hold writes of P accepted after it. A write
+  and a read accepted in the same cycle are handled in that order.
 
 A read behind a mixed-enable write
   A write whose row has a 64-bit slice with some but not all of its byte enables set is merged with the

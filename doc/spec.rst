@@ -260,7 +260,8 @@ The match in T compares the line address with all valid entries in one cycle. It
 in D covers an entry that D frees as well as one that D allocates, so a quad cannot join a list that no
 entry owns. A read that misses claims its victim way in the same D in which it allocates its entry, and the
 way becomes filling at once. A way can be a victim when it is not pinned, not filling and has no entry.
-Invalid ways are chosen first, and otherwise the first candidate from ``pointer`` on. ``pointer`` then moves
+The first invalid candidate from ``pointer`` on is chosen, and otherwise the first candidate from
+``pointer`` on. ``pointer`` then moves
 to the way after the victim.
 
 A read from the read queue that misses and finds no candidate way in its set is not taken. D moves it, with
@@ -431,8 +432,9 @@ after its AW handshake, and the slot is free again at the last W handshake.
 
 An entry of the awaiting-B list is made when the AW register is loaded, and is freed by the B response. An
 AW waits while the list is full. ``axi_bid`` names the slot, and the response belongs to the oldest
-write-back from that slot still awaiting B. ``axi_bready`` is driven from a register and is 0 only while a B
-error waits to be reported.
+write-back from that slot still awaiting B. ``axi_bready`` is driven from a register. It is 0 in the cycle
+after each B handshake with an error response, and one cycle more for each cycle in which a D event is
+reported first.
 
 A beat for a row of a victim waits while that row is still to be copied. This covers evicted victims as well
 as dropped and flushed lines, whose rows are copied after their D.
@@ -610,7 +612,8 @@ time is needed in test.
 
 A core reset alone empties both queues and clears the pipeline, the miss table, the fill and eviction engine
 and the core side of the crossings. When ``core_rst`` is released, the core runs a reset sweep that writes a
-cleared tag word to each of the 64 sets, which takes about 190 cycles. Nothing is written back, so the data
+cleared tag word to each of the 64 sets. ``sh_wr_ready`` is first 1 at the 195th rising edge of ``clk``
+after the first edge that samples ``rst_n`` high, at both speed grades. Nothing is written back, so the data
 of dirty lines is lost. ``core_ready`` stays 0 until the sweep ends, and the shader and AXI ready outputs
 stay 0 until then. The registers keep their values. Error events that the core raised before the reset are
 still delivered, each once. Those not yet sent are held through the reset and sent 5 cycles after
@@ -625,7 +628,8 @@ A fabric reset alone returns the registers to their reset values. CTRL.ENABLE be
 closes about three ``clk`` cycles later. Reads already accepted are returned, and the write port stays open
 so that the writes answering them can land. A command that the core has started runs to its end, and
 STATUS.BUSY reads 1 until then. A command that was taken but not yet started is discarded. Error events
-raised during a fabric reset, and in the few cycles after it until the crossing runs again, are dropped. The
+raised while ``hresetn`` is low are dropped, except in its last 5 ns, and an event raised from then until
+about 11 ns after ``hresetn`` rises is recorded or dropped. The
 AHB address phase has no reset, and a register write in the two cycles after ``hresetn`` rises, while
 ``fabric_rst`` is still asserted, takes precedence over the reset, so the port works from the first cycle
 after ``hresetn`` rises.
@@ -668,8 +672,9 @@ Throughput
 ~~~~~~~~~~
 
 The block accepts one quad, read or write, a cycle. On a stream of misses the miss table limits the rate.
-The rate is stated against an L2 slice that returns the first read beat 160 cycles after the AR handshake
-and answers each write-back with B 160 cycles after its last W beat. At the least, an entry is held from its
+The rate is stated against an L2 slice that returns the first read beat 160 cycles after the AR handshake,
+sends the four beats of a burst in consecutive cycles, and answers each write-back with B 160 cycles after
+its last W beat. At the least, an entry is held from its
 allocation in cycle 0, through the AR handshake in cycle 1 and the beats in cycles 161 to 164, until its
 fill-done operation frees it in cycle 165. In the RTL the AR is valid in the cycle after the allocating D,
 the last beat is in its bank about 2 cycles after it arrives, fill-done reaches D 2 cycles later, and the
