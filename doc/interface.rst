@@ -79,7 +79,9 @@ into the buffer starts. The slot is taken from that cycle to the last W handshak
 again from the next cycle. A copy starts at least 7 cycles before ``axi_awvalid`` of its burst rises, at
 most two copies run at a time, and bursts are sent in the order in which their copies end. A copy waits
 only for a slot and for the banks, so while no other access needs the banks it ends within 16 cycles of its
-start, and its AW follows unless AW is held or 48 write-backs await B.
+start, and its AW follows unless AW is held, 48 write-backs await B, or an earlier write-back of the same line
+awaits B. The AW of a write-back is sent only after the B of every earlier write-back of its line, so the L2
+never holds two writes of one line, and the order that it gives writes of different IDs does not matter.
 
 The L2 slice must accept AW and W, and send B, without waiting for an R handshake. A fill beat that
 replaces a dirty line waits in the block until that line's row has been copied out, and the copy can wait

@@ -431,7 +431,12 @@ crummock-cc* for its AW fields), sent in the order in which copies finish. The W
 after its AW handshake, and the slot is free again at the last W handshake.
 
 An entry of the awaiting-B list is made when the AW register is loaded, and is freed by the B response. An
-AW waits while the list is full. ``axi_bid`` names the slot, and the response belongs to the oldest
+AW waits while the list is full, and while the list holds its line. AXI keeps no order between writes of
+different IDs, and ``axi_awid`` is the slot, so two write-backs of one line in flight could be completed in
+the wrong order and leave the older data in the L2. A write to a line that FLUSH has written back, followed
+by the eviction of that line before the FLUSH's B, makes such a pair. The AW register is loaded from a
+register that holds the line of the burst at the head of the order, so an AW is sent at the soonest in the
+cycle after its burst reaches the head. ``axi_bid`` names the slot, and the response belongs to the oldest
 write-back from that slot still awaiting B. ``axi_bready`` is driven from a register. It is 0 in the cycle
 after each B handshake with an error response, and one cycle more for each cycle in which a D event is
 reported first.

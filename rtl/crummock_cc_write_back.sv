@@ -362,7 +362,35 @@ module crummock_cc_write_back (
     );
 
     assign aw_slot = ring_slot[ring_aw[3:0]];
-    assign aw_load = (~axi_awvalid | axi_awready) & (ring_aw != ring_tail) & list_free_found;
+
+    // the line of the burst at the head of the ring, from a register, so a burst's AW goes out no sooner
+    // than the cycle after it reaches the head
+    logic           aw_head_held;
+    logic [32:0]    aw_line;
+    logic           aw_line_busy;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            aw_head_held <= 1'b0;
+        end else begin
+            aw_head_held <= (ring_aw != ring_tail) & ~aw_load;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        aw_line <= slot_line[aw_slot];
+    end
+
+    // write-back IDs are the slots, so two write-backs of one line could complete out of order: the AW waits
+    // while an earlier write-back of its line still awaits B
+    always_comb begin
+        aw_line_busy = 1'b0;
+        for (int i = 0; i < LIST_ENTRIES; i++) begin
+            aw_line_busy = aw_line_busy | (list_valid[i] & (list_line[i] == aw_line));
+        end
+    end
+
+    assign aw_load = (~axi_awvalid | axi_awready) & aw_head_held & list_free_found & ~aw_line_busy;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -378,7 +406,7 @@ module crummock_cc_write_back (
             if (aw_load) begin
                 axi_awvalid        <= 1'b1;
                 axi_awid           <= {2'b00, aw_slot};
-                axi_awaddr         <= {slot_line[aw_slot], 7'd0};
+                axi_awaddr         <= {aw_line, 7'd0};
                 ring_aw            <= ring_aw + 5'd1;
                 alloc_seq[aw_slot] <= alloc_seq[aw_slot] + 6'd1;
             end else if (axi_awready) begin
@@ -541,7 +569,7 @@ module crummock_cc_write_back (
         );
 
         always_ff @(posedge line_clk) begin
-            line <= slot_line[aw_slot];
+            line <= aw_line;
         end
 
         assign list_line[i] = line;
