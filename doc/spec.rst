@@ -283,7 +283,9 @@ awaiting-B list, the slots of the write-back buffer, the copy queue and the writ
 it is found in none of them and the AR register is free, the AR register is loaded in that D, and
 ``axi_arvalid`` is 1 in the next cycle. Otherwise the entry waits. The waiting entries are taken lowest
 first and compared again in the cycle before ``axi_arvalid``, and a line still found waits for the next B
-response and tries again. AXI keeps no order between reads and writes, so the L2 then returns the data that
+response and tries again. A B response in the cycle of the compare in D can free the very write-back that
+the compare finds, and no later B may come, so an entry allocated in that cycle is compared again without
+waiting. AXI keeps no order between reads and writes, so the L2 then returns the data that
 was written back. The request is a wrapping burst of four beats that begins at the critical row, the row of
 the head waiter.
 

@@ -364,7 +364,8 @@ module crummock_cc_fill #(
             end
             if (fill_start) begin
                 ar_pending[fill_entry]   <= ~direct_issue;
-                b_wait[fill_entry]       <= check_busy;
+                // a B now retires the write-back that check_busy still sees, and no later B may come for it
+                b_wait[fill_entry]       <= check_busy & ~b_done;
                 beats_done[fill_entry]   <= 1'b0;
                 forward_done[fill_entry] <= 1'b0;
                 done_issued[fill_entry]  <= 1'b0;
