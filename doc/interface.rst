@@ -297,8 +297,9 @@ Returns
 A read and a write to one line
   A read of primitive Q to a line that is pinned by primitive P waits until the last write of P to that
   line has been written, and then returns the line with every such write in it. A read of P to a line
-  pinned by P is taken at once, and its return may or may not hold writes of P accepted after it. A write
-  and a read accepted in the same cycle are handled in that order.
+  pinned by P is taken at once, and its return may or may not hold writes of P accepted after it, unless
+  INVALIDATE has reached the line or its fill failed (see the two cases below). A write and a read accepted
+  in the same cycle are handled in that order.
 
 A read behind a mixed-enable write
   A write whose row has a 64-bit slice with some but not all of its byte enables set is merged with the
@@ -347,9 +348,11 @@ A flush or invalidate against traffic
   Whether a write accepted shortly before or during the command is in the L2 at the end is therefore
   free. After INVALIDATE, every line that was valid when the sweep reached its set is invalid, except a
   line brought in again by a later miss. A line that is still being filled when the sweep reaches its set,
-  or that has reads waiting for it or pinned, is invalidated once its fill is done, its count is zero and
-  no read waits for it, and STATUS.BUSY stays 1 until then. Every write that reached such a line is in the
-  L2 when STATUS.BUSY returns to 0, unless the line's fill ended with an error (see AXI errors).
+  or that has reads waiting for it or pinned, is invalidated once its fill is done and the writes answering
+  those reads have been accepted, and STATUS.BUSY stays 1 until then. A read of the line that is not yet
+  waiting for it when the sweep reaches its set waits until the line is invalidated and then misses, so a
+  stream of reads of the line cannot hold the command. Every write that reached such a line is in the L2
+  when STATUS.BUSY returns to 0, unless the line's fill ended with an error (see AXI errors).
 
 A command against a reset
   A CMD written while STATUS.CORE_RESET reads 1 is held with STATUS.BUSY at 1, and is run once after the
@@ -359,12 +362,14 @@ A command against a reset
   through a fabric reset and is not repeated, and one that it has not yet started is discarded.
 
 AXI errors
-  After an error response (SLVERR or DECERR) on any beat of a fill, every later return of that line
-  carries ``sh_ret_error`` at 1 until the line has been invalidated, which happens once the writes
-  answering those reads have been accepted and no read waits for it. The quad that missed first is
-  returned from the critical beat, with ``sh_ret_error`` at 1 only if that beat had the error. The data of
-  a return with ``sh_ret_error`` at 1 is not defined. The writes answering every read of the line,
-  including the first, are discarded without a WRITE_DROPPED event. This holds also when INVALIDATE
+  After an error response (SLVERR or DECERR) on any beat of a fill, the reads of that line that wait for
+  the fill when it ends are returned with ``sh_ret_error`` at 1. A read accepted before the last beat may
+  or may not be among them. Later reads of the line wait until the line has been invalidated, which
+  happens once the writes answering the error returns have been accepted, and then miss, so the line is
+  fetched again. The quad that missed first is returned from the critical beat, with ``sh_ret_error`` at 1
+  only if that beat had the error. The data of a return with ``sh_ret_error`` at 1 is not defined. The
+  writes answering the reads of the failed fill, including the first, are discarded without a
+  WRITE_DROPPED event. This holds also when INVALIDATE
   reached the line during the fill and the head waiter's write landed before the failing beat. A failed
   line is never written back, so the L2 keeps the data that the line had before the fill, and STATUS.BUSY
   returns to 0 once the line is invalidated. ERR_STATUS.READ_ERROR is set once for the fill. An error

@@ -180,10 +180,11 @@ invalid      0          0              0         misses, and is the first choice
 valid        1          0              0         hits. A victim is written back first if ``dirty`` is set
 filling      0          1              0 or 1    a fill is in progress. Only its head waiter reads it, from
                                                  the critical beat, and only the head waiter's write lands
-failed       1          1              0 or 1    the fill ended with an AXI error. Reads return the error
-                                                 flag, and writes only decrement ``count``
-dropped      1          0              1         INVALIDATE found the line in use. It is written back if
-                                                 dirty and invalidated once it is free
+failed       1          1              0 or 1    the fill ended with an AXI error. Its waiters return the
+                                                 error flag, new reads are held, and writes only decrement
+                                                 ``count``
+dropped      1          0              1         INVALIDATE found the line in use. New reads are held. It
+                                                 is written back if dirty and invalidated once it is free
 ===========  =========  =============  ========  =========================================================
 
 Order rule
@@ -192,12 +193,19 @@ Order rule
 The order rule keeps the quads of one line in arrival order and makes a later primitive wait for the writes
 of an earlier one. It is kept per line with ``count`` and ``owner``.
 
-A read from the read queue whose line has a miss-table entry is appended to that entry's wait list, whatever
-the state of the line, so quads of one line are always released in arrival order. Otherwise a read of a
-valid or failed line is taken when it is a helper quad, or when ``count`` is 0, or when ``owner`` is its own
-primitive and ``count`` is below 15. A taken read with nonzero coverage increments ``count`` and sets
-``owner`` to its primitive. A read of a valid or failed line that cannot be taken allocates an entry in the
-WAIT state and becomes the first record of its list. A read of a missing line allocates an entry in the FILL
+A read from the read queue or the replay buffer whose line is failed, or has ``drop`` set, is neither taken
+nor listed. It is held like a read that finds no way (see `Miss table`_) until the line has left the cache,
+and then misses. Each read that took such a line would pin it again, so a stream of primitives that read one
+line, each before the previous one's write, would keep it in the cache for as long as the stream lasts. The
+line leaves once the reads already listed for it and the reads that pin it have been answered by their
+writes, so the hold is bounded.
+
+Otherwise a read whose line has a miss-table entry is appended to that entry's wait list, whatever the state
+of the line, so quads of one line are always released in arrival order. A read of a valid line is taken when
+it is a helper quad, or when ``count`` is 0, or when ``owner`` is its own primitive and ``count`` is below
+15. A taken read with nonzero coverage increments ``count`` and sets ``owner`` to its primitive. A read of a
+valid line that cannot be taken allocates an entry in the WAIT state and becomes the first record of its
+list. A read of a missing line allocates an entry in the FILL
 state and a victim way (see `Miss table`_).
 
 A read with zero coverage is a helper quad. It waits for a missing line and keeps its place in a wait list,
@@ -264,7 +272,8 @@ The first invalid candidate from ``pointer`` on is chosen, and otherwise the fir
 ``pointer`` on. ``pointer`` then moves
 to the way after the victim.
 
-A read from the read queue that misses and finds no candidate way in its set is not taken. D moves it, with
+A read from the read queue that misses and finds no candidate way in its set, or whose line is failed or
+dropped, is not taken. D moves it, with
 the read behind it in T, into a replay buffer of two reads, and S selects no read in that cycle. The read
 queue is not popped while the replay buffer holds a read. The first read is offered again once a D operation
 that writes the tag word of its set leaves a way with ``count`` 0 that is not filling, and the second
@@ -476,8 +485,9 @@ clean. A filling way is skipped, so the write of its head waiter stays in the ca
 dirty.
 
 INVALIDATE writes back each way that is valid, unpinned, not filling and without an entry if it is dirty,
-and invalidates it. Any other way that holds a line gets the ``drop`` flag. A line with ``drop`` set keeps
-the normal order rule. Once its ``count`` is zero and it has no entry, it is written back if dirty and
+and invalidates it. Any other way that holds a line gets the ``drop`` flag. The reads already listed for a
+line with ``drop`` set keep the normal order rule, and new reads of it are held (see `Order rule`_). Once its
+``count`` is zero and it has no entry, it is written back if dirty and
 invalidated. The write that takes the count to zero, the fill-done operation of a line with an empty list,
 or the D that takes the last record of its list, does this.
 
@@ -495,11 +505,11 @@ Errors
 
 An error response on any beat of a fill marks the fill as failed. Its fill-done operation then puts the line
 in the failed state with ``dirty`` cleared and reports READ_ERROR once. The head waiter's return carries
-``sh_ret_error`` only if the critical beat itself had the error. The waiters of the line and later reads of
-it are returned with ``sh_ret_error`` set and pin the line as usual. The writes that answer them only
-decrement the count. The head waiter's write may reach the line while it is still filling, but its data is
+``sh_ret_error`` only if the critical beat itself had the error. The waiters of the line are returned with
+``sh_ret_error`` set and pin the line as usual, and later reads are held (see `Order rule`_). The writes that
+answer the waiters only decrement the count. The head waiter's write may reach the line while it is still filling, but its data is
 lost as well, since fill-done clears ``dirty``. A failed line is never written back. It is invalidated when
-its count is zero and it has no entry, and the next read of it misses again.
+its count is zero and it has no entry, and the held read then misses and fetches the line again.
 
 An error response on B is reported as WRITE_ERROR with the line address, and nothing else is done. The data
 of that write-back is lost.
@@ -1182,8 +1192,9 @@ The models also fixed these rules, which the sections above give:
   (`Miss table`_, `FLUSH and INVALIDATE`_),
 - a read of a valid line pinned by another primitive allocates an entry without a fill, and the write that
   takes the count to zero starts its release (`Order rule`_),
-- dropped and failed lines keep the order rule and leave once their count is zero and they have no entry
-  (`FLUSH and INVALIDATE`_, `Errors`_),
+- dropped and failed lines keep the order rule for the reads listed for them and leave once their count
+  is zero and they have no entry (`FLUSH and INVALIDATE`_, `Errors`_). That new reads of them are held is
+  not modelled, since a model with a bounded number of reads cannot show a stream that never ends,
 - a failed line is not written back, even when the head waiter's write reached it first (`Errors`_),
 - FLUSH skips a way that is still filling (`FLUSH and INVALIDATE`_),
 - a fill of a line that awaits B waits for the response (`Fill`_),

@@ -407,6 +407,7 @@ module crummock_cc_tag_pipe (
     logic [1:0]     hit_way;
     logic           hit_valid;
     logic           hit_busy;
+    logic           hit_drop;
     logic [3:0]     hit_count;
     logic [11:0]    hit_owner;
 
@@ -418,6 +419,7 @@ module crummock_cc_tag_pipe (
         hit_way   = {hit[3] | hit[2], hit[3] | hit[1]};
         hit_valid = |(hit & way_valid);
         hit_busy  = |(hit & way_busy);
+        hit_drop  = |(hit & way_drop);
         hit_count = '0;
         hit_owner = '0;
         for (int w = 0; w < 4; w++) begin
@@ -454,11 +456,13 @@ module crummock_cc_tag_pipe (
     // order state
     logic           line_ok;
     logic           line_error;
+    logic           line_stale;
     logic           own;
     logic           takeable;
 
     assign line_ok    = present & hit_valid;
     assign line_error = present & hit_valid & hit_busy;
+    assign line_stale = (present & hit_drop) | line_error;
     assign own        = (hit_owner == t_prim);
     assign takeable   = line_ok & (t_helper | (hit_count == 4'd0) | (own & (hit_count != 4'd15)));
 
@@ -480,7 +484,9 @@ module crummock_cc_tag_pipe (
     assign reset_op      = sweep_op & (t_mode == SWEEP_RESET);
 
     // a released quad always finds its line, because a line with waiters is never a victim and INVALIDATE
-    // only drops it
+    // only drops it.
+    // a new read of a dropped or failed line is held until the line is gone, because each read that took
+    // it would pin it again and a stream of primitives would keep it forever
     logic           q_append;
     logic           q_take;
     logic           q_wait;
@@ -492,11 +498,11 @@ module crummock_cc_tag_pipe (
     logic           w_drop;
     logic           take;
 
-    assign q_append = queue_read & match_hit;
-    assign q_take   = queue_read & ~match_hit & takeable;
-    assign q_wait   = queue_read & ~match_hit & present & ~takeable;
+    assign q_append = queue_read & match_hit & ~line_stale;
+    assign q_take   = queue_read & ~match_hit & ~line_stale & takeable;
+    assign q_wait   = queue_read & ~match_hit & ~line_stale & present & ~takeable;
     assign q_fill   = queue_read & ~match_hit & ~present & victim_found;
-    assign q_hold   = queue_read & ~match_hit & ~present & ~victim_found;
+    assign q_hold   = queue_read & (line_stale | (~match_hit & ~present & ~victim_found));
     assign r_take   = released_read & takeable;
     assign r_stop   = released_read & ~takeable;
     assign w_ok     = write_op & present & (hit_count != 4'd0) & own;
