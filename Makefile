@@ -130,12 +130,13 @@ $(SOURCES): $(RESULTS)/grid.odb $(FLOW)/power_sources.py
 	python3 $(FLOW)/power_sources.py $(RESULTS)/grid.def $@
 
 # checks held in ci: sign-off's front end, the bench with the rtl's assertions and the table-index assertions
-# on and its two bad inputs, the reset-pulse test at both grades and its bad input, the flow through global
-# placement, the core clock's figures of each grade's constraints and their bad input, equivalence of the
-# placed netlist, sign-off's early checks of constraints and taps, and the floorplan targets
+# on and its two bad inputs, the reset-pulse and STATUS-at-reset tests at both grades and their bad inputs,
+# the flow through global placement, the core clock's figures of each grade's constraints and their bad
+# input, equivalence of the placed netlist, sign-off's early checks of constraints and taps, and the
+# floorplan targets
 
-ci: ci-signoff assertions assertions-bad reset-pulse reset-pulse-bad table-index-bad ci-flow sdc-grade-check \
-	sdc-grade-check-bad equivalence early floorplan-check
+ci: ci-signoff assertions assertions-bad reset-pulse reset-pulse-bad status-reset status-reset-bad table-index-bad \
+	ci-flow sdc-grade-check sdc-grade-check-bad equivalence early floorplan-check
 
 # the sign-off configuration names the kit's seven-layer rules, which must exist even for these checks
 ci-signoff: $(KIT)/kit.done

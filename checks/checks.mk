@@ -36,7 +36,7 @@ CHECK_MACRO_VIEWS ?= $(KIT)
 KIT_LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 OWN_CHECKS := check-scan check-fourstate check-slvt check-grid-share check-gds-layers check-macro-views reset-window \
-	reset-pulse-netlist sdc-grade-check
+	reset-pulse-netlist status-reset-netlist sdc-grade-check
 
 .PHONY: check-own $(OWN_CHECKS)
 
@@ -384,6 +384,79 @@ reset-pulse-bad: $(MODELS)/asap7_cells.v
 	if [ "$${caught:-0}" -eq 0 ]; then \
 		echo "FAIL reset-pulse-bad: no run failed on the valid rule for axi_arvalid, see $(RESET_PULSE_BAD)/make.log"; exit 1; fi; \
 	echo "PASS reset-pulse-bad: $$caught runs failed on the valid rule for axi_arvalid"
+
+# STATUS read on every hclk cycle from a FLUSH write until the core is up after a core reset that ends the
+# FLUSH, with rst_n falling at sixteen phases of hclk. The input of u_regs.u_core_ready_sync is held one
+# hclk period late, so that the done phase of the ended command crosses before core_ready. It runs on
+# STATUS_RESET_RTL, or on STATUS_RESET_NETLIST when that is set, once for each grade.
+
+STATUS_RESET ?= $(CHECKS)/status_reset
+STATUS_RESET_RTL ?= rtl
+STATUS_RESET_NETLIST ?=
+STATUS_RESET_DESIGN ?= $(CHECK_DESIGN)
+STATUS_RESET_JOBS ?= 4
+STATUS_RESET_TIMEOUT ?= $(if $(STATUS_RESET_NETLIST),1800,300)
+STATUS_RESET_RUN_TIMEOUT ?= $(if $(STATUS_RESET_NETLIST),600,120)
+
+.PHONY: status-reset status-reset-run status-reset-netlist status-reset-bad
+
+status-reset: $(MODELS)/asap7_cells.v
+	@failed=; \
+	for pair in $(foreach grade,$(GRADES),$(grade):$(GRADE_DESIGN_$(grade))); do \
+		grade=$${pair%%:*}; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) status-reset-run STATUS_RESET=$(STATUS_RESET)/$$grade \
+			STATUS_RESET_DESIGN=$${pair#*:} || failed="$$failed $$grade"; \
+	done; \
+	[ -z "$$failed" ] || { echo "FAIL status_reset: the runs failed for$$failed"; exit 1; }
+
+# one grade, by its design description
+status-reset-run: $(MODELS)/asap7_cells.v
+	python3 tests/status_reset.py prepare --design $(STATUS_RESET_DESIGN) --models $(MODELS) --out $(STATUS_RESET) \
+		$(if $(STATUS_RESET_NETLIST),--netlist $(STATUS_RESET_NETLIST),--rtl $(STATUS_RESET_RTL))
+	@status=0; started=$$(date +%s); \
+	timeout $(STATUS_RESET_TIMEOUT) $(call $(if $(STATUS_RESET_NETLIST),run_netlist_runs,run_rtl_runs),crummock_cc_status_reset_tb,1ns/1ps,$(STATUS_RESET)/files.f,$(STATUS_RESET)/runs.txt,$(STATUS_RESET)/simulator,$(STATUS_RESET_JOBS),$(STATUS_RESET_RUN_TIMEOUT)) \
+		> $(STATUS_RESET)/simulator.log 2>&1 || status=$$?; \
+	echo $$status > $(STATUS_RESET)/simulator.exit; \
+	echo "status-reset: the runs ended after $$(( $$(date +%s) - started )) s with exit status $$status"; \
+	$(call collect_rtl_runs,$(STATUS_RESET)/simulator,$(STATUS_RESET)/runs) >> $(STATUS_RESET)/simulator.log 2>&1 || true
+	@status=0; timeout 60 python3 tests/status_reset.py judge --out $(STATUS_RESET) --design $(STATUS_RESET_DESIGN) \
+		> $(STATUS_RESET)/judge.log 2>&1 || status=$$?; \
+	cut -c1-600 $(STATUS_RESET)/judge.log; \
+	if [ $$status -ne 0 ]; then grep -q '^FAIL status_reset:' $(STATUS_RESET)/judge.log \
+		|| echo "FAIL status_reset: the judge ended with exit status $$status, see $(STATUS_RESET)/judge.log"; exit 1; fi; \
+	grep -q '^PASS status_reset:' $(STATUS_RESET)/judge.log || { echo "FAIL status_reset: no PASS line"; exit 1; }
+
+# a netlist, the routed one unless STATUS_RESET_NETLIST names another
+status-reset-netlist:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) status-reset STATUS_RESET=$(CHECKS)/status_reset_netlist \
+		STATUS_RESET_NETLIST=$(or $(STATUS_RESET_NETLIST),$(CHECK_NETLIST))
+
+# a copy of the sources in which done_phase again follows the request phase from the first edge of a core
+# reset, which the test must refuse on a read of BUSY 0 before CORE_RESET 1
+
+STATUS_RESET_BAD := $(CHECKS)/status_reset_bad
+STATUS_RESET_BAD_RTL ?= rtl
+STATUS_RESET_PATCH ?= tests/status_reset_unmended.patch
+
+status-reset-bad: $(MODELS)/asap7_cells.v
+	rm -rf $(STATUS_RESET_BAD) && mkdir -p $(STATUS_RESET_BAD)
+	cp -r $(STATUS_RESET_BAD_RTL) $(STATUS_RESET_BAD)/rtl
+	patch --forward --silent -p1 -d $(STATUS_RESET_BAD) < $(STATUS_RESET_PATCH) \
+		|| { echo "FAIL status-reset-bad: $(STATUS_RESET_PATCH) does not apply to the sources"; exit 1; }
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) status-reset-run STATUS_RESET_NETLIST= \
+		STATUS_RESET_RTL=$(STATUS_RESET_BAD)/rtl STATUS_RESET_DESIGN=design.json STATUS_RESET=$(STATUS_RESET_BAD)/results \
+		> $(STATUS_RESET_BAD)/make.log 2>&1 || status=$$?; \
+	grep -E '^case .*: FAIL' $(STATUS_RESET_BAD)/make.log | head -4 | cut -c1-300 || true; \
+	grep -E '^(status-reset:|FAIL status_reset:|PASS status_reset:)' $(STATUS_RESET_BAD)/make.log || true; \
+	caught=$$(grep -scE '^case .*: FAIL \[[^]]*idle[^]]*\]: STATUS read 0x0 ' $(STATUS_RESET_BAD)/results/judge.log || true); \
+	unjudged=$$(grep -scE '^case .*: FAIL \[[^]]*(unjudged|setup)' $(STATUS_RESET_BAD)/results/judge.log || true); \
+	if [ $$status -eq 0 ]; then \
+		echo "FAIL status-reset-bad: the test passed with $(STATUS_RESET_PATCH) applied, see $(STATUS_RESET_BAD)/make.log"; exit 1; fi; \
+	if [ "$${unjudged:-0}" -ne 0 ]; then \
+		echo "FAIL status-reset-bad: $$unjudged cases could not be judged, see $(STATUS_RESET_BAD)/make.log"; exit 1; fi; \
+	if [ "$${caught:-0}" -eq 0 ]; then \
+		echo "FAIL status-reset-bad: no case read BUSY 0 before CORE_RESET 1, see $(STATUS_RESET_BAD)/make.log"; exit 1; fi; \
+	echo "PASS status-reset-bad: $$caught cases read BUSY 0 before CORE_RESET 1"
 
 # hand-off read back as chip integration reads it: the abstract placed in a parent on the seven-layer kit
 # with every pin routed to, both timing models of a grade in a plain timer, and the netlist, parasitics and

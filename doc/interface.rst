@@ -358,7 +358,8 @@ A command against a reset
   A CMD written while STATUS.CORE_RESET reads 1 is held with STATUS.BUSY at 1, and is run once after the
   reset sweep. A command that is running when ``rst_n`` falls, or that is sent before STATUS.CORE_RESET
   reads 1 (up to about 12 ns after ``rst_n`` falls), is ended by the reset and not run again. Its
-  write-backs may be lost, as is every dirty line. A command that the core has started runs to its end
+  write-backs may be lost, as is every dirty line. STATUS.CORE_RESET reads 1 before STATUS.BUSY returns to
+  0 for such a command, so STATUS never reads BUSY 0 with CORE_RESET 0 for it. A command that the core has started runs to its end
   through a fabric reset and is not repeated, and one that it has not yet started is discarded.
 
 AXI errors

@@ -641,6 +641,14 @@ reads 1, is ended by the reset and is not run afterwards. STATUS.BUSY clears dur
 lost by this, because the reset sweep invalidates all lines anyway. A command written while
 STATUS.CORE_RESET reads 1 is held and run once after the sweep.
 
+STATUS.BUSY clears for such a command only after STATUS.CORE_RESET has read 1, so a driver that polls STATUS
+never takes it as complete. ``u_ctrl`` changes the done phase only once ``core_ready`` has been 0 for nine
+``clk`` cycles, because the two cross to ``hclk`` through separate synchronizers, and an ``hclk`` edge that
+took the new done phase with the old ``core_ready`` would read STATUS as 0. The crossing bound lets
+``core_ready`` reach ``u_core_ready_sync`` one core period after it falls, and the second ``hclk`` edge after
+that takes it cleanly, within 6.1 ns at 900 MHz and 6.0 ns at 1.0 GHz. The done phase changes 10.0 ns or
+9.0 ns after ``core_ready`` falls.
+
 A fabric reset alone returns the registers to their reset values. CTRL.ENABLE becomes 0, so the read port
 closes about three ``clk`` cycles later. Reads already accepted are returned, and the write port stays open
 so that the writes answering them can land. A command that the core has started runs to its end, and

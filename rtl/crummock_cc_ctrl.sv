@@ -78,7 +78,9 @@ module crummock_cc_ctrl (
     // commands
     //
     // while the core is down (rst or its reset sweep) the accepted and done phases follow the
-    // fabric's request phase, so that a command running at the reset ends with it
+    // fabric's request phase, so that a command running at the reset ends with it. they start to
+    // follow only once the core has been down for nine cycles, so that core_ready has crossed to the
+    // fabric first and STATUS never shows the command done with the core up.
     assign command_start = core_up & fabric_up_sync & (command_sync != accept_phase) & (accept_phase == done_phase);
 
     always_ff @(posedge clk) begin
@@ -86,7 +88,7 @@ module crummock_cc_ctrl (
             accept_phase <= 1'b0;
             done_phase <= 1'b0;
         end else if (~core_up) begin
-            if (fabric_up_sync) begin
+            if (fabric_up_sync & (up_history == 9'd0)) begin
                 accept_phase <= command_sync;
                 done_phase <= command_sync;
             end
