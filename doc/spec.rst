@@ -1108,7 +1108,9 @@ Verification
 
 The self-checking testbench drives the ports with models of the shader engine, the L2 slice and an AHB-Lite
 manager, and compares each return and each L2 write with a reference model. Its L2 model answers with the
-latencies given under `Throughput`_, and streams beats when several bursts are waiting.
+latencies given under `Throughput`_, and streams beats when several bursts are waiting. For directed cases
+it can hold each channel, delay each B, send the B responses of different IDs out of order and take a
+write-back's data only with its B, as AXI4 allows.
 
 ========================  ==============================================================  ==========================
 run                       contents                                                        figures
@@ -1144,7 +1146,11 @@ run                       contents                                              
                           critical beat waiting for its victim's copy beside an older     ``low_cycles``
                           copy in another bank once W moves, INVALIDATE during a fill
                           that fails after the head waiter's write, the write-back slot
-                          that each AW takes
+                          that each AW takes, two write-backs of one line that an L2
+                          committing at B completes in reverse order, a read of a line
+                          at each cycle from 8 before to 6 after the B of its
+                          write-back, and a new primitive's read of one line every 10
+                          cycles against INVALIDATE and against a failed fill
 ========================  ==============================================================  ==========================
 
 Protocol models

@@ -72,6 +72,8 @@ module crummock_cc_l2_slice (
     int          b_extra_max = 0;
     int          miss_entries = 64;
     bit          r_by_start = 0;
+    bit          commit_at_b = 0;
+    bit          b_any_order = 0;
     bit [31:0]   random_state = 32'h0BAD_CAFE;
 
     // directed holds, each up to the cycle given
@@ -83,6 +85,7 @@ module crummock_cc_l2_slice (
     longint      b_hold_line_until [bit [32:0]];
     int          latency_of [bit [32:0]];
     int          pause_of [bit [32:0]];
+    int          b_latency_of [bit [32:0]][$];
 
     bit [1023:0] memory [bit [32:0]];
     bit [1023:0] answered [bit [32:0]];
@@ -100,6 +103,7 @@ module crummock_cc_l2_slice (
     bit [1023:0]    burst_data = 0;
     int             burst_beats = 0;
     response_t      responses [$];
+    int             b_index = 0;
     int             awaiting_b [bit [32:0]];
 
     longint      cycle = 0;
@@ -123,6 +127,8 @@ module crummock_cc_l2_slice (
     longint      aw_cycles [bit [32:0]][$];
     bit [32:0]   aw_lines [$];
     bit [5:0]    aw_slots [$];
+    longint      b_cycles [bit [32:0]][$];
+    bit [5:0]    b_ids [bit [32:0]][$];
     longint      rready_low_cycles [$];
     bit [3:0]    freed_slots [$];
     longint      freed_cycles [$];
@@ -134,6 +140,7 @@ module crummock_cc_l2_slice (
     int          slot_unexplained [16];
     int          slot_min_reuse = 1000000;
     longint      slot_drained = 0;
+    longint      line_drained [bit [32:0]];
     bit          aw_new = 1;
 
     // previous cycle, for the stability rules
@@ -227,6 +234,11 @@ module crummock_cc_l2_slice (
         b_hold_line_until[line] = cycle + cycles;
     endfunction
 
+    // B of the next write-back of the line comes this many cycles after its last W, one call a write-back
+    function automatic void arm_b_latency(bit [32:0] line, int cycles);
+        b_latency_of[line].push_back(cycles);
+    endfunction
+
     // the line as the B responses so far have confirmed it
     function automatic bit [1023:0] peek_answered(bit [32:0] line);
         if (answered.exists(line))
@@ -269,6 +281,7 @@ module crummock_cc_l2_slice (
         w_waiting = 0;
         aw_new = 1;
         slot_drained = cycle;
+        line_drained.delete();
         slot_order.delete();
         foreach (slot_busy[i]) begin
             slot_busy[i] = 0;
@@ -281,8 +294,11 @@ module crummock_cc_l2_slice (
     // the block last drained. A lower slot free all that time is a fault, unless a copy that started earlier
     // and ends later holds it. Only one copy runs beside another, so two such slots are a fault at once, and
     // one is a fault if the block drains before an AW uses it.
-    function automatic void slot_taken(bit [3:0] slot);
+    // The AW of a line whose earlier write-back awaited B at the last drain may have been held through it, so
+    // that line is judged from the last drain at which none of its write-backs awaited B.
+    function automatic void slot_taken(bit [3:0] slot, bit [32:0] line);
         int     candidates [$];
+        longint drained;
         longint earliest;
         if (slot_busy[slot])
             fail($sformatf("AW uses write-back slot %0d before the last W beat of its previous burst", slot));
@@ -291,7 +307,8 @@ module crummock_cc_l2_slice (
                            cycle - slot_free_from[slot]));
         if (!slot_busy[slot] && cycle - slot_free_from[slot] < slot_min_reuse)
             slot_min_reuse = int'(cycle - slot_free_from[slot]);
-        earliest = slot_free_from[slot] > slot_drained ? slot_free_from[slot] : slot_drained;
+        drained = line_drained.exists(line) ? line_drained[line] : slot_drained;
+        earliest = slot_free_from[slot] > drained ? slot_free_from[slot] : drained;
         for (int lower = 0; lower < int'(slot); lower++)
             if (!slot_busy[lower] && slot_free_from[lower] <= earliest)
                 candidates.push_back(lower);
@@ -328,7 +345,18 @@ module crummock_cc_l2_slice (
     endfunction
 
     function automatic void slots_drained();
+        bit [32:0] pending [$];
+        longint    kept [bit [32:0]];
         check_slots_settled("drained");
+
+        // a line awaiting B keeps the last drain at which it did not
+        foreach (write_addresses[i])
+            pending.push_back(write_addresses[i].line);
+        foreach (responses[i])
+            pending.push_back(responses[i].line);
+        foreach (pending[i])
+            kept[pending[i]] = line_drained.exists(pending[i]) ? line_drained[pending[i]] : slot_drained;
+        line_drained = kept;
         slot_drained = cycle;
     endfunction
 
@@ -349,7 +377,8 @@ module crummock_cc_l2_slice (
         string          problem;
         address = write_addresses.pop_front();
         burst = write_bursts.pop_front();
-        memory[address.line] = burst.data;
+        if (!commit_at_b)
+            memory[address.line] = burst.data;
         write_backs++;
         problem = model.write_back(address.line, burst.data);
         if (problem != "")
@@ -357,9 +386,11 @@ module crummock_cc_l2_slice (
         response.id = address.id;
         response.line = address.line;
         response.due = (burst.last > address.cycle ? burst.last : address.cycle) + latency;
+        if (b_latency_of.exists(address.line) && b_latency_of[address.line].size() != 0)
+            response.due = response.due - latency + b_latency_of[address.line].pop_front();
         if (b_extra_max > 0)
             response.due = response.due + longint'(random32() % (b_extra_max + 1));
-        if (responses.size() != 0 && response.due < responses[responses.size() - 1].due)
+        if (!b_any_order && responses.size() != 0 && response.due < responses[responses.size() - 1].due)
             response.due = responses[responses.size() - 1].due;
         response.resp = 2'b00;
         response.data = burst.data;
@@ -369,6 +400,21 @@ module crummock_cc_l2_slice (
             write_errors_sent++;
         end
         responses.push_back(response);
+    endfunction
+
+    // AXI4 keeps order only within an ID, so with b_any_order a due response may pass those of other IDs
+    function automatic int next_response();
+        bit id_waiting [64];
+        id_waiting = '{default: 0};
+        for (int i = 0; i < responses.size(); i++) begin
+            if (responses[i].due <= cycle + 1 && cycle >= b_hold_until && !id_waiting[responses[i].id]
+                && !(b_hold_line_until.exists(responses[i].line) && cycle < b_hold_line_until[responses[i].line]))
+                return i;
+            if (!b_any_order)
+                return -1;
+            id_waiting[responses[i].id] = 1;
+        end
+        return -1;
     endfunction
 
     always @(posedge clk) begin
@@ -540,7 +586,7 @@ module crummock_cc_l2_slice (
 
             // write address and data, in either order
             if (axi_awvalid && aw_new)
-                slot_taken(axi_awid[3:0]);
+                slot_taken(axi_awid[3:0], axi_awaddr[39:7]);
             aw_new = aw_taken || !axi_awvalid;
             if (aw_taken) begin
                 write_address_t address;
@@ -579,20 +625,27 @@ module crummock_cc_l2_slice (
             while (write_addresses.size() != 0 && write_bursts.size() != 0)
                 commit_write_back();
 
-            // write response, in order
+            // write response
             if (b_taken) begin
-                awaiting_b[responses[0].line]--;
-                answered[responses[0].line] = responses[0].data;
-                void'(responses.pop_front());
+                response_t response;
+                response = responses[b_index];
+                responses.delete(b_index);
+                awaiting_b[response.line]--;
+                answered[response.line] = response.data;
+                if (commit_at_b)
+                    memory[response.line] = response.data;
+                b_cycles[response.line].push_back(cycle);
+                b_ids[response.line].push_back(response.id);
             end
             if (!axi_bvalid || b_taken) begin
-                if (responses.size() != 0 && responses[0].due <= cycle + 1 && cycle >= b_hold_until
-                    && !(b_hold_line_until.exists(responses[0].line) && cycle < b_hold_line_until[responses[0].line])) begin
+                b_index = next_response();
+                if (b_index >= 0) begin
                     axi_bvalid <= 1;
-                    axi_bid <= responses[0].id;
-                    axi_bresp <= responses[0].resp;
+                    axi_bid <= responses[b_index].id;
+                    axi_bresp <= responses[b_index].resp;
                 end
                 else begin
+                    b_index = 0;
                     axi_bvalid <= 0;
                 end
             end

@@ -121,6 +121,10 @@ module crummock_cc_tb;
     int           waves_max_quads = 6;
     int           helper_percent = 10;
     int           wait_for_percent = 20;
+    bit           overdraw_stop = 0;
+    bit           overdraw_running = 0;
+    int           overdraw_ids [$];
+    string        review2_cases = "";
 
     // watchdog
     logic         watchdog_busy = 0;
@@ -2396,6 +2400,359 @@ module crummock_cc_tb;
             expect_l2(lines[i], what);
     endtask
 
+    // every write accepted before the command is in the L2
+    function automatic void check_since(int since [bit [32:0]], string what);
+        string problem;
+        foreach (since[line]) begin
+            problem = model.check_flushed(line, u_l2.peek(line), since[line]);
+            if (problem != "")
+                fail($sformatf("%s: %s", what, problem));
+        end
+    endfunction
+
+    // X is written back by FLUSH while W is held, so its slot stays taken. The owner's write then lands and
+    // a miss evicts X again, into the next slot, as the other three ways of its set are pinned. The L2 takes
+    // the data of each burst at its B and, as AXI4 allows for different IDs, completes the second burst 5
+    // cycles after its last W and the first about 1,500 cycles later.
+    task automatic case_write_back_order(int set, string what);
+        bit [32:0] line;
+        bit [32:0] fresh;
+        int        pins [$];
+        int        since [bit [32:0]];
+        int        slots [$];
+        int        owner;
+        int        id;
+        int        first;
+        int        waited;
+
+        // X dirty, its three neighbours clean and pinned
+        line = make_line(set, 2000);
+        fresh = make_line(set, 2004);
+        void'(send(line, 0, 1, 4'hF, new_prim()));
+        for (int t = 1; t < 4; t++)
+            void'(send(make_line(set, 2000 + t), 0, 1, 4'h0, new_prim()));
+        wait_quiet(3000, what);
+        for (int t = 1; t < 4; t++)
+            pins.push_back(send(make_line(set, 2000 + t), 1, 1, 4'hF, new_prim(), 1, 0, -1, 32'd0));
+        owner = send(line, 2, 1, 4'hF, new_prim(), 1);
+        wait_returns(1000, what);
+
+        // FLUSH with W held
+        u_l2.commit_at_b = 1;
+        u_l2.b_any_order = 1;
+        u_l2.arm_b_latency(line, 1500);
+        u_l2.arm_b_latency(line, 5);
+        u_l2.hold_w(3000);
+        first = u_l2.aw_lines.size();
+        foreach (model.versions[other])
+            since[other] = model.newest_version(other);
+        model.command_active = 1;
+        reg_write(CMD, 32'd1);
+        wait_written_back(line, 400, what);
+        u_shader.release_write(owner);
+        waited = 0;
+        while (!u_shader.written(owner) && waited < 100) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!u_shader.written(owner))
+            fail($sformatf("%s: the owner's write did not land after the first write-back of line %h", what, line));
+
+        // second eviction of X
+        void'(send(fresh, 0, 1, 4'h0, new_prim()));
+
+        // W is let go after at most 300 cycles, since a block that holds the second AW for the first B would
+        // otherwise never send it
+        waited = 0;
+        while (u_l2.aw_cycles[line].size() < 2 && waited < 300) begin
+            @(posedge clk);
+            waited++;
+        end
+        u_l2.w_hold_until = 0;
+        wait_busy_clear(250, what);
+        model.command_active = 0;
+        check_since(since, what);
+
+        // the fill of X waits for every B of X, so it must bring the owner's data, and the L2 must hold it
+        id = send(line, 2, 1, 4'hF, new_prim(), 1);
+        wait_returned(id, 4000, what);
+        expect_l2(line, what);
+        for (int i = first; i < u_l2.aw_lines.size(); i++)
+            if (u_l2.aw_lines[i] == line)
+                slots.push_back(int'(u_l2.aw_slots[i]));
+        if (slots.size() == 2 && u_l2.b_cycles[line].size() >= 2)
+            $display("INFO %s: line %h written back with AWIDs %0d and %0d, B of AWID %0d came %0d cycles before B of AWID %0d",
+                     what, line, slots[0], slots[1], u_l2.b_ids[line][u_l2.b_ids[line].size() - 2],
+                     u_l2.b_cycles[line][u_l2.b_cycles[line].size() - 1]
+                     - u_l2.b_cycles[line][u_l2.b_cycles[line].size() - 2],
+                     u_l2.b_ids[line][u_l2.b_ids[line].size() - 1]);
+        else
+            fail($sformatf("%s: line %h was written back %0d times, expected 2", what, line, slots.size()));
+
+        u_shader.release_write(id);
+        foreach (pins[i])
+            u_shader.release_write(pins[i]);
+        wait_quiet(3000, what);
+        u_l2.commit_at_b = 0;
+        u_l2.b_any_order = 0;
+        flush_and_compare(what);
+    endtask
+
+    // X is the only line in flight: a miss evicts it, and the B of its write-back comes 40 cycles after its last
+    // W. A read of X is taken from 8 cycles before that B to 6 after it, one offset for each eviction.
+    // A fill found among the write-backs awaiting B is compared again once that B has come, so its AR follows
+    // the later of the read and the B within a few cycles. The L2 sends the critical beat its latency after the
+    // AR, the beat is in its bank about 2 cycles later, the forward waits at most 3 cycles and R follows D by 3.
+    // A return more than 64 cycles beyond the L2 latency is therefore a fault.
+    task automatic case_fill_wakes_on_b(int set, int spare_set, string what);
+        bit [32:0] line;
+        bit [32:0] fresh;
+        int        pins [$];
+        int        id;
+        int        spare;
+        int        waited;
+        longint    due;
+        longint    limit;
+        longint    answered;
+        longint    latest;
+        longint    slowest;
+        line = make_line(set, 2100);
+        void'(send(line, 0, 1, 4'hF, new_prim()));
+        for (int t = 1; t < 4; t++)
+            void'(send(make_line(set, 2100 + t), 0, 1, 4'h0, new_prim()));
+        wait_quiet(3000, what);
+        for (int t = 1; t < 4; t++)
+            pins.push_back(send(make_line(set, 2100 + t), 1, 1, 4'hF, new_prim(), 1, 0, -1, 32'd0));
+        wait_returns(1000, what);
+
+        slowest = 0;
+        for (int offset = -8; offset <= 6; offset++) begin
+            fresh = make_line(set, 2120 + offset);
+            u_l2.arm_latency(fresh, 2);
+            u_l2.arm_b_latency(line, 40);
+            void'(send(fresh, 0, 1, 4'h0, new_prim()));
+            due = 0;
+            waited = 0;
+            while (due == 0 && waited < 400) begin
+                @(posedge clk);
+                waited++;
+                foreach (u_l2.responses[i])
+                    if (u_l2.responses[i].line == line)
+                        due = u_l2.responses[i].due;
+            end
+            if (due == 0) begin
+                fail($sformatf("%s: line %h was not written back after its eviction", what, line));
+                break;
+            end
+            id = send(line, (offset + 8) % 4, 1, 4'hF, new_prim(), 0, due + offset - 1);
+            limit = (offset > 0 ? due + offset : due) + u_l2.latency + 64;
+            while (!u_shader.returned(id) && cycle < limit)
+                @(posedge clk);
+
+            // another write-back's B lets a fill that missed its own B try again
+            if (!u_shader.returned(id)) begin
+                fail($sformatf("%s: the read of line %h taken %0d cycles from the B of its write-back has not returned %0d cycles after the later of the two (AR %0s)",
+                               what, line, offset, u_l2.latency + 64,
+                               u_l2.ar_cycles.exists(line) && u_l2.ar_cycles[line] > due - 40 ? "sent" : "not sent"));
+                spare = send(make_line(spare_set, 2120 + offset), 0, 1, 4'hF, new_prim());
+                wait_returned(spare, 400, what);
+                command(0, 200, what);
+                wait_returned(id, 1000, what);
+            end
+            waited = 0;
+            while (!u_shader.written(id) && waited < 100) begin
+                @(posedge clk);
+                waited++;
+            end
+            wait_returns(1000, what);
+            wait_cycles(8);
+
+            // offset reached, with the evictor's fill done before the read
+            if (u_l2.b_cycles.exists(line) && u_shader.returned(id)) begin
+                answered = u_l2.b_cycles[line][u_l2.b_cycles[line].size() - 1];
+                if (u_shader.reads[id].accept_cycle - answered != offset || !u_l2.beat_cycles.exists(fresh)
+                    || u_l2.beat_cycles[fresh].size() != 4
+                    || u_l2.beat_cycles[fresh][3] >= u_shader.reads[id].accept_cycle)
+                    fail($sformatf("%s: the read of line %h was taken %0d cycles from the B of its write-back, not %0d",
+                                   what, line, u_shader.reads[id].accept_cycle - answered, offset));
+                latest = u_shader.reads[id].accept_cycle > answered ? u_shader.reads[id].accept_cycle : answered;
+                if (u_shader.reads[id].return_cycle - latest > slowest)
+                    slowest = u_shader.reads[id].return_cycle - latest;
+            end
+        end
+        $display("INFO %s: the slowest read returned %0d cycles after the later of its acceptance and the B", what,
+                 slowest);
+
+        foreach (pins[i])
+            u_shader.release_write(pins[i]);
+        wait_quiet(3000, what);
+        flush_and_compare(what);
+    endtask
+
+    // reads of a line by a new primitive every 10 cycles while fewer than 8 of them await their return, so the
+    // line is pinned or has a waiter all the time
+    task automatic overdraw(bit [32:0] line);
+        longint next;
+        int     oldest;
+        next = cycle;
+        oldest = 0;
+        while (!overdraw_stop) begin
+            while (oldest < overdraw_ids.size() && u_shader.returned(overdraw_ids[oldest]))
+                oldest++;
+            if (cycle >= next && overdraw_ids.size() - oldest < 8) begin
+                overdraw_ids.push_back(send(line, overdraw_ids.size() % 4, 1, 4'hF, new_prim()));
+                next = cycle + 10;
+            end
+            @(posedge clk);
+        end
+        overdraw_running = 0;
+    endtask
+
+    task automatic start_overdraw(bit [32:0] line);
+        overdraw_stop = 0;
+        overdraw_running = 1;
+        overdraw_ids.delete();
+        fork
+            overdraw(line);
+        join_none
+    endtask
+
+    task automatic stop_overdraw();
+        overdraw_stop = 1;
+        while (overdraw_running)
+            @(posedge clk);
+    endtask
+
+    // a line in overdraw, each read answered 20 cycles after its return, is dropped by INVALIDATE, or its fill
+    // fails on the third beat. In both the line must leave while the stream goes on, within the limit.
+    task automatic case_overdraw(int set, int limit, string what);
+        bit [32:0] line;
+        bit [31:0] status;
+        int        since [bit [32:0]];
+        int        clean;
+        int        errors_seen;
+        longint    written;
+        longint    cleared;
+        longint    fetched;
+        longint    first_ar;
+        longint    failed;
+        u_shader.write_delay_min = 20;
+        u_shader.write_delay_max = 20;
+
+        // dropped line, INVALIDATE 500 cycles into the stream
+        line = make_line(set, 2200);
+        void'(send(line, 0, 1, 4'h0, new_prim()));
+        wait_quiet(3000, what);
+        start_overdraw(line);
+        wait_cycles(500);
+        foreach (model.versions[other])
+            since[other] = model.newest_version(other);
+        model.command_active = 1;
+        written = cycle;
+        reg_write(CMD, 32'd2);
+        cleared = 0;
+        while (cleared == 0 && cycle < written + limit) begin
+            wait_cycles(20);
+            reg_read(STATUS, status);
+            if (!status[0])
+                cleared = cycle;
+        end
+
+        // the model keeps 64 versions of a line, so the L2 is checked before the stream adds many more
+        if (cleared != 0)
+            check_since(since, what);
+        fetched = 0;
+        while (cleared != 0 && fetched == 0 && cycle < written + limit) begin
+            if (u_l2.ar_cycles.exists(line) && u_l2.ar_cycles[line] > written)
+                fetched = u_l2.ar_cycles[line];
+            @(posedge clk);
+        end
+        wait_cycles(200);
+        stop_overdraw();
+        if (cleared == 0)
+            fail($sformatf("%s: STATUS.BUSY is still 1 %0d cycles after INVALIDATE while reads of line %h go on (%0d taken)",
+                           what, limit, line, overdraw_ids.size()));
+        else if (fetched == 0)
+            fail($sformatf("%s: line %h was not fetched again within %0d cycles of INVALIDATE while reads of it go on",
+                           what, line, limit));
+        else
+            $display("INFO %s: STATUS.BUSY read 0 %0d cycles after INVALIDATE and line %h was fetched again after %0d",
+                     what, cleared - written, line, fetched - written);
+        if (cleared == 0) begin
+            wait_busy_clear(200, what);
+            check_since(since, what);
+        end
+        model.command_active = 0;
+        wait_quiet(4000, what);
+
+        // failed line, SLVERR on the third beat of its fill
+        line = make_line(set + 1, 2200);
+        u_l2.arm_read_error(line, 2);
+        start_overdraw(line);
+        wait_fill_requested(line, 400, what);
+        first_ar = u_l2.ar_cycles[line];
+        while (!(u_l2.beat_cycles.exists(line) && u_l2.beat_cycles[line].size() >= 3) && cycle < first_ar + 1000)
+            @(posedge clk);
+        failed = cycle;
+        fetched = 0;
+        while (fetched == 0 && cycle < failed + limit) begin
+            if (u_l2.ar_cycles[line] != first_ar)
+                fetched = u_l2.ar_cycles[line];
+            @(posedge clk);
+        end
+
+        // reads taken after the new AR join the new fill
+        clean = 0;
+        while (fetched != 0 && clean < 6 && cycle < fetched + 1500) begin
+            @(posedge clk);
+            clean = 0;
+            foreach (overdraw_ids[i])
+                if (u_shader.returned(overdraw_ids[i]) && u_shader.reads[overdraw_ids[i]].accept_cycle > fetched)
+                    clean++;
+        end
+        stop_overdraw();
+        wait_quiet(4000, what);
+        clean = 0;
+        errors_seen = 0;
+        foreach (overdraw_ids[i]) begin
+            errors_seen += int'(u_shader.reads[overdraw_ids[i]].error);
+            if (fetched != 0 && u_shader.reads[overdraw_ids[i]].accept_cycle > fetched) begin
+                clean++;
+                if (u_shader.reads[overdraw_ids[i]].error)
+                    fail($sformatf("%s: read %0d of line %h, taken after the line was fetched again, returned the error flag",
+                                   what, overdraw_ids[i], line));
+            end
+        end
+        if (fetched == 0)
+            fail($sformatf("%s: line %h was not fetched again within %0d cycles of its failed beat while reads of it go on (%0d of %0d returns with the error flag)",
+                           what, line, limit, errors_seen, overdraw_ids.size()));
+        else if (clean < 6)
+            fail($sformatf("%s: only %0d reads of line %h were taken after it was fetched again", what, clean, line));
+        else
+            $display("INFO %s: line %h was fetched again %0d cycles after its failed beat, %0d of %0d returns with the error flag",
+                     what, line, fetched - failed, errors_seen, overdraw_ids.size());
+        reg_expect(ERR_STATUS, 32'd1, $sformatf("%s, READ_ERROR", what));
+        reg_write(ERR_STATUS, 32'd1);
+        u_shader.write_delay_min = 0;
+        u_shader.write_delay_max = 0;
+        flush_and_compare(what);
+    endtask
+
+    // one name of the comma-separated +review2_cases list, or every name without it
+    function automatic bit case_selected(string name);
+        int start;
+        if (review2_cases == "")
+            return 1;
+        start = 0;
+        for (int i = 0; i <= review2_cases.len(); i++)
+            if (i == review2_cases.len() || review2_cases[i] == ",") begin
+                if (review2_cases.substr(start, i - 1) == name)
+                    return 1;
+                start = i + 1;
+            end
+        return 0;
+    endfunction
+
     task automatic test_review2();
         $display("COVERS flush behind an eviction, tall narrow primitive, copy steering, INVALIDATE during a failing fill");
         u_shader.write_delay_min = 0;
@@ -2419,6 +2776,22 @@ module crummock_cc_tb;
         case_invalidate_failed_fill(60, "INVALIDATE and a head write during a fill that fails");
 
         flush_and_compare("review2");
+
+        void'($value$plusargs("review2_cases=%s", review2_cases));
+        if (case_selected("write_back_order")) begin
+            $display("INFO case write_back_order");
+            case_write_back_order(40, "two write-backs of one line in flight with different IDs");
+        end
+
+        if (case_selected("fill_wakes_on_b")) begin
+            $display("INFO case fill_wakes_on_b");
+            case_fill_wakes_on_b(41, 42, "read of an evicted line around the B of its write-back");
+        end
+
+        if (case_selected("overdraw")) begin
+            $display("INFO case overdraw");
+            case_overdraw(43, 4000, "dropped and failed lines under overdraw");
+        end
     endtask
 
     initial begin
