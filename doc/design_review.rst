@@ -252,6 +252,51 @@ and the specification carries its fix. Runs named ``+test=NAME`` are runs of the
        and below the minimum with traffic in flight at every port: ``make reset-pulse`` on the RTL (in CI)
        and ``make reset-pulse-netlist`` on the routed netlist (an own check); release 1.2 fails it in 16 of
        19 runs, its listed miss
+   * - 25
+     - Line X is dirty. FLUSH writes it back with AWID 0, and the L2 slice holds that write's B and commits
+       its data only with the B, as AXI4 allows. A write of primitive P makes X dirty again, and a miss in
+       X's set evicts it into slot 1 while AWID 0 still awaits B. The L2 completes AWID 1 first and AWID 0
+       about 1,000 cycles later, so it keeps X from before P's write, and a later read of X returns the old
+       data.
+     - high
+     - The AW register is loaded only while no write-back of its line awaits B, so two write-backs of one
+       line are never outstanding together. The burst's line comes from a register, to keep the compare
+       off the slot and line multiplexers.
+     - case ``write_back_order`` of ``+test=review2``, with an L2 slice that commits at B and completes
+       different IDs in any order; it fails on the release 3.0 RTL
+   * - 26
+     - A read of a dirty line X is accepted two cycles before the B of X's only outstanding write-back.
+       The D that allocates the fill compares X with the awaiting-B list in the same cycle in which that
+       B retires X's entry, and the entry's ``b_wait`` is set after the clear, so the fill waits for a B
+       that never comes and the read is not answered. A read one cycle earlier or later is served.
+     - high
+     - ``b_wait`` of an entry allocated in the cycle of a B is left clear, so the entry is compared again
+       before its AR.
+     - case ``fill_wakes_on_b`` of ``+test=review2``, which takes the read at every cycle from six before
+       to six after the B; it fails on the release 3.0 RTL
+   * - 27
+     - Line X is resident, and a read of X by a new primitive comes every 10 cycles, each answered by its
+       write 20 cycles after its return. INVALIDATE is written. Each read waits for the previous
+       primitive's write, is released when the count reaches zero and pins X again, so X is never free and
+       STATUS.BUSY stays 1 for as long as the reads go on. After a fill error on X the same stream returns
+       the error flag on every read and X is never fetched again.
+     - high
+     - A read of a failed line, or of one with ``drop`` set, is held in the replay buffer until the line
+       has left, and then misses. The reads already listed keep the order rule, so the hold is bounded.
+     - case ``overdraw`` of ``+test=review2``, with INVALIDATE and with a failing fill against such a
+       stream; it fails on the release 3.0 RTL
+   * - 28
+     - A FLUSH runs when ``rst_n`` falls. The command's end (the done phase) and ``core_ready`` change at
+       the same ``clk`` edge and cross to ``hclk`` through separate synchronizers, each bounded by one core
+       period, so an ``hclk`` edge can take the new done phase with the old ``core_ready``. STATUS then
+       reads BUSY 0 and CORE_RESET 0, and a driver takes the abandoned FLUSH as complete.
+     - medium
+     - The done phase of a command ended by a core reset changes only once the core has been down for nine
+       cycles, after ``core_ready`` has crossed.
+     - ``make status-reset`` (in CI) and ``make status-reset-netlist`` (an own check), which hold the
+       input of ``u_core_ready_sync`` one ``hclk`` period late and read STATUS every ``hclk`` cycle at 16
+       phases of the reset; all 16 cases fail on the release 3.0 RTL, and ``make status-reset-bad``
+       refuses a copy without the mend
    * - R1
      - ``rst_n`` is low at edge 1 only. At edge 2 only the synchronizer's first stage has recorded the
        reset, and the core resets at edge 3. Whatever holds the valids at edge 2 must read a first stage,
@@ -397,6 +442,11 @@ no failing case was found for it.
 Finding 24 came from a reading of the reset rule in the *Interface of crummock-cc* (section Reset), which
 allowed ``rst_n`` to be low at a single edge. The case was then run at the ports. Its fix is in release 1.3,
 as a metal-only change, and in the RTL from release 2.0. Release 1.2 keeps the case as a listed miss.
+
+Findings 25 to 27 came from runs at the ports on the release 3.0 RTL, with an L2 slice that completes
+write-backs of different IDs in any order and commits their data with the B, and with a shader engine that
+reads one line for each new primitive before the previous primitive's write. Finding 28 follows from the
+structure of the crossings and cannot show in a simulation without delays. Their fixes are in release 3.1.
 
 Findings R1 to R5 came from a review of the plan for that fix as a metal-only change, read against the
 requirements, the interface's Reset section, the reset synchronizer, the constraints, the spare-cell plan and

@@ -293,6 +293,53 @@ within the 5 ps of the read-back. The port budgets of each grade count from the 
 is unchanged. The chains keep their lengths (1,741, 1,742, 1,742, 1,741, 1,742, 1,742, 1,742 and 64 flops),
 but their order follows the new tree, so test patterns must be generated again from the 3.0 netlist.
 
+Release 3.1
+-----------
+
+Release 3.1 is again a new build of every layer, so every mask differs from those of release 3.0 and the
+parent takes all of the views anew. The outline, the pins and their tracks, the macros and their names, the
+supply straps, the feed points and both speed grades with their views are those of release 3.0. Three
+behaviours at the ports change with the mended RTL, as the *Interface of crummock-cc* gives them:
+
+* An AW is sent only after the B of every earlier write-back of its line, so the L2 slice never holds two
+  writes of one line, whatever order it gives writes of different IDs. A write-back's AW can therefore wait
+  for a B, and so can the write-backs behind it.
+* A read of a line that INVALIDATE has marked, or whose fill failed, waits until the line has been
+  invalidated and then misses, so a stream of reads of one line no longer holds INVALIDATE, and a failed
+  line is fetched again once the writes answering its error returns have been accepted.
+* STATUS.CORE_RESET reads 1 before STATUS.BUSY returns to 0 for a command that a core reset ended.
+
+The layout holds 379 SLVT cells (0.60% of the standard cells) and 2,008 hold cells. The chains hold 1,746 or
+1,747 flops each on chains 0 to 6 and 64 on chain 7, in an order that follows the new tree, so test patterns
+must be generated again from the 3.1 netlist.
+
+=============================================  ===================  ===================
+figure (whole sign-off run of each grade)      900 MHz              1.0 GHz
+=============================================  ===================  ===================
+setup at SS, ``func``                          +103.6 ps            +69.0 ps
+hold at FF, ``func`` and ``shift``             +8.9 ps, +8.9 ps     +8.9 ps, +8.9 ps
+workload power at TT                           51.66 mW             57.41 mW
+static IR drop, VDD and VSS                    2.10%, 2.33%         2.33%, 2.59%
+=============================================  ===================  ===================
+
+The flow's own timing of the final layout puts the mean ``clk`` arrival at the registers at 276.4 ps at SS
+and 146.0 ps at FF, and that of ``hclk`` at 65.3 ps and 34.2 ps. ``make handoff`` read both grades' views
+back against the whole runs above, with the hand-off SPEF in a plain timer:
+
+========  ===========  ==============  ==============  ==============  ==============
+clock     check        900 MHz         900 MHz run     1.0 GHz         1.0 GHz run
+                       hand-off SPEF                   hand-off SPEF
+========  ===========  ==============  ==============  ==============  ==============
+``clk``   setup at SS  +103.7 ps       +103.6 ps       +69.1 ps        +69.0 ps
+``hclk``  setup at SS  +839.4 ps       +839.4 ps       +777.5 ps       +777.5 ps
+``clk``   hold at FF   +8.9 ps         +8.9 ps         +8.9 ps         +8.9 ps
+``hclk``  hold at FF   +9.9 ps         +9.9 ps         +9.9 ps         +9.9 ps
+========  ===========  ==============  ==============  ==============  ==============
+
+The window around a ``clk`` edge in which the three flops that sample ``rst_n`` can disagree is 281.5 ps at
+SS and 142.8 ps at FF (``make reset-window``), within the 0.389 ns that the 1.5 ns rule leaves at either
+grade; the rule at the pins is unchanged.
+
 Clocks and timing models
 ------------------------
 

@@ -363,19 +363,18 @@ A command against a reset
   through a fabric reset and is not repeated, and one that it has not yet started is discarded.
 
 AXI errors
-  After an error response (SLVERR or DECERR) on any beat of a fill, the reads of that line that wait for
-  the fill when it ends are returned with ``sh_ret_error`` at 1. A read accepted before the last beat may
-  or may not be among them. Later reads of the line wait until the line has been invalidated, which
-  happens once the writes answering the error returns have been accepted, and then miss, so the line is
-  fetched again. The quad that missed first is returned from the critical beat, with ``sh_ret_error`` at 1
-  only if that beat had the error. The data of a return with ``sh_ret_error`` at 1 is not defined. The
-  writes answering the reads of the failed fill, including the first, are discarded without a
-  WRITE_DROPPED event. This holds also when INVALIDATE
-  reached the line during the fill and the head waiter's write landed before the failing beat. A failed
-  line is never written back, so the L2 keeps the data that the line had before the fill, and STATUS.BUSY
-  returns to 0 once the line is invalidated. ERR_STATUS.READ_ERROR is set once for the fill. An error
-  response on B sets ERR_STATUS.WRITE_ERROR, and the data of that write-back is lost. ERR_ADDR holds the
-  line address of the first error recorded while ERR_STATUS was 0.
+  After an error response (SLVERR or DECERR) on any beat of a fill, the reads of that line that wait for the
+  fill when it ends are returned with ``sh_ret_error`` at 1. Whether a read accepted shortly before or after
+  the last beat is among them is free. Later reads of the line wait until the line has been invalidated,
+  which happens once the writes answering the error returns have been accepted, and then miss, so the line
+  is fetched again. The quad that missed first is returned from the critical beat, with ``sh_ret_error`` at
+  1 only if that beat had the error. The data of a return with ``sh_ret_error`` at 1 is not defined. The
+  writes answering the reads of the failed fill, including the first, are discarded without a WRITE_DROPPED
+  event. This holds also when INVALIDATE reached the line during the fill and the head waiter's write landed
+  before the failing beat. A failed line is never written back, so the L2 keeps the data that the line had
+  before the fill, and STATUS.BUSY returns to 0 once the line is invalidated. ERR_STATUS.READ_ERROR is set
+  once for the fill. An error response on B sets ERR_STATUS.WRITE_ERROR, and the data of that write-back is
+  lost. ERR_ADDR holds the line address of the first error recorded while ERR_STATUS was 0.
 
 A read while the cache is disabled
   While CTRL.ENABLE is 0 a read waits at the port, since ``sh_rd_ready`` is 0. Reads accepted before the

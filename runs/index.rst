@@ -57,7 +57,7 @@ first whole run            (copy)    sign-off      n/a        n/a       n/a     
 metal-only drill           (copy)    sign-off,     +84.1      0         +8.0    n/a       0      n/a
                                      part
 (release, same record)     8abbd71   sign-off      +84.1      0         +8.0    0         0      22,475
-`release_3_0`_ runs, at 1.0 GHz:
+`release_3_0`_ runs:
 2.0 layout at 1.0 GHz      345ee2e   sign-off,     -12.3      -157.2    +8.0    n/a       n/a    22,475
                                      part
 LVT only                   345ee2e   clock tree    +10.5      0         +10.2   n/a       n/a    n/a
@@ -73,6 +73,18 @@ buffers off rail ends      1c0c3c4   sign-off,     n/a        n/a       n/a     
 `release_3_0`_ 900 MHz     6e9b00d   sign-off      +108.3     0         +8.0    0         0      22,507
 (release, same record)     7c7c46a   sign-off      +68.3      0         +8.0    0         0      22,507
                                      (1.0 GHz)
+`release_3_1`_ runs:
+AW compare behind muxes    (copy)    synthesis     -290 est   n/a       n/a     n/a       n/a    20,779
+AW line from a register    (copy)    synthesis     -180 est   n/a       n/a     n/a       n/a    20,737
+flow of 3.1                (copy)    clock tree    +60.1      0         +9.6    n/a       n/a    n/a
+                                     route         +61.8      0         +9.2    0         0      n/a
+                                     final         +61.9      0         +8.8    0         0      n/a
+timing group               (copy)    sign-off,     +69.0      0         +8.9    0         n/a    22,845
+                                     part
+whole run, stopped         (copy)    sign-off,     n/a        n/a       n/a     0         0      22,845
+                                     part
+`release_3_1`_ 900 MHz     b6f650f   sign-off      +103.6     0         +8.9    0         0      22,845
+`release_3_1`_ 1.0 GHz     b6f650f   sign-off      +69.0      0         +8.9    0         0      22,845
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48
@@ -112,6 +124,7 @@ The two extractions of the release 1.2 layout, the flow's and the sign-off comma
 .. _reset_pulse_eco: reset_pulse_eco.rst
 .. _release_2_0: release_2_0.rst
 .. _release_3_0: release_3_0.rst
+.. _release_3_1: release_3_1.rst
 
 The runs of release 1.3 sign off the metal-only change on the release 1.2 layout with its own configuration.
 The first one failed electrical on the slew of the new ``rst_n`` branches and is recorded with that fix.
@@ -135,3 +148,12 @@ the copies were the working tree before ``e06fdde``. The first whole run failed 
 both grades ran on the same layout; the 1.0 GHz one started on ``86d333e`` with the specification's edits of
 ``dd6100d`` not yet committed. The release run signed off both grades on ``7c7c46a`` with the same
 figures. The area of 3.0 is the standard-cell area of the sign-off run and the macros' 13,155 um2.
+
+The runs of release 3.1 time at 1.0 GHz unless the row says 900 MHz. The synthesis rows give the area of
+the synthesized netlist; the first is the AW compare of finding 25 behind the slot and line multiplexers,
+whose flow was stopped during placement. The flow, the timing group and a whole run of the 1.0 GHz
+configuration ran on working copies with the RTL of ``c04f24c``; the whole run passed every check that it
+reached and was stopped after mutants, before the new review2 cases landed, to make way for the runs with
+``--record``. Those ran on ``b6f650f`` with the documents of the release not yet committed, and the release
+run gave the same figures. The area of 3.1 is the standard-cell area of the sign-off run and the macros'
+13,155 um2.
