@@ -85,6 +85,8 @@ whole run, stopped         (copy)    sign-off,     n/a        n/a       n/a     
                                      part
 `release_3_1`_ 900 MHz     b6f650f   sign-off      +103.6     0         +8.9    0         0      22,845
 `release_3_1`_ 1.0 GHz     b6f650f   sign-off      +69.0      0         +8.9    0         0      22,845
+(release, same record)     6e6bfb0   sign-off      +69.0      0         +8.9    0         0      22,845
+                                     (1.0 GHz)
 =========================  ========  ============  =========  ========  ======  ========  =====  ==========
 
 The first placement ran on a working copy of the RTL between commits ``295edbe`` and ``01f4086``, at 48

@@ -129,6 +129,15 @@ the 389 ps of the specification. The path from the pin to the two port reset flo
 and a buffer that repair added for slew (319 ps at SS), while the core's synchronizer is reached directly,
 so the flops' windows no longer overlap as in 3.0.
 
+Release run
+-----------
+
+``make signoff THREADS=10 SIGNOFF_FLAGS=--release`` on a clean clone of ``6e6bfb0`` into an empty build
+folder rebuilt the layout with the same final DEF (SHA-256 ``aea52342...``) and ended SIGNOFF PASS for both
+grades, 30 checks each, record 28 of 28 and goals 7 of 7; the own checks passed 10 of 10 and the hand-off
+read-back of both grades passed, in 1 h 53 min. CI (``.ci/run``) passed on a clean clone of the same commit in
+21 min 36 s at 4 threads, with the release run beside it.
+
 Not run or not changed
 ----------------------
 
